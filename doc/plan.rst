@@ -1,0 +1,418 @@
+Ubedal-CSE plan
+===============
+
+Ubedal-CSE is the cell-search engine of the modem. It takes capture bursts from
+the receiver, finds the PSS by differential correlation, asks the shared FFT for
+the PSS and SSS subcarriers at each promising timing, decodes the SSS and
+reports cell ID, timing and metric. It is one flat hard macro, ``ubedal_cse``,
+clocked at 741 ps (1.35 GHz at SS, 0.63 V, 100 C), with nine SRAM macros. The
+lane count ``LANES`` (4 to 16, 12 planned) sizes the correlator. The ports,
+words and registers are in ``doc/interface.rst``.
+
+Data flow
+---------
+
+A burst is one half-frame of one context, and it passes the units below in
+order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - ingest
+     - ``cse_ingest``
+     - lag-one products, antenna sum, shift, rounding and saturation, eight
+       products to a 128-bit word; takes each burst's settings at its first beat
+   * - capture buffer
+     - ``cse_capbuf``
+     - two 256x128 SRAMs on word parity as a 512-word ring, write queue, read
+       schedule and head carry
+   * - correlator
+     - ``cse_correlator``, ``cse_corr_lane``
+     - window and reference broadcast, one offset per lane per 32-cycle pass,
+       three hypotheses per lane, reference SRAM
+   * - peak unit
+     - ``cse_peak``
+     - metric, threshold, top four per hypothesis per burst, two 32x46 SRAMs
+   * - dispatcher
+     - ``cse_dispatch``
+     - flush after reset, one request per valid list entry, result order
+   * - SSS receiver
+     - ``cse_sss_rx``
+     - FFT stream into four 256x64 SRAMs, two slots, tag check, admission
+   * - soft values
+     - ``cse_sss_soft``
+     - channel-compensated soft values, rounded to 10 bits, into the soft
+       buffer in Hadamard order
+   * - transform
+     - ``cse_fht``, ``cse_fht_regfile``, ``cse_butterfly``
+     - x0 strip, 128-point fast Hadamard transform in a 128x17 register file
+       with four read and four write ports, peak search
+   * - results
+     - ``cse_result``
+     - result and closing words in request order, output queue
+   * - configuration
+     - ``cse_ring``, ``cse_config``
+     - register ring on ``clk_ring``, handshakes into ``clk_core``, reference
+       loading, status
+   * - pass-through
+     - ``cse_passthrough``
+     - 256-bit sample bus through two ``clk_core`` stages
+   * - wrappers
+     - ``cse_sram_*``, ``cse_clock_gate``, ``cse_sync``, ``cse_reset_sync``
+     - macros, clock gates, synchronizers
+
+Unit interfaces
+---------------
+
+Every unit in ``clk_core`` has ``clk``, ``rst`` (synchronous, active high, from
+``cse_reset_sync``) and ``scan_en``, which goes only to the test enable of its
+clock gates. A unit may register ``rst`` once more before use. All other signals
+below are ``clk_core`` signals, named as in the top level.
+
+Burst descriptor
+~~~~~~~~~~~~~~~~
+
+A burst's settings travel with it as a 39-bit descriptor, taken at its first
+beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 38:36
+     - context
+   * - 35:28
+     - burst number
+   * - 27:7
+     - threshold
+   * - 6:5
+     - reference set
+   * - 4:0
+     - soft-value shift
+
+Ingest to capture buffer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A valid/ready stream of product words. ``prod_count`` is the number of valid
+products in the word, from the lowest: 8 in every word but a burst's last,
+which may hold 0 to 8. A burst with no products still sends one word with
+``prod_first``, ``prod_last`` and a count of 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - dir
+     - meaning
+   * - ``prod_valid``, ``prod_ready``
+     - 1
+     - ⇒, ⇐
+     - handshake
+   * - ``prod_data``
+     - 128
+     - ⇒
+     - product ``k`` of the word in bits ``16k+15:16k``, Q above I
+   * - ``prod_count``
+     - 4
+     - ⇒
+     - valid products
+   * - ``prod_first``, ``prod_last``
+     - 1
+     - ⇒
+     - first and last word of a burst
+   * - ``prod_desc``
+     - 39
+     - ⇒
+     - descriptor, with ``prod_first``
+
+Correlator to peak unit
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of each pass the correlator presents the lanes' accumulator tops for
+one cycle (``pass_valid``). The peak unit captures them at once. A burst
+without offsets sends one pass with no valid lane and ``pass_last`` set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - meaning
+   * - ``pass_valid``
+     - 1
+     - one-cycle strobe at the end of a pass
+   * - ``pass_acc``
+     - 72 x LANES
+     - ``floor(A/64)`` of lane ``l``, hypothesis ``h``, part ``p`` (0 real, 1
+       imaginary) in bits ``72l+24h+12p+11 : 72l+24h+12p``
+   * - ``pass_lane_valid``
+     - LANES
+     - lane scored an offset of the burst
+   * - ``pass_offset``
+     - 15
+     - offset of lane 0
+   * - ``pass_last``
+     - 1
+     - last pass of the burst
+   * - ``pass_desc``
+     - 39
+     - descriptor
+   * - ``pass_offsets``
+     - 16
+     - offsets of the burst, with ``pass_last``
+   * - ``peak_free`` (from peak)
+     - 1
+     - a burst's first pass may start
+
+Peak unit to dispatcher
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The oldest finished list is offered until the dispatcher releases it. Entry
+``i`` is hypothesis ``i/4`` and rank ``i mod 4``; read data come two cycles after
+the read strobe.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - dir
+     - meaning
+   * - ``list_valid``
+     - 1
+     - ⇒
+     - a finished list is offered
+   * - ``list_desc``, ``list_offsets``
+     - 39, 16
+     - ⇒
+     - its descriptor and offset count
+   * - ``list_rd_en``, ``list_rd_idx``
+     - 1, 4
+     - ⇐
+     - read entry 0 to 11
+   * - ``list_rd_data``
+     - 37
+     - ⇒
+     - valid (36), metric (35:15), offset (14:0)
+   * - ``list_release``
+     - 1
+     - ⇐
+     - one-cycle strobe, the list is done
+
+Dispatcher, SSS receiver and results
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, to
+     - meaning
+   * - ``req_issue``, ``req_slot``
+     - 1, 1
+     - dispatch, receiver
+     - a candidate request was taken by the FFT for this slot
+   * - ``req_nid2``, ``req_soft_shift``
+     - 2, 5
+     - dispatch, receiver
+     - what the decoder needs of that candidate
+   * - ``flush_issue``
+     - 1
+     - dispatch, receiver
+     - the flush request was taken
+   * - ``slot_free``
+     - 2
+     - receiver, dispatch
+     - slots that can take a request
+   * - ``flushed``
+     - 1
+     - receiver, dispatch
+     - the flush response has arrived since reset
+   * - ``ord_valid``, ``ord_ready``
+     - 1, 1
+     - dispatch, results
+     - one entry a candidate request or a burst close, in request order
+   * - ``ord_closing``
+     - 1
+     - dispatch, results
+     - the entry is a closing word
+   * - ``ord_word``
+     - 64
+     - dispatch, results
+     - the closing word, or the result word with cell ID and SSS peak zero
+   * - ``burst_closed``
+     - 1
+     - results, ingest and configuration
+     - a closing word was transferred
+
+Receiver and decoder
+~~~~~~~~~~~~~~~~~~~~
+
+SRAM 0 holds the PSS of antennas 0 and 1, SRAM 1 the PSS of antennas 2 and 3,
+SRAMs 2 and 3 the SSS likewise; slot ``s`` uses addresses ``128s`` to
+``128s+126``, so one read gives a whole subcarrier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, to
+     - meaning
+   * - ``rx_cand_valid``
+     - 1
+     - receiver, decoder
+     - the oldest complete response waits in ``rx_cand_slot``
+   * - ``rx_cand_slot``, ``rx_cand_nid2``, ``rx_cand_soft_shift``
+     - 1, 2, 5
+     - receiver, decoder
+     - its slot and settings
+   * - ``dec_take``
+     - 1
+     - decoder, receiver
+     - one-cycle strobe: the decoder starts on that candidate
+   * - ``sss_rd_en``, ``sss_rd_addr``
+     - 1, 8
+     - decoder, receiver
+     - read one subcarrier from all four SRAMs
+   * - ``sss_rd_data``
+     - 256
+     - receiver, decoder
+     - SRAM ``i`` in bits ``64i+63:64i``, antenna pair order as above, two
+       cycles after the strobe
+   * - ``slot_release``, ``slot_release_id``
+     - 1, 1
+     - decoder, receiver
+     - the decoder has read all it needs from the slot
+   * - ``dec_admit``
+     - 1
+     - decoder, receiver
+     - the receiver may take the first beat of a candidate response
+   * - ``dec_res_valid``, ``dec_res_ready``
+     - 1, 1
+     - decoder, results
+     - a decoded candidate, in request order
+   * - ``dec_res_cell``, ``dec_res_peak``
+     - 10, 17
+     - decoder, results
+     - cell ID and SSS peak
+
+Configuration
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, to
+     - meaning
+   * - ``cfg_cap_shift``
+     - 40
+     - configuration, ingest
+     - context ``c`` in bits ``5c+4:5c``
+   * - ``cfg_threshold``
+     - 168
+     - configuration, ingest
+     - context ``c`` in bits ``21c+20:21c``
+   * - ``cfg_ref_set``
+     - 16
+     - configuration, ingest
+     - context ``c`` in bits ``2c+1:2c``
+   * - ``cfg_soft_shift``
+     - 5
+     - configuration, ingest
+     - global
+   * - ``ref_req``, ``ref_we``, ``ref_addr``, ``ref_wdata``
+     - 1, 1, 7, 64
+     - configuration, correlator
+     - reference memory access, held until ``ref_ack``
+   * - ``ref_ack``, ``ref_rdata``
+     - 1, 64
+     - correlator, configuration
+     - one-cycle strobe when the access is done, read data with it; given
+       only while no pass runs or is due
+   * - ``st_pass_start``
+     - 1
+     - correlator, configuration
+     - a pass starts
+   * - ``st_fft_drop``
+     - 1
+     - receiver, configuration
+     - a beat was dropped
+   * - ``st_transform_done``, ``st_transform_cycles``
+     - 1, 8
+     - decoder, configuration
+     - a transform ended and its length (stops at 255)
+   * - ``st_idle``
+     - 1
+     - ingest, configuration
+     - no burst is open in the engine
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - count
+     - wrapper
+     - use
+   * - ``fakeram_256x128``
+     - 2
+     - ``cse_sram_256x128``
+     - capture ring, even and odd words
+   * - ``fakeram7_128x64``
+     - 1
+     - ``cse_sram_128x64``
+     - reference sets
+   * - ``fakeram_32x46``
+     - 2
+     - ``cse_sram_32x46``
+     - peak lists, ping-pong
+   * - ``fakeram_256x64``
+     - 4
+     - ``cse_sram_256x64``
+     - PSS and SSS subcarriers, two slots
+
+Every macro gives its read data at the clock edge after the access, after
+about 218 ps at the slow corner, and needs its inputs 50 ps before the edge.
+Its read data are taken into flip-flops straight away, and its inputs come
+straight from flip-flops. The read data are unknown after a cycle without chip
+enable, so they are never used later than the cycle after the access.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - domain
+   * - ``clk_core``
+     - 741 ps in ``func``, 10 ns in ``shift``
+     - everything but the ring
+   * - ``clk_ring``
+     - 10 ns
+     - the register ring
+
+The clocks are asynchronous. The crossings are the ring's update and capture
+handshakes (a request and an acknowledge through two-flop synchronizers, with
+the data held still while they are high), the core's reset state into the ring
+for ``ring_busy``, and the two reset pins. Each reset pin goes through
+``cse_reset_sync`` in its own domain and is then a synchronous reset. The
+pass-through stages have no reset.
+
+Every flip-flop is a scan flip-flop, and every register bank with an enable is
+clocked through ``cse_clock_gate``, whose test enable is ``scan_en``. Mode
+``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and runs both
+clocks at 10 ns. Chains never mix clocks: 15 on ``clk_core`` and one on
+``clk_ring``.
