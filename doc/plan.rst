@@ -416,3 +416,61 @@ clocked through ``cse_clock_gate``, whose test enable is ``scan_en``. Mode
 ``func`` holds ``scan_en`` at 0. Mode ``shift`` holds it at 1 and runs both
 clocks at 10 ns. Chains never mix clocks: 15 on ``clk_core`` and one on
 ``clk_ring``.
+
+Rates and cycle budgets
+-----------------------
+
+**Correlator.** A lane takes 8 products a cycle, so a 256-product window is
+exactly 32 cycles, and a pass of ``LANES`` lanes moves the offset by ``LANES``.
+At 12 lanes the correlator takes 12/32 = 0.375 products a cycle, against at most
+0.5 from ingest (one beat every two cycles) or 0.4 at one beat every 2.5 cycles,
+so in steady state ingest waits and the lanes never do. A pass needs the
+``256 + LANES - 1`` products from its first offset on, which lie in at most 35
+words for ``LANES`` up to 16 and any alignment. Up to four words are carried
+from the start of one pass to the start of the next, so a pass reads at most 31
+words in its 32 cycles. The reads alternate between the two capture SRAMs, so
+each SRAM is free every other cycle, and ingest needs only ``LANES/8`` word
+writes a pass.
+
+At 16 lanes the correlator would take 0.5 products a cycle, the capture stream's
+full rate with no gap, so the throughput target holds only for 15 lanes or
+fewer.
+
+**Burst.** A burst of ``S`` samples gives ``S - 1`` products and ``S - 256``
+offsets. A half-frame (5 ms at 3.84 Msps plus one window, 19,456 samples) has
+19,200 offsets, 1,600 passes at 12 lanes, and takes 51,200 cycles (38 us) to
+score, against 5 ms of real time: about 130 times real time.
+
+**Transform.** Seven radix-2 stages of 64 butterflies on two butterfly units
+take 7 x 32 = 224 cycles, and the budget of 240 leaves 16 for pipeline fill.
+
+**Candidate latency.** From the last subcarrier in, a candidate needs 127
+cycles of soft values, three transforms of at most 232 cycles and about 20
+cycles to form and queue its result: 843 cycles. The receiver admits the first
+beat of the next response only when the decoder can take its soft values as
+soon as its last beat is in, so a candidate waits at most about 75 cycles for
+the previous one's transforms, about 920 cycles in all against the bound of
+1,000. The decoder takes one candidate about every 700 cycles, which is 8,400
+cycles for a burst's twelve candidates, far inside the 51,200 cycles of the
+next burst's scoring.
+
+Timing budgets at SS
+--------------------
+
+The period is 741 ps. Setup uncertainty takes 25 ps and the 5% derate about 35
+ps of a full path, which leaves about 680 ps for clock-to-output, logic, wire
+and setup.
+
+* An SRAM read gives data about 218 ps after the clock at the typical corner,
+  240 ps with the 10% derate of a typical-only view, so read data go into
+  flip-flops placed at the macro's pin edge. SRAM inputs need 50 ps of setup
+  and 50 ps of hold, so they come from flip-flops near the pins, with room for
+  hold buffers.
+* A capture input has 741 - 333 = 408 ps before the first register, less
+  uncertainty and derate: about 330 ps for the input buffer, the wire from the
+  south edge and the flop's setup. Results have 445 ps after the clock, and the
+  result queue sits at the west edge because the decoder is 150 um away.
+* The pass-through has 333 ps from ``pt_in`` to stage 1 and 371 ps from stage 2
+  to ``pt_out``. Stage 1 sits at the south pins and stage 2 at the north pins,
+  so the 130 um crossing is a whole cycle from stage 1 to stage 2, on M5 and M7.
+* The ring ports have 4 ns each way at 10 ns and take no care.
