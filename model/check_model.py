@@ -187,7 +187,11 @@ def hypothesis_of(memory, ref_set, nid2):
 
 
 def check_truth(check, case, bursts, strict):
-    """The model finds every embedded cell at its offset and, where set, its cell ID."""
+    """The model finds every embedded cell at its offset and, where it can, its cell ID.
+
+    The random case sets thresholds and shifts at random, so there only the
+    highest score is required.
+    """
     memory = case.memory
     found = 0
     for b, (case_burst, burst) in enumerate(zip(case.bursts, bursts)):
@@ -199,17 +203,18 @@ def check_truth(check, case, bursts, strict):
             check.expect(int(np.argmax(column)) == cell.offset,
                          f"burst {b}: cell {cell.cell_id} at {cell.offset} does not score "
                          f"highest for hypothesis {h} (top at {int(np.argmax(column))})")
-            if not strict:
-                continue
             entries = burst.lists[h]
-            check.expect(entries and entries[0][1] == cell.offset,
-                         f"burst {b}: cell at {cell.offset} is not first in list {h}")
-            if h == cell.nid2:
-                decoded = [r for r in burst.results if r[1] == cell.offset and r[0] % 3 == h]
-                if check.expect(decoded and decoded[0][0] == cell.cell_id,
-                                f"burst {b}: cell {cell.cell_id} at {cell.offset} decoded "
-                                f"as {decoded[0][0] if decoded else None}"):
-                    found += 1
+            if strict:
+                check.expect(entries and entries[0][1] == cell.offset,
+                             f"burst {b}: cell at {cell.offset} is not first in list {h}")
+            if h != cell.nid2:
+                continue
+            decoded = [r[0] for r in burst.results if r[1] == cell.offset and r[0] % 3 == h]
+            if decoded and decoded[0] == cell.cell_id:
+                found += 1
+            elif strict:
+                check.expect(False, f"burst {b}: cell {cell.cell_id} at {cell.offset} decoded "
+                                    f"as {decoded[0] if decoded else None}")
     return found
 
 
@@ -244,13 +249,14 @@ def check_extreme(check, bursts, responses, words):
                                            f"against {word:016x}")
 
     positive = bursts[4]
+    start = sum(len(burst.results) + 1 for burst in bursts[:4])
     metric = 1016 * 1016
-    tail = len(words) - 4
     for h, cell in enumerate([333, 337, 671]):
         word = (cell << 53) | (7 << 50) | (metric << 14) | peak
-        check.expect(words[tail + h] == word, f"extreme positive word {h}")
-    check.expect(words[-1] == (1 << 63) | (7 << 60) | (0xE4 << 52) | (3 << 48) | (1 << 32),
-                 "extreme last closing word")
+        check.expect(words[start + h] == word, f"extreme positive word {h}")
+    check.expect(len(positive.results) == 3 and words[start + 3]
+                 == (1 << 63) | (7 << 60) | (0xE4 << 52) | (3 << 48) | (1 << 32),
+                 "extreme closing word of the positive burst")
 
     lowest = cse_model.soft_values(responses[1], 0, 20)
     check.expect((lowest == 511 * cse_model.pss_sequence(0)).all(),

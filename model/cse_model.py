@@ -9,7 +9,7 @@ LIST_DEPTH = 4
 RESPONSE_BEATS = 2 * SEQ_LEN
 
 
-# Sequences of TS 38.211, section 7.4.2
+# Sequences of 3GPP TS 38.211, section 7.4.2
 
 def m_sequence(start, tap):
     """x(i+7) = (x(i+tap) + x(i)) mod 2, with start giving x(0) to x(6)."""
@@ -20,24 +20,24 @@ def m_sequence(start, tap):
 
 
 def pss_sequence(nid2):
-    """d_PSS of TS 38.211, section 7.4.2.2, as +1/-1."""
+    """d_PSS of 3GPP TS 38.211, section 7.4.2.2, as +1/-1."""
     x = m_sequence([0, 1, 1, 0, 1, 1, 1], 4)
     n = np.arange(SEQ_LEN)
     return 1 - 2 * x[(n + 43 * nid2) % SEQ_LEN]
 
 
 def sss_x0():
-    """x0 of TS 38.211, section 7.4.2.3."""
+    """x0 of 3GPP TS 38.211, section 7.4.2.3."""
     return m_sequence([1, 0, 0, 0, 0, 0, 0], 4)
 
 
 def sss_x1(tap=1):
-    """x1 of TS 38.211, section 7.4.2.3 (the tap is 1; other values plant an error)."""
+    """x1 of 3GPP TS 38.211, section 7.4.2.3 (the tap is 1; other values plant an error)."""
     return m_sequence([1, 0, 0, 0, 0, 0, 0], tap)
 
 
 def sss_sequence(nid1, nid2, x1_tap=1):
-    """d_SSS of TS 38.211, section 7.4.2.3, as +1/-1."""
+    """d_SSS of 3GPP TS 38.211, section 7.4.2.3, as +1/-1."""
     m0 = 15 * (nid1 // 112) + 5 * nid2
     m1 = nid1 % 112
     n = np.arange(SEQ_LEN)
@@ -243,8 +243,9 @@ class Burst:
         self.threshold = threshold
         self.ref_set = ref_set
         self.soft_shift = soft_shift
-        self.lists = None
+        self.accumulators = None
         self.metric = None
+        self.lists = None
         self.results = []
 
 

@@ -17,9 +17,8 @@ OUTPUT = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests",
 def pss_time(nid2):
     """Time-domain PSS at 3.84 Msps with unit mean power.
 
-    Element n of d_PSS sits on subcarrier n - 63 relative to DC, so element 63
-    is on DC and the sequence spans subcarriers -63 to +63 (SSB subcarriers 56
-    to 182 with the SSB centred at subcarrier 119).
+    Element n of d_PSS sits on subcarrier n - 63 relative to DC, as in an SSB
+    whose subcarrier 119 is on DC (the PSS takes SSB subcarriers 56 to 182).
     """
     spectrum = np.zeros(FFT_SIZE, dtype=complex)
     bins = (np.arange(cse_model.SEQ_LEN) - DC_ELEMENT) % FFT_SIZE
