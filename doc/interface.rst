@@ -375,6 +375,9 @@ in bits 27:0.
 
 After each core reset, the first request that the engine sends is a flush, and
 it sends no candidate request before the flush response has arrived.
+Candidate requests use the two slots alternately, slot 0 first after each core
+reset, and a slot is used again only after its previous candidate has been read
+by the decoder.
 
 FFT responses
 -------------
