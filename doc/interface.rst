@@ -388,8 +388,8 @@ ending with ``fft_last`` and carrying the request's tag on every beat.
 * A candidate response has exactly 254 beats: the 127 PSS subcarriers and then
   the 127 SSS subcarriers, subcarrier ``n`` (0 to 126) being element ``n`` of
   the sequences of TS 38.211, section 7.4.2.
-* A flush response is one beat with tag ``10`` and ``fft_last`` set. Its data
-  are ignored.
+* A flush response is one beat with tag ``10`` and ``fft_last`` set, sent
+  only in answer to a flush request. Its data are ignored.
 
 Antenna ``a`` of a beat holds I in ``fft_data[32a+15:32a]`` and Q in
 ``fft_data[32a+31:32a+16]``, both signed.
@@ -397,9 +397,11 @@ Antenna ``a`` of a beat holds I in ``fft_data[32a+15:32a]`` and Q in
 The engine takes and drops every beat that does not belong to the oldest
 outstanding candidate request: beats with another tag, every beat from a core
 reset until the flush response, and a flush response when none is awaited.
-Such beats are counted in ``fft_dropped``. A response that ends after more or
+Such beats are counted in ``fft_dropped``; the awaited flush response is not. A
+flush response counts as awaited only once the engine's own flush request has
+been taken. A response that ends after more or
 fewer than 254 beats keeps the stream in step, but that candidate's result is
-undefined.
+undefined, and beats past the 254th are neither stored elsewhere nor counted.
 
 ``fft_ready`` is low during a core reset. At the first beat of a candidate
 response it can stay low until the decoder can take the candidate's soft values
