@@ -1,0 +1,95 @@
+# Ubedal-CSE implementation flow
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export THREADS := 4
+export BUILD_DIR := build
+export RTL_FILES := rtl/files.f
+export SYNTH_DIR := $(BUILD_DIR)/synth
+export LANES ?=
+
+DESIGN := ubedal_cse
+SUMS := $(BUILD_DIR)/sums
+PICTURE_TOOL := openroad -exit -no_init
+SIGNOFF := signoff run signoff/$(DESIGN).toml
+
+RTL := $(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null)
+CONSTRAINTS := $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+
+.PHONY: synth floorplan pdn place picture check early ci clean FORCE
+.DELETE_ON_ERROR:
+
+synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells_by_unit.txt
+floorplan: $(BUILD_DIR)/floorplan.def
+pdn: $(BUILD_DIR)/pdn.def
+place: $(BUILD_DIR)/place_detail.def
+picture: doc/layout_placed.png
+check: $(BUILD_DIR)/check_floorplan.txt
+early: $(BUILD_DIR)/place_detail.def
+	$(SIGNOFF) --early $<
+ci: check early
+
+# Content fingerprints
+# A stage is redone only when the content of its inputs changes, not their
+# dates. Each fingerprint is rewritten only when it differs.
+$(SUMS)/%.sum: FORCE
+	@mkdir -p $(@D)
+	@{ echo "$(SETTINGS_$*)"; cat $(INPUTS_$*); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+# Synthesis
+INPUTS_synth = $(RTL_FILES) $(RTL) $(CONSTRAINTS) tools/synth.tcl
+SETTINGS_synth = LANES=$(LANES)
+$(SUMS)/synth.sum: $(INPUTS_synth)
+$(SYNTH_DIR)/$(DESIGN).v: $(SUMS)/synth.sum
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) 2>&1 | tee $(SYNTH_DIR)/synth.log
+
+INPUTS_units = $(SYNTH_DIR)/$(DESIGN).v flow/cells_by_unit.py
+$(SUMS)/units.sum: $(INPUTS_units)
+$(SYNTH_DIR)/cells_by_unit.txt: $(SUMS)/units.sum
+	flow/cells_by_unit.py $(SYNTH_DIR)/$(DESIGN).v --lib-dir $(PLATFORM_DIR)/lib/NLDM --output $@
+
+# Floorplan, with macros, pins, taps, cluster region and scan flip-flops
+INPUTS_floorplan = $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(CONSTRAINTS)
+$(SUMS)/floorplan.sum: $(INPUTS_floorplan)
+$(BUILD_DIR)/floorplan.def: $(SUMS)/floorplan.sum
+	$(ROUTER) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
+
+# Power grid
+INPUTS_pdn = $(BUILD_DIR)/floorplan.def $(FLOW_COMMON) flow/pdn.tcl
+$(SUMS)/pdn.sum: $(INPUTS_pdn)
+$(BUILD_DIR)/pdn.def: $(SUMS)/pdn.sum
+	$(ROUTER) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/pdn.log
+
+# Placement, one saved step at a time
+PLACE_COMMON = $(FLOW_COMMON) flow/place.tcl flow/unit_report.tcl $(CONSTRAINTS)
+INPUTS_place_global = $(BUILD_DIR)/pdn.def $(PLACE_COMMON)
+INPUTS_place_repair = $(BUILD_DIR)/place_global.def $(PLACE_COMMON)
+INPUTS_place_detail = $(BUILD_DIR)/place_repair.def $(PLACE_COMMON)
+$(SUMS)/place_global.sum: $(INPUTS_place_global)
+$(SUMS)/place_repair.sum: $(INPUTS_place_repair)
+$(SUMS)/place_detail.sum: $(INPUTS_place_detail)
+$(BUILD_DIR)/place_%.def: $(SUMS)/place_%.sum
+	PLACE_STEP=$* $(ROUTER) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place_$*.log
+
+# Layout picture
+INPUTS_picture = $(BUILD_DIR)/place_detail.def flow/picture.tcl flow/picture_draw.tcl
+$(SUMS)/picture.sum: $(INPUTS_picture)
+doc/layout_placed.png: $(SUMS)/picture.sum
+	PICTURE_DEF=$(BUILD_DIR)/place_detail.def PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
+	  $(PICTURE_TOOL) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	test -s $@
+
+# Floorplan targets
+$(BUILD_DIR)/check_floorplan.txt: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place_detail.def scripts/check_floorplan.py flow/settings.tcl
+	scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/place_detail.def \
+	  --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef | tee $@
+
+clean:
+	rm -rf $(SYNTH_DIR) $(SUMS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.log $(BUILD_DIR)/place $(BUILD_DIR)/check_floorplan.txt

@@ -1,0 +1,52 @@
+# Placement of ubedal_cse, one step per run: global, repair or detail
+
+source [file join [file dirname [info script]] setup.tcl]
+set step $::env(PLACE_STEP)
+set previous [dict get {global pdn repair place_global detail place_repair} $step]
+read_def $build_dir/$previous.def
+read_sdc constraints/func.sdc
+set_routing_layers -signal [join $signal_layers -]
+source [file join [file dirname [info script]] unit_report.tcl]
+
+# Cells that repair adds inside the cluster's fence join its group, so that
+# legalization keeps them there.
+proc adopt_into_cluster {} {
+  set block [ord::get_db_block]
+  set region [$block findRegion cluster]
+  if {$region eq "NULL"} return
+  set group [lindex [$region getGroups] 0]
+  set boxes [$region getBoundaries]
+  set adopted 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+    if {[$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        $group addInst $inst
+        incr adopted
+        break
+      }
+    }
+  }
+  puts "cluster: $adopted new cells adopted"
+}
+
+switch $step {
+  global {
+    global_placement -timing_driven -density $place_density
+  }
+  repair {
+    estimate_parasitics -placement
+    repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+    adopt_into_cluster
+  }
+  detail {
+    detailed_placement
+    check_placement -verbose
+    estimate_parasitics -placement
+    report_units $build_dir/place
+  }
+}
+
+write_def $build_dir/place_$step.def

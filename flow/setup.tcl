@@ -1,0 +1,29 @@
+# Kit, libraries and parasitics for every stage
+
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $::env(THREADS)
+
+# Technology and cells
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_128x64} {
+  read_lef $platform/lef/$macro.lef
+}
+
+# Slow corner, every threshold flavour, macros last
+foreach vt {LVT RVT SLVT} {
+  foreach family {SEQ INVBUF SIMPLE AO OA} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib*]
+  }
+}
+foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_128x64} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Same barred cells as synthesis. The scan flops are placed by the swap script.
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+
+# Wire parasitics
+source $platform/setRC.tcl
