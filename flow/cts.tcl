@@ -1,0 +1,135 @@
+# Clock trees of ubedal_cse
+
+source [file join [file dirname [info script]] setup.tcl]
+read_def $build_dir/place.def
+read_sdc constraints/func.sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDefUnits]
+
+# Tree settings
+# Clock wires are estimated on M5, where the trunks run, because the platform's
+# default for clocks is several times M5's resistance. Trunks stay on M5 to M7
+# above the SRAMs, which block M1 to M4.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M5-M7
+set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set root_buffer BUFx16f_ASAP7_75t_L
+set max_skew 30
+set_cts_config -buf_list $clock_buffers -root_buf $root_buffer
+
+# SRAM clock pins
+# The tree builder would put the nine macros on a tree of their own, clocked
+# well before the registers that feed them. We take them off the clock now and
+# put each on the register leaf nearest to its pin once the tree stands.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![$iterm isInputSignal]} continue
+    if {[sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} {
+      lappend sram_clocks [list $inst $iterm $net]
+    }
+  }
+}
+foreach entry $sram_clocks {
+  lassign $entry inst iterm net
+  $iterm disconnect
+}
+puts "cts: [llength $sram_clocks] macro clock pins taken off the clock"
+
+# Register sinks beside each SRAM's former clock net, found before the tree
+# replaces the nets.
+set sram_neighbours {}
+foreach entry $sram_clocks {
+  lassign $entry inst iterm net
+  set sinks {}
+  foreach sink [$net getITerms] {
+    if {[[$sink getInst] findITerm SI] ne "NULL" && [[$sink getMTerm] getName] eq "CLK"} { lappend sinks [$sink getInst] }
+  }
+  if {![llength $sinks]} { error "cts: no register shares the clock net of [$inst getName]" }
+  lappend sram_neighbours $sinks
+}
+
+# clk_core root
+# clk_core enters at the west edge. Its root buffer sits at the middle of the
+# correlator lanes, the largest group of registers, and the tree fans out from
+# there.
+set lanes [lsearch -all -inline -regexp [lmap inst [$block getInsts] { $inst getName }] {^u_correlator\..*lane}]
+if {![llength $lanes]} {
+  set lanes [lmap inst [$block getInsts] { expr {[$inst findITerm SI] ne "NULL" ? [$inst getName] : [continue]} }]
+}
+set x 0
+set y 0
+foreach name $lanes {
+  set box [[$block findInst $name] getBBox]
+  set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+}
+set root_x [expr {$x / [llength $lanes] / $dbu}]
+set root_y [expr {$y / [llength $lanes] / $dbu}]
+set core_clock [[$block findBTerm clk_core] getNet]
+insert_buffer -net [$core_clock getName] -buffer_cell $root_buffer -location [list $root_x $root_y] \
+  -buffer_name clk_core_root -net_name clk_core_trunk
+puts [format "cts: clk_core root at %.1f %.1f um" $root_x $root_y]
+
+# Trees
+clock_tree_synthesis -max_skew $max_skew -repair_clock_nets
+
+# SRAMs onto the register tree
+# A macro clock pin loads a leaf as much as twenty registers, so each SRAM gets
+# a copy of the leaf buffer nearest to its pin, on the same parent net. Its
+# clock then arrives with the registers around it.
+set index 0
+foreach entry $sram_clocks sinks $sram_neighbours {
+  lassign $entry inst iterm net
+  set box [$iterm getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach sink $sinks {
+    set sink_box [$sink getBBox]
+    set distance [expr {abs([$sink_box xMin] - $pin_x) + abs([$sink_box yMin] - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $sink
+      set best $distance
+    }
+  }
+  set leaf_buffer [[[$nearest findITerm CLK] getNet] getFirstOutput]
+  set parent [[$leaf_buffer getInst] findITerm A]
+  if {$parent eq "NULL"} { error "cts: the leaf next to [$inst getName] is not driven by a buffer" }
+  set buffer [odb::dbInst_create $block [[$leaf_buffer getInst] getMaster] clk_sram_leaf_$index]
+  set net [odb::dbNet_create $block clk_sram_leaf_$index]
+  [$buffer findITerm A] connect [$parent getNet]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $net setSigType CLOCK
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s clocked from %s" [$inst getName] [[$parent getNet] getName]]
+  incr index
+}
+
+# Timing against the built tree
+# The port budgets count from the mean register arrival, so the constraints
+# are read again now that the tree exists. Both modes are timed at both
+# corners, so that the scan shift paths get their hold repair too.
+source scripts/scenes.tcl
+estimate_parasitics -placement
+
+# Repair
+# SRAM inputs need 50 ps of hold at every corner, which the fast corner's
+# short paths into the macros do not give by themselves.
+detailed_placement
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+
+# Tree figures
+set clock_report [file join $build_dir reports cts_clocks.txt]
+source scripts/clock_tree_report.tcl
+
+write_def $build_dir/cts.def

@@ -1,0 +1,14 @@
+# Fill and final views of ubedal_cse for sign-off
+
+source [file join [file dirname [info script]] setup.tcl]
+read_def $build_dir/route.def
+
+# Row fill
+# Every gap in the rows gets a filler, so that wells and rails run through.
+# Plain fillers only: decaps placed after routing can break spacing to wires.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+
+write_def $build_dir/final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v

@@ -1,0 +1,57 @@
+# Routing of ubedal_cse
+
+source [file join [file dirname [info script]] setup.tcl]
+read_def $build_dir/cts.def
+source scripts/scenes.tcl
+
+# Layers
+# Signals stay on M2 to M7, since M8 and M9 carry the supply pins. Clock trunks
+# start on M5 and so pass over the SRAMs, which block M1 to M4.
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+
+# Capacity
+# M2 and M3 take most of the pin access, and the register-file cluster crowds
+# them, so they give up more of their tracks to the global router than the
+# layers above.
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+set reports [file join $build_dir reports]
+file mkdir $reports
+global_route -congestion_report_file $reports/congestion.rpt
+
+# Repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+
+# Antennas
+# The ASAP7 technology file has no antenna rules, so this normally finds
+# nothing. It stays so that a rule file with them is honoured.
+if {[check_antennas] > 0} {
+  repair_antennas -jumper_only
+}
+
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
+  -output_drc $reports/route_drc.rpt -verbose 1
+
+set channel [open $reports/route_drc.rpt]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+puts "route: $markers router violations left"
+check_antennas -report_file $reports/antenna.rpt
+
+# Slack on extracted wires
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+foreach scene {func_ss func_ff shift_ss shift_ff} {
+  puts "route: scene $scene"
+  report_checks -scenes $scene -path_delay max -format slack_only
+  report_checks -scenes $scene -path_delay min -format slack_only
+}
+
+write_def $build_dir/route.def
