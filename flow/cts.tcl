@@ -1,7 +1,7 @@
 # Clock trees of ubedal_cse
 
 source [file join [file dirname [info script]] setup.tcl]
-read_def $build_dir/place.def
+read_def $build_dir/place_detail.def
 read_sdc constraints/func.sdc
 
 set block [ord::get_db_block]
@@ -100,7 +100,7 @@ foreach entry $sram_clocks sinks $sram_neighbours {
   set leaf_buffer [[[$nearest findITerm CLK] getNet] getFirstOutput]
   set parent [[$leaf_buffer getInst] findITerm A]
   if {$parent eq "NULL"} { error "cts: the leaf next to [$inst getName] is not driven by a buffer" }
-  set buffer [odb::dbInst_create $block [[$leaf_buffer getInst] getMaster] clk_sram_leaf_$index]
+  set buffer [odb::dbInst_create $block [[$leaf_buffer getInst] getMaster] clk_sram_buffer_$index]
   set net [odb::dbNet_create $block clk_sram_leaf_$index]
   [$buffer findITerm A] connect [$parent getNet]
   [$buffer findITerm Y] connect $net

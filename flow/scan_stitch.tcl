@@ -221,9 +221,8 @@ while {[llength $loads] > $scan_enable_fanout} {
   set inputs {}
   set index 0
   foreach group [split_groups $loads $scan_enable_fanout] {
-    set name "scan_en_tree_${level}_$index"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block $name]
+    set buffer [odb::dbInst_create $block $buffer_master scan_en_buffer_${level}_$index]
+    set net [odb::dbNet_create $block scan_en_${level}_$index]
     [$buffer findITerm Y] connect $net
     set x 0
     set y 0
@@ -248,4 +247,4 @@ puts "scan stitch: scan_en tree of $buffers buffers in $level levels"
 
 # The enable is held constant in both modes, so repair would take the tree for
 # idle buffers.
-set_dont_touch [get_cells scan_en_tree_*]
+set_dont_touch [get_cells scan_en_buffer_*]

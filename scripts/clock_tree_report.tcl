@@ -2,6 +2,7 @@
 
 # A pin's latency is taken midway between its early and late arrival, as
 # sign-off takes it. Macro clock pins are listed against the register mean.
+set clock_figures {}
 file mkdir [file dirname $clock_report]
 set report [open $clock_report w]
 set scenes [lmap scene [sta::scenes] { $scene name }]
@@ -38,6 +39,7 @@ foreach scene $scenes {
     set high [tcl::mathfunc::max {*}$latencies]
     set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
     puts $report [format "%-10s %-9s %9d %9.1f %9.1f %9.1f %7.1f" $scene $clock [llength $latencies] $low $high $mean [expr {$high - $low}]]
+    dict set clock_figures $scene $clock [list $low $high $mean]
     foreach entry $macro_pins {
       lassign $entry name latency
       puts $report [format "%-10s %-9s   macro %s at %.1f ps, %+.1f ps from the mean" $scene $clock $name $latency [expr {$latency - $mean}]]

@@ -16,14 +16,21 @@ proc corner_libraries {corner} {
   return $files
 }
 
-set slow_libraries [corner_libraries SS]
-set fast_libraries [corner_libraries FF]
-foreach file [lrange $fast_libraries 0 end-4] { read_liberty $file }
+# The flow times the slow and fast corners. A check may ask for the typical
+# one too by setting scene_corners first.
+if {![info exists scene_corners]} { set scene_corners {SS FF} }
+foreach corner $scene_corners {
+  set libraries($corner) [corner_libraries $corner]
+  if {$corner ne "SS"} {
+    foreach file [lrange $libraries($corner) 0 end-4] { read_liberty $file }
+  }
+}
 
 set ::clock_tree_built 1
 read_sdc -mode func constraints/func.sdc
 read_sdc -mode shift constraints/shift.sdc
-define_scene func_ss -mode func -liberty $slow_libraries
-define_scene func_ff -mode func -liberty $fast_libraries
-define_scene shift_ss -mode shift -liberty $slow_libraries
-define_scene shift_ff -mode shift -liberty $fast_libraries
+foreach mode {func shift} {
+  foreach corner $scene_corners {
+    define_scene ${mode}_[string tolower $corner] -mode $mode -liberty $libraries($corner)
+  }
+}
