@@ -10,5 +10,6 @@ filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 global_connect
 check_placement
 
-write_def $build_dir/final.def
-write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final.v
+file mkdir $build_dir/final
+write_def $build_dir/final/$design.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $build_dir/final/$design.v

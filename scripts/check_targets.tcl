@@ -1,7 +1,7 @@
 # Targets of ubedal_cse that sign-off does not measure, on the final layout
 
 source flow/setup.tcl
-set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final.def"}]
+set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
 set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$build_dir/floorplan.def"}]
 read_def $layout
 set block [ord::get_db_block]

@@ -1,7 +1,7 @@
 # Slew at every pin of the clock trees, at every corner and mode, on the final layout
 
 source flow/setup.tcl
-set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final.def"}]
+set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
 read_def $layout
 set scene_corners {SS TT FF}
 source scripts/scenes.tcl

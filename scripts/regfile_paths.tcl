@@ -1,7 +1,7 @@
 # Worst read and write-back paths of the transform's register file at SS and FF
 
 source flow/setup.tcl
-set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final.def"}]
+set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
 read_def $layout
 source scripts/scenes.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
