@@ -10,5 +10,5 @@ test -e "${models[0]}" || { echo "xcheck: no simulation models in tb/models"; ex
 
 log=build/xcheck/xcheck.log
 mkdir -p "$(dirname "$log")"
-poppy sim -F "$files" "${models[@]}" tools/xcheck_tb.sv --top xcheck_tb --seed 1 2>&1 | tee "$log"
+poppy sim -f "$files" "${models[@]}" tools/xcheck_tb.sv --top xcheck_tb --seed 1 2>&1 | tee "$log"
 grep -qx "1 passed, 0 failed" "$log"
