@@ -11,24 +11,32 @@ set_max_delay 741 -ignore_clock_latency -from [get_ports rst_ring_n]
 # Same as rst_ring_n above.
 set_false_path -hold -from [get_ports rst_ring_n]
 
-# First stages of the two-flop synchronizers. Every cse_sync names its first
-# register stage1, and only handshake and reset-state signals reach one from the
-# other clock.
-set sync_inputs [get_pins -quiet {*.stage1*/D}]
+# First stages of the two-flop synchronizers
+# Every cse_sync names its first register stage1. Only handshake and
+# reset-state signals of the other clock reach one.
+proc first_stages {clock} {
+  set found {}
+  foreach pin [all_registers -clock $clock -data_pins] {
+    if {[string match {*.stage1*/D} [get_full_name $pin]]} { lappend found $pin }
+  }
+  return $found
+}
+set core_sync_inputs [first_stages clk_core]
+set ring_sync_inputs [first_stages clk_ring]
 
 # Ring to core requests
 # An update or capture request enters clk_core through a synchronizer. The wire
 # is bounded to one core period so that the first stage sees a clean edge.
-set_max_delay 741 -ignore_clock_latency -from [get_clocks clk_ring] -to $sync_inputs
+set_max_delay 741 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_sync_inputs
 # The two clocks have no phase relation, so hold across them means nothing.
-set_false_path -hold -from [get_clocks clk_ring] -to $sync_inputs
+set_false_path -hold -from [get_clocks clk_ring] -to $core_sync_inputs
 
 # Core to ring acknowledge and reset state
 # The acknowledge and the core's reset state enter clk_ring through
 # synchronizers, bounded like the requests.
-set_max_delay 741 -ignore_clock_latency -from [get_clocks clk_core] -to $sync_inputs
+set_max_delay 741 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_sync_inputs
 # No phase relation between the clocks, as for the requests.
-set_false_path -hold -from [get_clocks clk_core] -to $sync_inputs
+set_false_path -hold -from [get_clocks clk_core] -to $ring_sync_inputs
 
 # Configuration image into the core
 # The ring holds its image still from the request until the acknowledge, and the

@@ -2,9 +2,9 @@
 
 # Port drive and load
 # The neighbouring blocks meet this one through a register and a small buffer
-# within a few tens of microns, so every input is driven by a BUFx2 and every
-# output sees about four gate inputs and 15 um of wire.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# within a few tens of microns, so every input, the clocks too, is driven by a
+# BUFx2 and every output sees about four gate inputs and 15 um of wire.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # On-chip variation

@@ -59,10 +59,4 @@ set_input_delay {*}$outside -min 0 $ring_in
 set_output_delay {*}$outside -max 4000 [get_ports {ring_so ring_busy}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_so ring_busy}]
 
-# Scan ports
-# The chains are unused in functional mode and scan_out carries no defined
-# value there, so neither end of a chain is timed in this mode.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
-
 source [file join [file dirname [info script]] crossings.sdc]
