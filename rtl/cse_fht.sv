@@ -42,9 +42,10 @@ module cse_fht (
     return x;
   endfunction
 
-  // Row 3q + N_ID2: x0((n + m0) mod 127) at the x1 state of n
-  function automatic logic [8:0][127:0] strip_tables();
-    logic [8:0][127:0] rows;
+  // Row {q, N_ID2}: x0((n + m0) mod 127) at the x1 state of n. Rows with q
+  // or N_ID2 of 3 are never read and stay zero.
+  function automatic logic [15:0][127:0] strip_tables();
+    logic [15:0][127:0] rows;
     logic [126:0]      x0;
     logic [6:0]        state;
     int                m0;
@@ -55,7 +56,7 @@ module cse_fht (
         m0    = 15*q + 5*nid2;
         state = 7'd1;
         for (int n = 0; n < 127; n++) begin
-          rows[3*q + nid2][state] = x0[(n + m0) % 127];
+          rows[4*q + nid2][state] = x0[(n + m0) % 127];
           state = {state[1] ^ state[0], state[6:1]};
         end
       end
@@ -78,7 +79,7 @@ module cse_fht (
     return table_out;
   endfunction
 
-  localparam logic [8:0][127:0] STRIP = strip_tables();
+  localparam logic [15:0][127:0] STRIP = strip_tables();
   localparam logic [127:0][7:0] M1_OF = m1_table();
 
   function automatic logic [1:0] bank_of(input logic [6:0] v);
@@ -198,7 +199,7 @@ module cse_fht (
   logic        r_end;
   logic [127:0] strip_row;
 
-  assign strip_row = STRIP[4'(3*q_q + nid2_q)];
+  assign strip_row = STRIP[{q_q, nid2_q}];
 
   always_ff @(posedge clk) begin
     if (rst)

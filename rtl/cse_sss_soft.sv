@@ -40,7 +40,8 @@ module cse_sss_soft (
     return state;
   endfunction
 
-  localparam logic [2:0][6:0] PSS_START = {pss_state(86), pss_state(43), pss_state(0)};
+  // N_ID2 = 3 does not occur, and its entry only rounds the table to four
+  localparam logic [3:0][6:0] PSS_START = {7'd0, pss_state(86), pss_state(43), pss_state(0)};
 
   localparam logic [1:0] BUFFER_FREE    = 2'd0;
   localparam logic [1:0] BUFFER_FILLING = 2'd1;
@@ -178,7 +179,7 @@ module cse_sss_soft (
   // Partial products
   // Each 16x16 product is split on the PSS operand into a signed high byte
   // and an unsigned low byte, and the halves are added in the next stage.
-  logic            partial_clk;
+  logic             partial_clk;
   logic [7:0][23:0] high_q;
   logic [7:0][24:0] low_q;
 
