@@ -532,7 +532,7 @@ leaves reset; an update is then applied to the registers as reset.
      - ``fft_dropped``: beats dropped, stops at 255
      - 0
    * - 31:24
-     - ``transform_max``: longest transform in cycles, first read to last write, stops at 255
+     - ``transform_max``: longest transform in cycles, from its first read to its last write with both counted, stops at 255
      - 0
    * - 51:32
      - ``pass_count``: correlator passes started since reset, wrapping

@@ -303,6 +303,57 @@ SRAMs 2 and 3 the SSS likewise; slot ``s`` uses addresses ``128s`` to
      - decoder, results
      - cell ID and SSS peak
 
+Soft buffer and transform
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The decoder is two units. ``cse_sss_soft`` fills the soft buffer and
+``cse_fht`` reads it in stage 1 of each of the three transforms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, to
+     - meaning
+   * - ``soft_full``
+     - 1
+     - soft, transform
+     - the buffer holds a complete candidate
+   * - ``soft_nid2``
+     - 2
+     - soft, transform
+     - that candidate's N_ID2
+   * - ``soft_rd_word``
+     - 5
+     - transform, soft
+     - buffer word ``k``, entries ``4k`` to ``4k+3``
+   * - ``soft_rd_data``
+     - 40
+     - soft, transform
+     - entry ``4k+j`` in bits ``10j+9:10j``, in the same cycle; entry 0 is 0
+   * - ``soft_release``
+     - 1
+     - transform, soft
+     - one-cycle strobe after the last stage-1 read of the third transform
+   * - ``soft_release_due``
+     - 1
+     - transform, soft
+     - the buffer will be released within one response's length
+
+The register file is 128 x 17 in four banks of 32. Entry ``v`` lies in bank
+``{^v, ^(v & 7'h55)}`` at address ``v[6:2]``. The butterfly order puts the four
+entries that a cycle reads into four different banks, so each read and write
+port needs only a 32-to-1 multiplexer, and the 128-deep read multiplexers of the
+first plan, the known congestion risk, are gone. Stage ``s`` pairs index bit
+``s``. The two butterflies of a cycle differ in bit ``s+1`` (bit 5 in stage 7),
+and the other five bits count up. A read is written back in the next cycle, and
+the last pairs written in a stage are never among the first read in the next,
+so no stage waits for a write. Stage 7 is not written back: its outputs go
+through the output permutation to the peak search. A transform takes 224 read
+cycles, 225 from first read to last write with both counted, and a candidate's
+three transforms run back to back in 672 cycles.
+
 Configuration
 ~~~~~~~~~~~~~
 
