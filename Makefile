@@ -19,7 +19,7 @@ SIGNOFF := signoff run signoff/$(DESIGN).toml
 
 RTL := $(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl
+FLOW_COMMON := flow/settings/design.tcl flow/setup.tcl
 
 .PHONY: synth floorplan pdn place picture check early ci clean FORCE
 .DELETE_ON_ERROR:
@@ -56,20 +56,20 @@ $(SYNTH_DIR)/cells_by_unit.txt: $(SUMS)/units.sum
 	flow/cells_by_unit.py $(SYNTH_DIR)/$(DESIGN).v --lib-dir $(PLATFORM_DIR)/lib/NLDM --output $@
 
 # Floorplan, with macros, pins, taps, cluster region and scan flip-flops
-INPUTS_floorplan = $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/floorplan.tcl flow/scan_swap.tcl $(CONSTRAINTS)
+INPUTS_floorplan = $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl $(CONSTRAINTS)
 $(SUMS)/floorplan.sum: $(INPUTS_floorplan)
 $(BUILD_DIR)/floorplan.def: $(SUMS)/floorplan.sum
 	$(ROUTER) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log
 
 # Power grid
-INPUTS_pdn = $(BUILD_DIR)/floorplan.def $(FLOW_COMMON) flow/pdn.tcl
+INPUTS_pdn = $(BUILD_DIR)/floorplan.def $(FLOW_COMMON) flow/settings/pdn.tcl flow/pdn.tcl
 $(SUMS)/pdn.sum: $(INPUTS_pdn)
 $(BUILD_DIR)/pdn.def: $(SUMS)/pdn.sum
 	$(ROUTER) flow/pdn.tcl 2>&1 | tee $(BUILD_DIR)/pdn.log
 
 # Placement, one saved step at a time
-PLACE_COMMON = $(FLOW_COMMON) flow/place.tcl flow/unit_report.tcl $(CONSTRAINTS)
-INPUTS_place_global = $(BUILD_DIR)/pdn.def $(PLACE_COMMON)
+PLACE_COMMON = $(FLOW_COMMON) flow/settings/place.tcl flow/place.tcl flow/unit_report.tcl $(CONSTRAINTS)
+INPUTS_place_global = $(BUILD_DIR)/pdn.def $(PLACE_COMMON) flow/scan_stitch.tcl
 INPUTS_place_repair = $(BUILD_DIR)/place_global.def $(PLACE_COMMON)
 INPUTS_place_detail = $(BUILD_DIR)/place_repair.def $(PLACE_COMMON)
 $(SUMS)/place_global.sum: $(INPUTS_place_global)
@@ -82,14 +82,15 @@ $(BUILD_DIR)/place_%.def: $(SUMS)/place_%.sum
 INPUTS_picture = $(BUILD_DIR)/place_detail.def flow/picture.tcl flow/picture_draw.tcl
 $(SUMS)/picture.sum: $(INPUTS_picture)
 doc/layout_placed.png: $(SUMS)/picture.sum
-	PICTURE_DEF=$(BUILD_DIR)/place_detail.def PICTURE_PNG=$(CURDIR)/$@ QT_QPA_PLATFORM=offscreen \
-	  $(PICTURE_TOOL) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
-	test -s $@
+	PICTURE_DEF=$(BUILD_DIR)/place_detail.def PICTURE_PNG=$(CURDIR)/$(BUILD_DIR)/place/placed_full.png \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
+	convert $(BUILD_DIR)/place/placed_full.png -resize 800x -colors 32 PNG8:$@
 
 # Floorplan targets
-$(BUILD_DIR)/check_floorplan.txt: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place_detail.def scripts/check_floorplan.py flow/settings.tcl
+CHECK_SETTINGS = flow/settings/design.tcl flow/settings/floorplan.tcl
+$(BUILD_DIR)/check_floorplan.txt: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place_detail.def scripts/check_floorplan.py $(CHECK_SETTINGS)
 	scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/place_detail.def \
-	  --settings flow/settings.tcl --lef-dir $(PLATFORM_DIR)/lef | tee $@
+	  $(addprefix --settings ,$(CHECK_SETTINGS)) --lef-dir $(PLATFORM_DIR)/lef | tee $@
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SUMS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.log $(BUILD_DIR)/place $(BUILD_DIR)/check_floorplan.txt

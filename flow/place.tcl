@@ -34,15 +34,24 @@ proc adopt_into_cluster {} {
 
 switch $step {
   global {
-    global_placement -timing_driven -density $place_density
+    global_placement -timing_driven -density $place_density \
+      -timing_driven_nets_percentage $timing_net_share -timing_driven_net_weight_max $timing_weight_max
+
+    # Scan chains by location
+    source [file join [file dirname [info script]] scan_stitch.tcl]
   }
   repair {
     estimate_parasitics -placement
     repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+
+    # Setup is repaired before the clock tree as well, so that the tree starts
+    # from a placement that meets the clock.
+    if {$place_repair_timing} { repair_timing -setup }
     adopt_into_cluster
   }
   detail {
     detailed_placement
+    improve_placement
     check_placement -verbose
     estimate_parasitics -placement
     report_units $build_dir/place

@@ -1,6 +1,8 @@
 # Kit, libraries and parasitics for every stage
 
-source [file join [file dirname [info script]] settings.tcl]
+foreach stage {design floorplan pdn place} {
+  source [file join [file dirname [info script]] settings $stage.tcl]
+}
 set_thread_count $::env(THREADS)
 
 # Technology and cells

@@ -27,9 +27,9 @@ UTILIZATION_TOLERANCE = 0.01
 HALO_TOLERANCE = 0.01
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    for line in open(path):
+    for line in (line for path in paths for line in open(path)):
         found = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
         if found:
             settings[found.group(1)] = found.group(2).strip("{}")
@@ -93,7 +93,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--floorplan", required=True)
     parser.add_argument("--placed", required=True)
-    parser.add_argument("--settings", required=True)
+    parser.add_argument("--settings", required=True, action="append")
     parser.add_argument("--lef-dir", required=True)
     args = parser.parse_args()
 
