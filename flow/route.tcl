@@ -40,6 +40,13 @@ if {[check_antennas] > 0} {
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $reports/route_drc.rpt -verbose 1
 
+# Repair on extracted wires
+# Routing moves hold at the fast corner by a few picoseconds, mostly at the
+# SRAM inputs, so the routed design gets its own rounds.
+repair_routed_timing -hold_margin 2 \
+  -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
+  -route_args "-bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt"
+
 set channel [open $reports/route_drc.rpt]
 set markers [regexp -all {violation type} [read $channel]]
 close $channel
