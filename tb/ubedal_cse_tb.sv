@@ -1,0 +1,1654 @@
+`timescale 1ns/1ps
+
+// Self-checking top-level testbench of ubedal_cse
+module ubedal_cse_tb;
+
+  localparam int RING_BITS = 397;
+  localparam int RESPONSE_BEATS = 254;
+  localparam int CAP_DEPTH = 65536;
+  localparam int FFT_DEPTH = 65536;
+  localparam int WORD_DEPTH = 2048;
+  localparam int BURST_DEPTH = 64;
+  localparam int IMAGE_DEPTH = 16;
+  localparam int NO_IMAGE = -1;
+  localparam int OTHER_IMAGE = -2;
+  localparam real RING_NS = 10.0;
+  localparam real BOOT_RING_NS = 1.9;
+  localparam real MIN_RESET_NS = 80.0;
+  localparam int LATENCY_BOUND = 1000;
+  localparam int TRANSFORM_BOUND = 240;
+  localparam int MAX_FAILURES = 40;
+
+  // Ports
+  logic         clk_core = 1'b0;
+  logic         clk_ring = 1'b0;
+  logic         rst_core_n = 1'b0;
+  logic         rst_ring_n = 1'b0;
+  logic [95:0]  cap_tdata = '0;
+  logic [8:0]   cap_tuser = '0;
+  logic [2:0]   cap_tid = '0;
+  logic         cap_tlast = 1'b0;
+  logic         cap_tvalid = 1'b0;
+  logic         cap_tready;
+  logic [255:0] pt_in_data = '0;
+  logic         pt_in_valid = 1'b0;
+  logic [255:0] pt_out_data;
+  logic         pt_out_valid;
+  logic [29:0]  cand_data;
+  logic         cand_valid;
+  logic         cand_ready = 1'b0;
+  logic [127:0] fft_data = '0;
+  logic [1:0]   fft_tag = '0;
+  logic         fft_last = 1'b0;
+  logic         fft_valid = 1'b0;
+  logic         fft_ready;
+  logic [63:0]  res_data;
+  logic         res_valid;
+  logic         res_ready = 1'b0;
+  logic         ring_si = 1'b0;
+  logic         ring_shift = 1'b0;
+  logic         ring_update = 1'b0;
+  logic         ring_capture = 1'b0;
+  logic         ring_so;
+  logic         ring_busy;
+  logic         scan_en = 1'b0;
+  logic [15:0]  scan_in = '0;
+  logic [15:0]  scan_out;
+
+  ubedal_cse dut (.*);
+
+  // Failures and end of run
+  int failures = 0;
+  string test_name = "";
+
+  task automatic fail(input string message);
+    failures++;
+    $error("%s", message);
+    if (failures >= MAX_FAILURES) begin
+      $display("BENCH FAIL");
+      $finish;
+    end
+  endtask
+
+  task automatic finish_run();
+    if (failures == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  // Clocks
+  real core_period_ns = 0.741;
+  real ring_period_ns = RING_NS;
+  realtime last_core_rise = 0.0;
+  realtime last_ring_rise = 0.0;
+  int core_cycle = 0;
+
+  initial begin
+    real high_ns;
+    real low_ns;
+
+    if (!$value$plusargs("period_ns=%f", core_period_ns))
+      core_period_ns = 0.741;
+    high_ns = $floor(core_period_ns * 500.0) / 1000.0;
+    low_ns = core_period_ns - high_ns;
+    forever begin
+      #(low_ns) clk_core = 1'b1;
+      #(high_ns) clk_core = 1'b0;
+    end
+  end
+
+  // The ring clock starts off the core clock's phase and may change its period between runs' steps.
+  initial begin
+    #(0.123);
+    forever begin
+      #(ring_period_ns / 2.0) clk_ring = ~clk_ring;
+    end
+  end
+
+  always @(posedge clk_core) begin
+    core_cycle <= core_cycle + 1;
+    last_core_rise = $realtime;
+  end
+
+  always @(posedge clk_ring) begin
+    last_ring_rise = $realtime;
+  end
+
+  // Watchdog
+  int cycle_limit = 200000;
+
+  always @(posedge clk_core) begin
+    if (core_cycle > cycle_limit) begin
+      fail($sformatf("watchdog: %0d clk_core cycles without finishing test %s", core_cycle, test_name));
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // Test data
+  string case_root = "tests/cases";
+  string case_name = "";
+  logic [31:0]  meta_mem [0:3+4*BURST_DEPTH-1];
+  logic [399:0] cfg_mem [0:IMAGE_DEPTH-1];
+  logic [71:0]  ref_mem [0:127];
+  logic [111:0] cap_mem [0:CAP_DEPTH-1];
+  logic [31:0]  req_mem [0:WORD_DEPTH-1];
+  logic [127:0] fft_mem [0:FFT_DEPTH-1];
+  logic [63:0]  res_mem [0:WORD_DEPTH-1];
+
+  int burst_count = 0;
+  int image_count = 0;
+  int ref_count = 0;
+  int burst_beats [BURST_DEPTH];
+  int burst_reqs [BURST_DEPTH];
+  int burst_words [BURST_DEPTH];
+  int burst_image [BURST_DEPTH];
+  int effective_image [BURST_DEPTH];
+  int beat_base [BURST_DEPTH];
+  int req_base [BURST_DEPTH];
+  int word_base [BURST_DEPTH];
+
+  logic [63:0] ref_word [0:127];
+  bit ref_known [0:127];
+
+  function automatic bit file_readable(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 0;
+    $fclose(fd);
+    return 1;
+  endfunction
+
+  task automatic load_case(input string name);
+    string dir;
+    string names [7];
+    int total_beats;
+    int total_reqs;
+    int total_words;
+    int last_image;
+
+    case_name = name;
+    dir = {case_root, "/", name, "/"};
+    names = '{"meta.hex", "cfg.hex", "ref.hex", "cap.hex", "req.hex", "fft.hex", "res.hex"};
+    foreach (names[i]) begin
+      if (!file_readable({dir, names[i]})) begin
+        fail($sformatf("case file %s%s cannot be read", dir, names[i]));
+        finish_run();
+      end
+    end
+
+    // Fill with markers so that a short file shows
+    foreach (meta_mem[i])
+      meta_mem[i] = '1;
+    for (int i = 0; i < CAP_DEPTH; i++)
+      cap_mem[i] = '1;
+    for (int i = 0; i < FFT_DEPTH; i++)
+      fft_mem[i] = '1;
+    foreach (req_mem[i])
+      req_mem[i] = '1;
+    foreach (res_mem[i])
+      res_mem[i] = '1;
+    foreach (cfg_mem[i])
+      cfg_mem[i] = '1;
+    foreach (ref_mem[i])
+      ref_mem[i] = '1;
+
+    $readmemh({dir, "meta.hex"}, meta_mem);
+    $readmemh({dir, "cfg.hex"}, cfg_mem);
+    $readmemh({dir, "ref.hex"}, ref_mem);
+    $readmemh({dir, "cap.hex"}, cap_mem);
+    $readmemh({dir, "req.hex"}, req_mem);
+    $readmemh({dir, "fft.hex"}, fft_mem);
+    $readmemh({dir, "res.hex"}, res_mem);
+
+    // Layout
+    burst_count = meta_mem[0];
+    image_count = meta_mem[1];
+    ref_count = meta_mem[2];
+    if (burst_count < 1 || burst_count > BURST_DEPTH || image_count > IMAGE_DEPTH || ref_count > 128) begin
+      fail($sformatf("case %s: meta.hex gives %0d bursts, %0d images, %0d reference words", name,
+                     burst_count, image_count, ref_count));
+      finish_run();
+    end
+
+    total_beats = 0;
+    total_reqs = 0;
+    total_words = 0;
+    last_image = NO_IMAGE;
+    for (int b = 0; b < burst_count; b++) begin
+      burst_beats[b] = meta_mem[3 + 4 * b];
+      burst_reqs[b] = meta_mem[4 + 4 * b];
+      burst_words[b] = meta_mem[5 + 4 * b];
+      burst_image[b] = (meta_mem[6 + 4 * b] == 32'hffffffff) ? NO_IMAGE : int'(meta_mem[6 + 4 * b]);
+      if (burst_image[b] != NO_IMAGE)
+        last_image = burst_image[b];
+      effective_image[b] = last_image;
+      beat_base[b] = total_beats;
+      req_base[b] = total_reqs;
+      word_base[b] = total_words;
+      total_beats += burst_beats[b];
+      total_reqs += burst_reqs[b];
+      total_words += burst_words[b];
+      if (burst_beats[b] < 1 || burst_words[b] != burst_reqs[b] + 1 || burst_image[b] >= image_count)
+        fail($sformatf("case %s: burst %0d has a bad meta.hex entry", name, b));
+    end
+
+    if (total_beats > CAP_DEPTH || total_reqs * RESPONSE_BEATS > FFT_DEPTH || total_words > WORD_DEPTH) begin
+      fail($sformatf("case %s is larger than the bench holds", name));
+      finish_run();
+    end
+
+    // Line counts against meta.hex
+    if (&cap_mem[total_beats - 1] || (total_beats < CAP_DEPTH && !(&cap_mem[total_beats])))
+      fail($sformatf("case %s: cap.hex does not hold %0d beats", name, total_beats));
+    if (total_reqs > 0 && (&req_mem[total_reqs - 1] || !(&req_mem[total_reqs])))
+      fail($sformatf("case %s: req.hex does not hold %0d requests", name, total_reqs));
+    if (total_reqs > 0 && (&fft_mem[total_reqs * RESPONSE_BEATS - 1]
+                           || (total_reqs * RESPONSE_BEATS < FFT_DEPTH && !(&fft_mem[total_reqs * RESPONSE_BEATS]))))
+      fail($sformatf("case %s: fft.hex does not hold %0d responses", name, total_reqs));
+    if (&res_mem[total_words - 1] || !(&res_mem[total_words]))
+      fail($sformatf("case %s: res.hex does not hold %0d words", name, total_words));
+    if (image_count > 0 && &cfg_mem[image_count - 1])
+      fail($sformatf("case %s: cfg.hex does not hold %0d images", name, image_count));
+    if (ref_count > 0 && &ref_mem[ref_count - 1])
+      fail($sformatf("case %s: ref.hex does not hold %0d words", name, ref_count));
+    for (int i = 0; i < image_count; i++) begin
+      if (cfg_mem[i][325])
+        fail($sformatf("case %s: image %0d has the reference write bit set", name, i));
+    end
+
+    foreach (ref_known[a])
+      ref_known[a] = 0;
+    for (int i = 0; i < ref_count; i++) begin
+      ref_word[ref_mem[i][70:64]] = ref_mem[i][63:0];
+      ref_known[ref_mem[i][70:64]] = 1;
+    end
+  endtask
+
+  // Engine state seen from the ports
+  int core_generation = 0;
+  int exp_req[$];
+  int exp_res[$];
+  int latency_start[$];
+  int open_bursts = 0;
+  int closed_since_reset = 0;
+  bit flush_requested = 0;
+  bit flush_answered = 0;
+  bit [1:0] slot_busy = '0;
+  bit next_slot = 0;
+  int beats_since_release = 0;
+  int live_beats_since_release = 0;
+  int flush_beats_since_release = 0;
+  int candidates_since_reset = 0;
+  int applied_image = NO_IMAGE;
+  int preshifted_image = NO_IMAGE;
+  bit preshift_running = 0;
+  bit armed = 0;
+
+  // Called at the time rst_core_n falls: all in flight is lost.
+  task automatic core_reset_begin();
+    core_generation++;
+    exp_req.delete();
+    exp_res.delete();
+    latency_start.delete();
+    open_bursts = 0;
+    closed_since_reset = 0;
+    flush_requested = 0;
+    flush_answered = 0;
+    slot_busy = '0;
+    next_slot = 0;
+    beats_since_release = 0;
+    live_beats_since_release = 0;
+    flush_beats_since_release = 0;
+    candidates_since_reset = 0;
+    applied_image = NO_IMAGE;
+  endtask
+
+  task automatic open_burst(input int b);
+    for (int i = 0; i < burst_reqs[b]; i++)
+      exp_req.push_back(req_base[b] + i);
+    for (int i = 0; i < burst_words[b]; i++)
+      exp_res.push_back(word_base[b] + i);
+    open_bursts++;
+  endtask
+
+  // Pass-through: random data every cycle, output checked against the input two cycles earlier
+  logic [255:0] pt_history_data [0:2];
+  logic         pt_history_valid [0:2];
+  int pt_cycles = 0;
+  int pt_checked = 0;
+
+  always @(posedge clk_core) begin
+    logic [255:0] next_data;
+
+    if (pt_cycles >= 3) begin
+      if (pt_out_data !== pt_history_data[2] || pt_out_valid !== pt_history_valid[2])
+        fail($sformatf("pass-through: output %h/%b, input two cycles earlier %h/%b", pt_out_data,
+                       pt_out_valid, pt_history_data[2], pt_history_valid[2]));
+      pt_checked++;
+    end
+
+    for (int w = 0; w < 8; w++)
+      next_data[32 * w +: 32] = $urandom;
+    pt_history_data[2] = pt_history_data[1];
+    pt_history_valid[2] = pt_history_valid[1];
+    pt_history_data[1] = pt_history_data[0];
+    pt_history_valid[1] = pt_history_valid[0];
+    pt_history_data[0] = next_data;
+    pt_history_valid[0] = $urandom_range(1) != 0;
+    pt_in_data <= pt_history_data[0];
+    pt_in_valid <= pt_history_valid[0];
+    pt_cycles++;
+  end
+
+  // Capture source
+  typedef struct {
+    int burst;
+    int first;
+  } segment_t;
+
+  segment_t segments[$];
+  bit src_active = 0;
+  bit src_presenting = 0;
+  int src_burst = 0;
+  int src_beat = 0;
+  int src_gap = 0;
+  int src_mode = 0;
+  bit src_alternate = 0;
+  int segments_done = 0;
+  int last_cap_transfer = 0;
+
+  localparam int SOURCE_FULL = 0;
+  localparam int SOURCE_RATE25 = 1;
+  localparam int SOURCE_RANDOM = 2;
+
+  function automatic int source_gap();
+    if (src_mode == SOURCE_RATE25) begin
+      src_alternate = !src_alternate;
+      return src_alternate ? 1 : 2;
+    end
+    if (src_mode == SOURCE_RANDOM)
+      return ($urandom_range(3) == 0) ? $urandom_range(1, 6) : 0;
+    return 0;
+  endfunction
+
+  always @(posedge clk_core) begin
+    logic [111:0] beat;
+
+    if (cap_tvalid && cap_tready === 1'b1) begin
+      if (src_beat == 0 && rst_core_n) begin
+        if (open_bursts >= 4)
+          fail($sformatf("capture: first beat of burst %0d taken with four bursts in the engine", src_burst));
+        open_burst(src_burst);
+      end
+      src_beat++;
+      src_presenting = 0;
+      last_cap_transfer = core_cycle;
+      if (src_beat == burst_beats[src_burst]) begin
+        src_active = 0;
+        segments_done++;
+      end
+      src_gap = source_gap();
+    end
+
+    if (!src_presenting) begin
+      if (!src_active && segments.size() > 0) begin
+        segment_t segment;
+        segment = segments.pop_front();
+        src_burst = segment.burst;
+        src_beat = segment.first;
+        src_active = 1;
+      end
+      if (src_active && src_gap == 0) begin
+        beat = cap_mem[beat_base[src_burst] + src_beat];
+        cap_tdata <= beat[95:0];
+        cap_tlast <= beat[96];
+        cap_tid <= beat[99:97];
+        cap_tuser <= beat[108:100];
+        cap_tvalid <= 1'b1;
+        src_presenting = 1;
+      end else begin
+        cap_tdata <= {$urandom, $urandom, $urandom};
+        cap_tuser <= 9'($urandom);
+        cap_tid <= 3'($urandom);
+        cap_tlast <= 1'($urandom);
+        cap_tvalid <= 1'b0;
+        if (src_gap > 0)
+          src_gap--;
+      end
+    end
+  end
+
+  function automatic bit source_idle();
+    return !src_active && segments.size() == 0;
+  endfunction
+
+  // Returns when the source has sent everything or has had no transfer for the given cycles.
+  task automatic wait_source_stuck(input int quiet, input int limit);
+    int start;
+    start = core_cycle;
+    forever begin
+      if (source_idle())
+        break;
+      if (core_cycle - start > quiet && core_cycle - last_cap_transfer > quiet)
+        break;
+      if (core_cycle - start > limit) begin
+        fail("capture source neither finished nor blocked");
+        finish_run();
+      end
+      core_wait(1);
+    end
+  endtask
+
+  // Candidate sink and FFT
+  typedef struct {
+    int kind;
+    logic [1:0] tag;
+    int index;
+    int generation;
+    int beats;
+  } job_t;
+
+  localparam int JOB_CANDIDATE = 0;
+  localparam int JOB_FLUSH = 1;
+  localparam int JOB_UNSOLICITED = 2;
+
+  job_t jobs[$];
+  job_t fft_job;
+  bit fft_active = 0;
+  bit fft_presenting = 0;
+  int fft_beat = 0;
+  int fft_wait = 0;
+  int fft_latency_min = 1;
+  int fft_latency_max = 3;
+  int fft_gap_percent = 0;
+  int flush_delay = 0;
+  int cand_ready_percent = 100;
+  bit cand_hold = 0;
+  int requests_taken = 0;
+  int flushes_taken = 0;
+  int responses_done = 0;
+  bit cand_pending = 0;
+  logic [29:0] cand_pending_data;
+  bit cand_pending_pin = 0;
+
+  function automatic bit job_live(input job_t job);
+    return job.kind == JOB_CANDIDATE && job.generation == core_generation;
+  endfunction
+
+  task automatic take_request(input logic [29:0] data, input bit pin_high);
+    job_t job;
+
+    job.tag = data[29:28];
+    job.index = -1;
+    job.beats = (data[29:28] == 2'b10) ? 1 : RESPONSE_BEATS;
+    job.kind = (data[29:28] == 2'b10) ? JOB_FLUSH : JOB_CANDIDATE;
+    job.generation = pin_high ? core_generation : -1;
+
+    if (pin_high) begin
+      if (data[29:28] == 2'b10) begin
+        flushes_taken++;
+        if (data[27:0] != 0)
+          fail($sformatf("flush request %h carries nonzero bits", data));
+        if (flush_requested)
+          fail("second flush request without a core reset");
+        flush_requested = 1;
+      end else if (data[29:28] == 2'b11) begin
+        fail($sformatf("request %h has the reserved tag 11", data));
+      end else begin
+        if (!flush_requested || !flush_answered)
+          fail($sformatf("candidate request %h before the flush response", data));
+        if (data[28] != next_slot)
+          fail($sformatf("candidate request %h in slot %0d, slot %0d is next", data, data[28], next_slot));
+        if (slot_busy[data[28]])
+          fail($sformatf("candidate request %h reuses slot %0d before its response", data, data[28]));
+        slot_busy[data[28]] = 1'b1;
+        next_slot = !data[28];
+        if (exp_req.size() == 0) begin
+          fail($sformatf("unexpected candidate request %h", data));
+        end else begin
+          job.index = exp_req.pop_front();
+          if (data[27:0] !== req_mem[job.index][27:0])
+            fail($sformatf("candidate request %0d: got %h, expected %h (bits 27:0)", job.index, data,
+                           req_mem[job.index][29:0]));
+        end
+        requests_taken++;
+        candidates_since_reset++;
+      end
+    end
+    jobs.push_back(job);
+  endtask
+
+  always @(posedge clk_core) begin
+    // requests
+    if (cand_pending && cand_pending_pin && rst_core_n) begin
+      if (cand_valid !== 1'b1)
+        fail("cand_valid withdrawn before the transfer");
+      else if (cand_data !== cand_pending_data)
+        fail($sformatf("cand_data changed from %h to %h before the transfer", cand_pending_data, cand_data));
+    end
+    if (cand_valid === 1'b1 && cand_ready) begin
+      take_request(cand_data, rst_core_n);
+      cand_pending = 0;
+    end else begin
+      cand_pending = (cand_valid === 1'b1);
+    end
+    cand_pending_data = cand_data;
+    cand_pending_pin = rst_core_n;
+    cand_ready <= !cand_hold && ($urandom_range(99) < cand_ready_percent);
+
+    // responses
+    if (fft_valid && fft_ready === 1'b1) begin
+      if (rst_core_n) begin
+        beats_since_release++;
+        if (job_live(fft_job))
+          live_beats_since_release++;
+        if (fft_tag == 2'b10) begin
+          flush_beats_since_release++;
+          flush_answered = 1;
+        end
+      end
+      fft_beat++;
+      fft_presenting = 0;
+      if (fft_beat == fft_job.beats) begin
+        fft_active = 0;
+        responses_done++;
+        if (job_live(fft_job)) begin
+          latency_start.push_back(core_cycle);
+          slot_busy[fft_job.tag[0]] = 1'b0;
+        end
+      end
+      fft_wait = ($urandom_range(99) < fft_gap_percent) ? $urandom_range(1, 3) : 0;
+    end else if (fft_valid && fft_beat > 0 && job_live(fft_job) && rst_core_n && fft_ready !== 1'b1) begin
+      fail($sformatf("fft_ready low at beat %0d of a candidate response", fft_beat));
+    end
+
+    if (!fft_presenting) begin
+      if (!fft_active && jobs.size() > 0) begin
+        fft_job = jobs.pop_front();
+        fft_active = 1;
+        fft_beat = 0;
+        fft_wait = $urandom_range(fft_latency_min, fft_latency_max);
+        if (fft_job.kind == JOB_FLUSH)
+          fft_wait += flush_delay;
+      end
+      if (fft_active && fft_wait == 0) begin
+        if (fft_job.kind == JOB_CANDIDATE && fft_job.index >= 0)
+          fft_data <= fft_mem[fft_job.index * RESPONSE_BEATS + fft_beat];
+        else
+          fft_data <= {$urandom, $urandom, $urandom, $urandom};
+        fft_tag <= fft_job.tag;
+        fft_last <= (fft_beat == fft_job.beats - 1);
+        fft_valid <= 1'b1;
+        fft_presenting = 1;
+      end else begin
+        fft_data <= {$urandom, $urandom, $urandom, $urandom};
+        fft_tag <= 2'($urandom);
+        fft_last <= 1'($urandom);
+        fft_valid <= 1'b0;
+        if (fft_wait > 0)
+          fft_wait--;
+      end
+    end
+  end
+
+  // An answer that no request asked for
+  task automatic inject_response(input logic [1:0] tag, input int beats);
+    job_t job;
+    job.kind = JOB_UNSOLICITED;
+    job.tag = tag;
+    job.index = -1;
+    job.generation = -1;
+    job.beats = beats;
+    jobs.push_back(job);
+  endtask
+
+  function automatic bit fft_idle();
+    return !fft_active && jobs.size() == 0;
+  endfunction
+
+  // Result sink
+  int res_ready_percent = 100;
+  bit res_hold = 0;
+  bit latency_bound_on = 1;
+  bit res_pending = 0;
+  logic [63:0] res_pending_data;
+  bit res_pending_pin = 0;
+  int latency_worst = 0;
+  int latency_count = 0;
+  int words_taken = 0;
+  int closing_taken = 0;
+
+  task automatic check_word(input logic [63:0] word);
+    int index;
+
+    words_taken++;
+    if (exp_res.size() == 0) begin
+      fail($sformatf("unexpected result word %h", word));
+      return;
+    end
+    index = exp_res.pop_front();
+    if (word !== res_mem[index])
+      fail($sformatf("result word %0d: got %h, expected %h", index, word, res_mem[index]));
+    if (res_mem[index][63]) begin
+      closing_taken++;
+      closed_since_reset++;
+      open_bursts--;
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    int latency;
+
+    if (res_pending && res_pending_pin && rst_core_n) begin
+      if (res_valid !== 1'b1)
+        fail("res_valid withdrawn before the transfer");
+      else if (res_data !== res_pending_data)
+        fail($sformatf("res_data changed from %h to %h before the transfer", res_pending_data, res_data));
+    end
+
+    // latency counts to the first cycle that a result word is presented
+    if (res_valid === 1'b1 && !res_pending && rst_core_n && res_data[63] == 1'b0 && latency_start.size() > 0) begin
+      latency = core_cycle - latency_start.pop_front();
+      latency_count++;
+      if (latency > latency_worst)
+        latency_worst = latency;
+      if (latency_bound_on && latency > LATENCY_BOUND)
+        fail($sformatf("result %h presented %0d cycles after its last FFT beat", res_data, latency));
+    end
+
+    if (res_valid === 1'b1 && res_ready) begin
+      if (rst_core_n)
+        check_word(res_data);
+      res_pending = 0;
+    end else begin
+      res_pending = (res_valid === 1'b1);
+    end
+    res_pending_data = res_data;
+    res_pending_pin = rst_core_n;
+    res_ready <= !res_hold && ($urandom_range(99) < res_ready_percent);
+  end
+
+  // Port rules around core resets, and no unknowns once the bench is armed
+  int core_low_edges = 0;
+  int core_high_edges = 100;
+  bit ready_seen = 1;
+  bit cap_transfer_before = 0;
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_low_edges++;
+      core_high_edges = 0;
+      ready_seen = 0;
+    end else begin
+      core_low_edges = 0;
+      if (core_high_edges < 100)
+        core_high_edges++;
+    end
+
+    // Transfers may still happen in the first three cycles after the pin falls.
+    if (core_low_edges >= 5) begin
+      if (cap_tready !== 1'b0 || fft_ready !== 1'b0 || cand_valid !== 1'b0 || res_valid !== 1'b0)
+        fail($sformatf("core reset: cap_tready %b fft_ready %b cand_valid %b res_valid %b, all must be low",
+                       cap_tready, fft_ready, cand_valid, res_valid));
+    end
+
+    // cap_tready must come up within four cycles of the release
+    if (rst_core_n && core_high_edges <= 5 && cap_tready === 1'b1)
+      ready_seen = 1;
+    if (armed && rst_core_n && core_high_edges == 5 && !ready_seen)
+      fail("cap_tready still low four cycles after rst_core_n rose");
+
+    if (cap_transfer_before && cap_tready !== 1'b0)
+      fail("cap_tready high in the cycle after a capture transfer");
+    cap_transfer_before = cap_tvalid && cap_tready === 1'b1;
+
+    if (armed) begin
+      if ($isunknown({cap_tready, fft_ready, cand_valid, res_valid, pt_out_valid}))
+        fail($sformatf("unknown control output: cap_tready %b fft_ready %b cand_valid %b res_valid %b pt_out_valid %b",
+                       cap_tready, fft_ready, cand_valid, res_valid, pt_out_valid));
+      if (cand_valid === 1'b1 && $isunknown(cand_data))
+        fail($sformatf("unknown bits in cand_data %h", cand_data));
+      if (res_valid === 1'b1 && $isunknown(res_data))
+        fail($sformatf("unknown bits in res_data %h", res_data));
+    end
+  end
+
+  // ring_busy must be high once three ring cycles have passed since either reset pin fell
+  int ring_core_low_edges = 0;
+  int ring_ring_low_edges = 0;
+
+  always @(posedge clk_ring) begin
+    ring_core_low_edges = rst_core_n ? 0 : ring_core_low_edges + 1;
+    ring_ring_low_edges = rst_ring_n ? 0 : ring_ring_low_edges + 1;
+    if ((ring_core_low_edges >= 5 || ring_ring_low_edges >= 5) && ring_busy !== 1'b1)
+      fail($sformatf("ring_busy %b while a reset pin has been low for %0d and %0d ring edges", ring_busy,
+                     ring_core_low_edges, ring_ring_low_edges));
+    if (armed && $isunknown({ring_busy, ring_so}))
+      fail($sformatf("unknown ring output: ring_busy %b ring_so %b", ring_busy, ring_so));
+  end
+
+  // Scenario helpers
+  task automatic core_wait(input int cycles);
+    repeat (cycles) @(posedge clk_core);
+    #(0.05);
+  endtask
+
+  task automatic ring_wait(input int cycles);
+    repeat (cycles) @(negedge clk_ring);
+  endtask
+
+  // Step off both clocks' edges, so that a pin never changes in the time step of an edge.
+  task automatic clear_of_edges();
+    realtime now;
+    realtime distance;
+    bit near;
+
+    forever begin
+      now = $realtime;
+      near = 0;
+      distance = now - last_core_rise;
+      if (distance < 0.03 || core_period_ns - distance < 0.03)
+        near = 1;
+      distance = now - last_ring_rise;
+      if (distance < 0.03 || ring_period_ns - distance < 0.03)
+        near = 1;
+      if (!near)
+        break;
+      #(0.05);
+    end
+  endtask
+
+  function automatic real reset_hold_ns();
+    return (8.0 * ring_period_ns > MIN_RESET_NS) ? 8.0 * ring_period_ns : MIN_RESET_NS;
+  endfunction
+
+  task automatic pins_down(input bit core, input bit ring);
+    clear_of_edges();
+    if (core) begin
+      rst_core_n = 1'b0;
+      core_reset_begin();
+    end
+    if (ring) begin
+      rst_ring_n = 1'b0;
+      preshifted_image = NO_IMAGE;
+    end
+  endtask
+
+  task automatic pins_up(input bit core, input bit ring);
+    clear_of_edges();
+    if (core)
+      rst_core_n = 1'b1;
+    if (ring)
+      rst_ring_n = 1'b1;
+  endtask
+
+  // Both pins are low for the minimum length: eight ring cycles, 80 ns at the ring's own period.
+  task automatic pulse_reset(input bit core, input bit ring);
+    pins_down(core, ring);
+    #(reset_hold_ns());
+    pins_up(core, ring);
+  endtask
+
+  task automatic wait_source_idle(input int limit);
+    int start;
+    start = core_cycle;
+    while (!source_idle()) begin
+      if (core_cycle - start > limit) begin
+        fail($sformatf("capture source still busy after %0d cycles", limit));
+        finish_run();
+      end
+      core_wait(1);
+    end
+  endtask
+
+  // Everything sent has come back
+  task automatic wait_drained(input int limit);
+    int start;
+    start = core_cycle;
+    while (!source_idle() || exp_res.size() > 0 || !fft_idle() || res_valid === 1'b1) begin
+      if (core_cycle - start > limit) begin
+        fail($sformatf("%0d result words and %0d requests still expected after %0d cycles", exp_res.size(),
+                       exp_req.size(), limit));
+        finish_run();
+      end
+      core_wait(1);
+    end
+    core_wait(20);
+  endtask
+
+  // Register ring host. It samples ring_busy and ring_so and drives the ring inputs at the falling
+  // edge of clk_ring, so each decision holds for the rising edge that follows.
+  int handshake_edges = 0;
+
+  // Shifts while ring_busy is low; an edge with ring_busy high moves nothing and is not counted.
+  task automatic ring_transfer(input logic [RING_BITS-1:0] bits_in, input int count,
+                               output logic [RING_BITS-1:0] bits_out);
+    int done;
+    int idle_edges;
+
+    bits_out = '0;
+    done = 0;
+    idle_edges = 0;
+    forever begin
+      @(negedge clk_ring);
+      if (done == count) begin
+        ring_shift = 1'b0;
+        break;
+      end
+      ring_si = bits_in[done];
+      ring_shift = 1'b1;
+      if (ring_busy === 1'b0) begin
+        bits_out[done] = ring_so;
+        done++;
+        idle_edges = 0;
+      end else begin
+        idle_edges++;
+        if (idle_edges > 5000) begin
+          fail("ring_busy stayed high for 5000 ring cycles during a shift");
+          finish_run();
+        end
+      end
+    end
+  endtask
+
+  task automatic ring_shift_in(input logic [RING_BITS-1:0] bits_in, input int count);
+    logic [RING_BITS-1:0] ignored;
+    ring_transfer(bits_in, count, ignored);
+  endtask
+
+  // Raises update or capture, waits for a ring edge that starts it, then for ring_busy to fall.
+  task automatic ring_operation(input bit update, input bit check_rise);
+    raise_operation(update);
+    ring_start_and_finish(check_rise);
+  endtask
+
+  task automatic raise_operation(input bit update);
+    @(negedge clk_ring);
+    if (update)
+      ring_update = 1'b1;
+    else
+      ring_capture = 1'b1;
+  endtask
+
+  // With busy_noise set, the host also shifts and raises both operations while ring_busy is high,
+  // all of which the ring must ignore.
+  bit busy_noise = 0;
+
+  // Returns once the rising edge that starts the raised operation has passed.
+  task automatic ring_wait_start();
+    int edges;
+
+    edges = 0;
+    while (ring_busy !== 1'b0) begin
+      if (busy_noise) begin
+        ring_shift = 1'b1;
+        ring_si = 1'($urandom);
+      end
+      @(negedge clk_ring);
+      ring_shift = 1'b0;
+      edges++;
+      if (edges > 5000) begin
+        fail("ring_busy stayed high for 5000 ring cycles before an operation");
+        finish_run();
+      end
+    end
+    @(negedge clk_ring);
+    ring_update = 1'b0;
+    ring_capture = 1'b0;
+  endtask
+
+  task automatic ring_start_and_finish(input bit check_rise);
+    int edges;
+
+    ring_wait_start();
+    if (check_rise && ring_busy !== 1'b1)
+      fail("ring_busy did not rise at the edge after an update or capture started");
+    edges = 1;
+    while (ring_busy !== 1'b0) begin
+      if (busy_noise) begin
+        ring_shift = 1'b1;
+        ring_si = 1'($urandom);
+        ring_update = 1'($urandom);
+        ring_capture = 1'($urandom);
+      end
+      @(negedge clk_ring);
+      ring_shift = 1'b0;
+      ring_update = 1'b0;
+      ring_capture = 1'b0;
+      edges++;
+      if (edges > 5000) begin
+        fail("ring_busy stayed high for 5000 ring cycles after an operation started");
+        finish_run();
+      end
+    end
+    handshake_edges = edges;
+  endtask
+
+  // Starts an update and returns at the rising edge that started it.
+  task automatic start_update(output realtime start_time);
+    raise_operation(1);
+    while (ring_busy !== 1'b0)
+      @(negedge clk_ring);
+    @(posedge clk_ring);
+    start_time = $realtime;
+    fork
+      begin
+        @(negedge clk_ring);
+        ring_update = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic wait_ring_idle();
+    int edges;
+    edges = 0;
+    do begin
+      @(negedge clk_ring);
+      edges++;
+      if (edges > 5000) begin
+        fail("ring_busy stayed high for 5000 ring cycles");
+        finish_run();
+      end
+    end while (ring_busy !== 1'b0);
+  endtask
+
+  task automatic apply_bits(input logic [RING_BITS-1:0] image);
+    ring_shift_in(image, RING_BITS);
+    ring_operation(1, 1);
+  endtask
+
+  task automatic apply_image(input int image);
+    apply_bits(cfg_mem[image][RING_BITS-1:0]);
+    applied_image = image;
+    preshifted_image = NO_IMAGE;
+  endtask
+
+  // Capture, then shift the captured chain out while the next image goes in.
+  task automatic read_ring(input int count, input logic [RING_BITS-1:0] next_in,
+                           output logic [RING_BITS-1:0] captured);
+    preshifted_image = NO_IMAGE;
+    ring_operation(0, 1);
+    ring_transfer(next_in, count, captured);
+  endtask
+
+  // Reference words: 72 shifts put address, data and the write bit at the far end of the chain.
+  task automatic write_reference(input int address, input logic [63:0] word);
+    logic [RING_BITS-1:0] image;
+    image = '0;
+    image[325] = 1'b1;
+    image[332:326] = 7'(address);
+    image[396:333] = word;
+    ring_shift_in(image >> 325, 72);
+    ring_operation(1, 1);
+    ref_word[address] = word;
+    ref_known[address] = 1;
+  endtask
+
+  task automatic load_references();
+    for (int i = 0; i < ref_count; i++)
+      write_reference(int'(ref_mem[i][70:64]), ref_mem[i][63:0]);
+  endtask
+
+  task automatic start_preshift(input int image);
+    preshift_running = 1;
+    preshifted_image = NO_IMAGE;
+    fork
+      begin
+        automatic int shifted = image;
+        ring_shift_in(cfg_mem[shifted][RING_BITS-1:0], RING_BITS);
+        preshifted_image = shifted;
+        preshift_running = 0;
+      end
+    join_none
+  endtask
+
+  function automatic int image_needed(input int b);
+    if (burst_image[b] != NO_IMAGE)
+      return burst_image[b];
+    if (effective_image[b] != applied_image)
+      return effective_image[b];
+    return NO_IMAGE;
+  endfunction
+
+  // The update goes in right after the previous burst's last beat, while that burst is still scored.
+  task automatic play(input int b);
+    int image;
+
+    image = image_needed(b);
+    if (image != NO_IMAGE) begin
+      wait_source_idle(400000);
+      while (preshift_running)
+        ring_wait(1);
+      if (preshifted_image == image) begin
+        ring_operation(1, 1);
+        applied_image = image;
+        preshifted_image = NO_IMAGE;
+      end else begin
+        apply_image(image);
+      end
+    end
+    segments.push_back('{b, 0});
+  endtask
+
+  task automatic play_range(input int first, input int last);
+    int next_image;
+
+    for (int b = first; b <= last; b++) begin
+      play(b);
+      if (b < last) begin
+        next_image = image_needed(b + 1);
+        if (next_image != NO_IMAGE)
+          start_preshift(next_image);
+      end
+    end
+  endtask
+
+  // Status
+  typedef struct {
+    int bursts_closed;
+    int fft_dropped;
+    int transform_max;
+    int pass_count;
+    longint pass_span;
+    bit idle;
+    bit flushed;
+  } status_t;
+
+  function automatic status_t decode_status(input logic [RING_BITS-1:0] chain);
+    status_t status;
+    status.bursts_closed = int'(chain[15:0]);
+    status.fft_dropped = int'(chain[23:16]);
+    status.transform_max = int'(chain[31:24]);
+    status.pass_count = int'(chain[51:32]);
+    status.pass_span = longint'(chain[83:52]);
+    status.idle = chain[84];
+    status.flushed = chain[85];
+    return status;
+  endfunction
+
+  function automatic int saturate(input int value, input int top);
+    return (value > top) ? top : value;
+  endfunction
+
+  // Configuration fields and the reference word as a capture must show them
+  function automatic bit readback_matches(input logic [RING_BITS-1:0] chain, input logic [RING_BITS-1:0] image);
+    logic [RING_BITS-1:0] expected;
+    expected = image;
+    expected[325] = 1'b0;
+    if (chain[332:96] !== expected[332:96])
+      return 0;
+    if (ref_known[image[332:326]] && chain[396:333] !== ref_word[image[332:326]])
+      return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [RING_BITS-1:0] current_image();
+    if (applied_image >= 0)
+      return cfg_mem[applied_image][RING_BITS-1:0];
+    return '0;
+  endfunction
+
+  // End-of-run status: counters against what the ports saw
+  task automatic check_status(output status_t status);
+    logic [RING_BITS-1:0] chain;
+    int dropped;
+
+    read_ring(RING_BITS, '0, chain);
+    status = decode_status(chain);
+    dropped = beats_since_release - live_beats_since_release - (flush_beats_since_release > 0 ? 1 : 0);
+
+    if (status.bursts_closed != closed_since_reset % 65536)
+      fail($sformatf("status bursts_closed %0d, %0d closing words seen", status.bursts_closed, closed_since_reset));
+    if (status.fft_dropped != saturate(dropped, 255) && status.fft_dropped != saturate(dropped + 1, 255))
+      fail($sformatf("status fft_dropped %0d, %0d beats dropped at the ports", status.fft_dropped, dropped));
+    if (!status.idle)
+      fail("status idle is 0 with every burst closed");
+    if (!status.flushed)
+      fail("status flushed is 0 after the flush response");
+    if (status.transform_max > TRANSFORM_BOUND)
+      fail($sformatf("status transform_max %0d cycles", status.transform_max));
+    if (candidates_since_reset > 0 && status.transform_max == 0)
+      fail("status transform_max is 0 after decoded candidates");
+    if (applied_image != OTHER_IMAGE && !readback_matches(chain, current_image()))
+      fail($sformatf("configuration read back %h, expected %h", chain[396:96], current_image() >> 96));
+  endtask
+
+  task automatic print_figures(input string suffix, input status_t status, input bit bounded_by_ingest);
+    real lane_offset;
+    real bound;
+    int lanes;
+
+    if (status.pass_count < 2) begin
+      fail($sformatf("status pass_count %0d is too small for a rate", status.pass_count));
+      return;
+    end
+    lane_offset = real'(status.pass_span) / real'(status.pass_count - 1);
+    $display("FIGURE lane_offset_cycles%s %0.3f", suffix, lane_offset);
+    $display("FIGURE candidate_latency_cycles%s %0d", suffix, latency_worst);
+    $display("FIGURE transform_cycles%s %0d", suffix, status.transform_max);
+
+    // At one beat every 2.5 cycles more than 12 lanes wait for ingest, so the bound follows the lane count.
+    bound = 32.0;
+    if (bounded_by_ingest) begin
+      lanes = 0;
+      for (int b = 0; b < burst_count; b++)
+        lanes += (burst_beats[b] > 256) ? burst_beats[b] - 256 : 0;
+      lanes = (lanes + status.pass_count / 2) / status.pass_count;
+      if (2.5 * lanes > bound)
+        bound = 2.5 * lanes;
+    end
+    if (lane_offset > bound)
+      fail($sformatf("lane_offset_cycles%s %0.3f above %0.1f", suffix, lane_offset, bound));
+    if (latency_count == 0)
+      fail("no candidate latency was measured");
+    if (latency_worst > LATENCY_BOUND)
+      fail($sformatf("candidate_latency_cycles%s %0d above %0d", suffix, latency_worst, LATENCY_BOUND));
+    if (status.transform_max > TRANSFORM_BOUND)
+      fail($sformatf("transform_cycles%s %0d above %0d", suffix, status.transform_max, TRANSFORM_BOUND));
+  endtask
+
+  // Start of every run: both resets, references, then the ring clock at its own period
+  task automatic boot(input real boot_ring_ns);
+    ring_period_ns = boot_ring_ns;
+    core_reset_begin();
+    #(reset_hold_ns());
+    pins_up(1, 1);
+    core_wait(8);
+    armed = 1;
+    load_references();
+    ring_period_ns = RING_NS;
+    ring_wait(2);
+  endtask
+
+  task automatic run_case(input string name, input int limit);
+    cycle_limit = limit;
+    load_case(name);
+  endtask
+
+  // Runs
+
+  task automatic test_workload(input string suffix, input int mode, input real boot_ring_ns);
+    status_t status;
+
+    run_case("workload", 600000);
+    src_mode = mode;
+    fft_latency_min = 2;
+    fft_latency_max = 2;
+    boot(boot_ring_ns);
+    play_range(0, burst_count - 1);
+    wait_drained(300000);
+    check_status(status);
+    print_figures(suffix, status, mode == SOURCE_RATE25);
+  endtask
+
+  task automatic test_plain(input string name, input bit random_pressure, input int limit);
+    status_t status;
+
+    run_case(name, limit);
+    if (random_pressure) begin
+      src_mode = SOURCE_RANDOM;
+      cand_ready_percent = 60;
+      res_ready_percent = 60;
+      fft_gap_percent = 25;
+      fft_latency_min = 0;
+      fft_latency_max = 40;
+      latency_bound_on = 0;
+    end
+    boot(BOOT_RING_NS);
+    play_range(0, burst_count - 1);
+    wait_drained(limit);
+    check_status(status);
+  endtask
+
+  // Bursts of the short case used where a run needs traffic or a normal burst
+  localparam int SHORT_SMALL = 4;
+  localparam int SHORT_TWELVE = 8;
+  localparam int SHORT_MIDDLE = 10;
+  localparam int SHORT_LONG = 12;
+
+  bit trigger = 0;
+
+  // Waits until the source is inside burst b with at least the given beats and a candidate response is on the FFT port.
+  task automatic wait_mid_traffic(input int b, input int beats, input bit with_response);
+    int start;
+    start = core_cycle;
+    forever begin
+      if (src_active && src_burst == b && src_beat >= beats
+          && (!with_response || (fft_presenting && job_live(fft_job) && fft_beat > 0)))
+        break;
+      if (core_cycle - start > 40000) begin
+        fail($sformatf("no point with burst %0d in the source and a response on the FFT port", b));
+        finish_run();
+      end
+      core_wait(1);
+    end
+  endtask
+
+  task automatic test_fft_reset();
+    status_t status;
+    int start;
+
+    run_case("short", 260000);
+    fft_latency_min = 2;
+    fft_latency_max = 4;
+    boot(BOOT_RING_NS);
+
+    // Core reset in the middle of a candidate response
+    play(SHORT_TWELVE);
+    start = core_cycle;
+    while (!(fft_presenting && job_live(fft_job) && fft_beat >= 100)) begin
+      if (core_cycle - start > 30000) begin
+        fail("no candidate response reached its 100th beat");
+        finish_run();
+      end
+      core_wait(1);
+    end
+    pulse_reset(1, 0);
+
+    // An answer with no request outstanding, and a flush response that nobody awaits
+    start = core_cycle;
+    while (!(flush_requested && flush_answered && fft_idle())) begin
+      if (core_cycle - start > 5000) begin
+        fail("no flush handshake after the core reset");
+        finish_run();
+      end
+      core_wait(1);
+    end
+    check_status(status);
+    inject_response(2'b01, RESPONSE_BEATS);
+    inject_response(2'b10, 1);
+    inject_response(2'b00, 17);
+    wait_drained(5000);
+    check_status(status);
+
+    // Two core resets in quick succession with a stale response in flight
+    play(SHORT_MIDDLE);
+    fft_latency_min = 300;
+    fft_latency_max = 300;
+    start = core_cycle;
+    while (!(fft_active && job_live(fft_job))) begin
+      if (core_cycle - start > 30000) begin
+        fail("no candidate request reached the FFT");
+        finish_run();
+      end
+      core_wait(1);
+    end
+    core_wait(100);
+    pulse_reset(1, 0);
+    start = core_cycle;
+    while (!flush_requested && core_cycle - start < 40)
+      core_wait(1);
+    core_wait(3);
+    flush_delay = 9000;
+    pulse_reset(1, 0);
+    fft_latency_min = 2;
+    fft_latency_max = 4;
+
+    // Normal traffic decodes exactly; its requests wait for the late flush response.
+    play(SHORT_SMALL);
+    play(SHORT_MIDDLE);
+    wait_drained(60000);
+    flush_delay = 0;
+    check_status(status);
+  endtask
+
+  // Random configuration with a loaded reference address
+  function automatic logic [RING_BITS-1:0] random_image();
+    logic [415:0] bits;
+    logic [RING_BITS-1:0] image;
+    int address;
+    for (int w = 0; w < 13; w++)
+      bits[32 * w +: 32] = $urandom;
+    image = bits[RING_BITS-1:0];
+    image[95:0] = '0;
+    image[325] = 1'b0;
+    address = $urandom_range(127);
+    while (!ref_known[address])
+      address = $urandom_range(127);
+    image[332:326] = 7'(address);
+    return image;
+  endfunction
+
+  task automatic expect_readback(input string what, input logic [RING_BITS-1:0] chain,
+                                 input logic [RING_BITS-1:0] image);
+    if (!readback_matches(chain, image))
+      fail($sformatf("%s: read back %h, expected %h", what, chain[396:96], image[396:96]));
+  endtask
+
+  task automatic test_ring_reset();
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] next_image;
+    logic [RING_BITS-1:0] chain;
+    logic [RING_BITS-1:0] zero_image;
+    int update_edges;
+    realtime start_time;
+    realtime fall_time;
+    realtime low_time;
+    real delay_ns;
+    bit strict;
+    status_t status;
+
+    run_case("short", 400000);
+    boot(BOOT_RING_NS);
+    busy_noise = 1;
+    zero_image = '0;
+
+    // Plain update and capture, and the handshake length
+    image = random_image();
+    apply_bits(image);
+    update_edges = handshake_edges;
+    next_image = random_image();
+    read_ring(RING_BITS, next_image, chain);
+    expect_readback("plain update", chain, image);
+    applied_image = OTHER_IMAGE;
+
+    // Update raised during a core reset
+    image = next_image;
+    pins_down(1, 0);
+    ring_wait(5);
+    raise_operation(1);
+    #(reset_hold_ns());
+    pins_up(1, 0);
+    ring_start_and_finish(0);
+    next_image = random_image();
+    read_ring(RING_BITS, next_image, chain);
+    expect_readback("update during a core reset", chain, image);
+
+    // Capture raised during a core reset shows the registers as reset
+    pins_down(1, 0);
+    ring_wait(5);
+    raise_operation(0);
+    #(reset_hold_ns());
+    pins_up(1, 0);
+    ring_start_and_finish(0);
+    ring_transfer(next_image, RING_BITS, chain);
+    expect_readback("capture during a core reset", chain, zero_image);
+    if (chain[84] !== 1'b1 || chain[15:0] !== 16'h0 || chain[51:32] !== 20'h0)
+      fail($sformatf("capture during a core reset: status %h is not the reset state", chain[95:0]));
+
+    // Update raised during a ring reset copies the cleared chain
+    image = next_image;
+    apply_bits(random_image());
+    ring_shift_in(image, RING_BITS);
+    pins_down(0, 1);
+    ring_wait(5);
+    raise_operation(1);
+    #(reset_hold_ns());
+    pins_up(0, 1);
+    ring_start_and_finish(0);
+    next_image = random_image();
+    read_ring(RING_BITS, next_image, chain);
+    expect_readback("update during a ring reset", chain, zero_image);
+
+    // Capture raised during a ring reset
+    image = next_image;
+    ring_operation(1, 1);
+    pins_down(0, 1);
+    ring_wait(5);
+    raise_operation(0);
+    #(reset_hold_ns());
+    pins_up(0, 1);
+    ring_start_and_finish(0);
+    next_image = random_image();
+    ring_transfer(next_image, RING_BITS, chain);
+    expect_readback("capture during a ring reset", chain, image);
+
+    // Core reset in each ring cycle of an update handshake
+    for (int k = 0; k <= update_edges + 1; k++) begin
+      image = next_image;
+      start_update(start_time);
+      delay_ns = k * ring_period_ns + 0.37 + (k * 3.7 - $floor(k * 3.7 / ring_period_ns) * ring_period_ns);
+      low_time = 0.0;
+      fork
+        begin
+          #(start_time + delay_ns - $realtime);
+          pins_down(1, 0);
+          fall_time = $realtime;
+          #(reset_hold_ns());
+          pins_up(1, 0);
+        end
+        begin
+          do
+            @(negedge clk_ring);
+          while (ring_busy !== 1'b0);
+          low_time = $realtime;
+        end
+      join
+      wait_ring_idle();
+      next_image = random_image();
+      read_ring(RING_BITS, next_image, chain);
+      strict = fall_time - start_time <= (update_edges - 4) * ring_period_ns;
+      if (low_time < fall_time) begin
+        expect_readback($sformatf("core reset %0.2f ns after a finished update", fall_time - start_time), chain,
+                        zero_image);
+      end else if (strict) begin
+        expect_readback($sformatf("core reset %0.2f ns into an update", fall_time - start_time), chain, image);
+      end else if (!readback_matches(chain, image) && !readback_matches(chain, zero_image)) begin
+        fail($sformatf("core reset %0.2f ns into an update: read back %h, neither the image nor the reset state",
+                       fall_time - start_time, chain[396:96]));
+      end
+    end
+
+    // Ring reset in each ring cycle of an update handshake, and a capture from the first cycle after it
+    for (int k = 0; k <= update_edges + 1; k++) begin
+      image = next_image;
+      start_update(start_time);
+      delay_ns = k * ring_period_ns + 0.37 + (k * 3.7 - $floor(k * 3.7 / ring_period_ns) * ring_period_ns);
+      #(start_time + delay_ns - $realtime);
+      pulse_reset(0, 1);
+      ring_capture = 1'b1;
+      ring_start_and_finish(0);
+      next_image = random_image();
+      ring_transfer(next_image, RING_BITS, chain);
+      expect_readback($sformatf("ring reset %0.2f ns into an update", delay_ns), chain, image);
+    end
+
+    // Normal burst with the case's own settings
+    applied_image = OTHER_IMAGE;
+    play(SHORT_SMALL);
+    wait_drained(30000);
+    check_status(status);
+  endtask
+
+  task automatic test_cand_stall();
+    status_t status;
+    int first_done;
+
+    run_case("short", 200000);
+    boot(BOOT_RING_NS);
+
+    // Candidate requests held across bursts until the source is blocked
+    cand_hold = 1;
+    first_done = segments_done;
+    play_range(SHORT_SMALL, SHORT_TWELVE);
+    wait_source_stuck(3000, 60000);
+    if (segments_done - first_done < 3)
+      fail($sformatf("only %0d bursts finished while cand_ready was low", segments_done - first_done));
+    if (requests_taken != 0)
+      fail("candidate request taken while cand_ready was low");
+    cand_hold = 0;
+    wait_drained(100000);
+
+    // Result words held across bursts
+    res_hold = 1;
+    latency_bound_on = 0;
+    first_done = segments_done;
+    play_range(SHORT_SMALL, SHORT_TWELVE);
+    wait_source_stuck(3000, 60000);
+    if (segments_done - first_done < 3)
+      fail($sformatf("only %0d bursts finished while res_ready was low", segments_done - first_done));
+    res_hold = 0;
+    wait_drained(100000);
+    check_status(status);
+  endtask
+
+  // Ring operation that a ring reset may cut; what it reads is not used.
+  bit background_done = 0;
+
+  task automatic background_read();
+    background_done = 0;
+    fork
+      begin
+        logic [RING_BITS-1:0] ignored;
+        ring_operation(0, 0);
+        ring_transfer('0, RING_BITS, ignored);
+        background_done = 1;
+      end
+    join_none
+  endtask
+
+  task automatic test_resets();
+    status_t status;
+    logic [RING_BITS-1:0] chain;
+    realtime ring_fall;
+    realtime core_fall;
+
+    run_case("short", 300000);
+    fft_latency_min = 2;
+    fft_latency_max = 6;
+    boot(BOOT_RING_NS);
+    busy_noise = 1;
+
+    // Core reset alone in mid-traffic; the tail goes on from the first cycle after it
+    play(SHORT_LONG);
+    play(SHORT_MIDDLE);
+    wait_mid_traffic(SHORT_MIDDLE, 300, 1);
+    pulse_reset(1, 0);
+    play(SHORT_SMALL);
+    play(SHORT_MIDDLE);
+    wait_drained(60000);
+
+    // Ring reset alone in mid-traffic and in the middle of a read; traffic must not notice
+    play(SHORT_LONG);
+    play(SHORT_MIDDLE);
+    wait_mid_traffic(SHORT_MIDDLE, 300, 1);
+    background_read();
+    ring_wait(150);
+    pulse_reset(0, 1);
+    while (!background_done)
+      ring_wait(1);
+    read_ring(RING_BITS, '0, chain);
+    expect_readback("after a ring reset", chain, current_image());
+    wait_drained(60000);
+    play(SHORT_SMALL);
+    wait_drained(30000);
+
+    // Both resets together in mid-traffic, a capture raised from the first cycle after them
+    play(SHORT_LONG);
+    play(SHORT_MIDDLE);
+    wait_mid_traffic(SHORT_MIDDLE, 300, 1);
+    pulse_reset(1, 1);
+    ring_capture = 1'b1;
+    ring_start_and_finish(0);
+    ring_transfer('0, RING_BITS, chain);
+    expect_readback("after both resets", chain, '0);
+    play(SHORT_SMALL);
+    play(SHORT_MIDDLE);
+    wait_drained(60000);
+
+    // Overlapping resets, the ring's first
+    play(SHORT_LONG);
+    wait_mid_traffic(SHORT_LONG, 1000, 0);
+    pins_down(0, 1);
+    ring_fall = $realtime;
+    ring_wait(3);
+    pins_down(1, 0);
+    core_fall = $realtime;
+    #(ring_fall + reset_hold_ns() - $realtime);
+    pins_up(0, 1);
+    #(core_fall + reset_hold_ns() - $realtime);
+    pins_up(1, 0);
+    play(SHORT_SMALL);
+    wait_drained(60000);
+    check_status(status);
+  endtask
+
+  task automatic test_reset_tail();
+    status_t status;
+    int start;
+
+    run_case("reset_tail", 150000);
+    boot(BOOT_RING_NS);
+    play(0);
+    start = core_cycle;
+    while (!(src_active && src_burst == 0 && src_beat >= burst_beats[0] / 2)) begin
+      if (core_cycle - start > 20000) begin
+        fail("burst 0 did not reach its middle");
+        finish_run();
+      end
+      core_wait(1);
+    end
+    pulse_reset(1, 0);
+    play_range(1, burst_count - 1);
+    wait_drained(100000);
+    check_status(status);
+  endtask
+
+  task automatic test_random();
+    status_t status;
+    int seed;
+
+    if ($value$plusargs("seed=%d", seed))
+      void'($urandom(seed));
+    run_case("random", 400000);
+    src_mode = SOURCE_RANDOM;
+    cand_ready_percent = 50 + $urandom_range(40);
+    res_ready_percent = 50 + $urandom_range(40);
+    fft_gap_percent = $urandom_range(30);
+    fft_latency_min = 0;
+    fft_latency_max = 300;
+    latency_bound_on = 0;
+    boot(BOOT_RING_NS);
+    play_range(0, burst_count - 1);
+    wait_drained(300000);
+    check_status(status);
+  endtask
+
+  // Run selection
+  initial begin
+    if ($value$plusargs("cases=%s", case_root))
+      ;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      fail("no +test given");
+      finish_run();
+    end
+    #(0.01);
+
+    case (test_name)
+      "workload":
+        test_workload("", SOURCE_FULL, RING_NS);
+      "rate25":
+        test_workload("_rate25", SOURCE_RATE25, BOOT_RING_NS);
+      "short":
+        test_plain("short", 1, 120000);
+      "extreme":
+        test_plain("extreme", 0, 100000);
+      "cfg2":
+        test_plain("cfg2", 0, 100000);
+      "fft_reset":
+        test_fft_reset();
+      "ring_reset":
+        test_ring_reset();
+      "cand_stall":
+        test_cand_stall();
+      "resets":
+        test_resets();
+      "reset_tail":
+        test_reset_tail();
+      "random":
+        test_random();
+      default: begin
+        fail($sformatf("unknown test %s", test_name));
+      end
+    endcase
+
+    if (pt_checked == 0)
+      fail("pass-through was never checked");
+    finish_run();
+  end
+
+endmodule
