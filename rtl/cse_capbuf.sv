@@ -35,7 +35,7 @@ module cse_capbuf #(
   output logic [38:0]  run_desc,
   input  logic         run_allow,
   input  logic         run_allow_first,
-  output logic         buffer_busy,
+  output logic         cap_busy,
 
   output logic         head_valid,
   output logic [1:0]   head_slot,
@@ -401,7 +401,7 @@ module cse_capbuf #(
       run_start <= start_go;
   end
 
-  assign buffer_busy = fetch_ptr != alloc_ptr || running;
+  assign cap_busy = fetch_ptr != alloc_ptr || running;
 
   // SRAM ports
   logic         sram_ce [2];

@@ -20,7 +20,7 @@ module cse_correlator #(
   input  logic [38:0]         run_desc,
   output logic                run_allow,
   output logic                run_allow_first,
-  input  logic                buffer_busy,
+  input  logic                cap_busy,
 
   input  logic                head_valid,
   input  logic [1:0]          head_slot,
@@ -196,7 +196,7 @@ module cse_correlator #(
   logic        wdata_clk;
   logic        ref_q_clk;
 
-  assign grant    = ref_state == REF_IDLE && ref_req && !buffer_busy && !pass_busy;
+  assign grant    = ref_state == REF_IDLE && ref_req && !cap_busy && !pass_busy;
   assign ref_hold = grant || ref_state == REF_ACCESS || ref_state == REF_DATA;
 
   always_ff @(posedge clk) begin
