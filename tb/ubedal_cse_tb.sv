@@ -731,7 +731,7 @@ module ubedal_cse_tb;
       fail($sformatf("unknown ring output: ring_busy %b ring_so %b", ring_busy, ring_so));
   end
 
-  // Scenario helpers
+  // Run steps
   task automatic core_wait(input int cycles);
     repeat (cycles) @(posedge clk_core);
     #(0.05);
