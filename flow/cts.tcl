@@ -75,7 +75,7 @@ insert_buffer -net [$core_clock getName] -buffer_cell $root_buffer -location [li
 puts [format "cts: clk_core root at %.1f %.1f um" $root_x $root_y]
 
 # Trees
-clock_tree_synthesis -max_skew $max_skew -repair_clock_nets
+clock_tree_synthesis -max_skew $max_skew
 
 # SRAMs onto the register tree
 # A macro clock pin loads a leaf as much as twenty registers, so each SRAM gets
@@ -118,6 +118,11 @@ foreach entry $sram_clocks sinks $sram_neighbours {
 # corners, so that the scan shift paths get their hold repair too.
 source scripts/scenes.tcl
 estimate_parasitics -placement
+
+# Threshold flavours
+# At most 35% of the cells may be SLVT, and the placed design has taken its
+# share already. Repairs from here on use LVT and RVT cells only.
+set_dont_use {*_ASAP7_75t_SL}
 
 # Repair
 # SRAM inputs need 50 ps of hold at every corner, which the fast corner's

@@ -10,6 +10,11 @@ source scripts/scenes.tcl
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 
+# Threshold flavours
+# At most 35% of the cells may be SLVT, and the placed design has taken its
+# share already. Repairs from here on use LVT and RVT cells only.
+set_dont_use {*_ASAP7_75t_SL}
+
 # Capacity
 # M2 and M3 take most of the pin access, and the register-file cluster crowds
 # them, so they give up more of their tracks to the global router than the

@@ -27,6 +27,7 @@ foreach file [glob $constraints/*.sdc] {
 # From each clock port through buffers, inverters and clock gates down to the
 # register and macro clock pins, both sides of every cell on the way.
 set pins {}
+set sinks {}
 foreach port {clk_core clk_ring} {
   set nets [list [[$block findBTerm $port] getNet]]
   while {[llength $nets]} {
@@ -34,9 +35,13 @@ foreach port {clk_core clk_ring} {
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
-      lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      set name "[$inst getName]/[[$iterm getMTerm] getName]"
+      lappend pins $name
       set master [[$inst getMaster] getName]
-      if {[$inst findITerm SI] ne "NULL" || [[$inst getMaster] isBlock]} continue
+      if {[$inst findITerm SI] ne "NULL" || [[$inst getMaster] isBlock]} {
+        dict set sinks $name 1
+        continue
+      }
       if {[regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
@@ -61,6 +66,7 @@ set over 0
 foreach scene [lmap scene [sta::scenes] { $scene name }] {
   set worst 0
   set worst_pin ""
+  set worst_sink 0
   set scene_over 0
   foreach name $pins {
     with_output_to_variable text [list report_slews -scenes $scene -digits 2 [get_pins $name]]
@@ -69,6 +75,7 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
       exit 1
     }
     set slew [expr {max($rise, $fall)}]
+    if {[dict exists $sinks $name]} { set worst_sink [expr {max($worst_sink, $slew)}] }
     if {$slew > $worst} {
       set worst $slew
       set worst_pin $name
@@ -76,7 +83,8 @@ foreach scene [lmap scene [sta::scenes] { $scene name }] {
     if {$limit ne "" && $slew > $limit} { incr scene_over }
   }
   incr over $scene_over
-  puts $report [format "%-9s worst %6.1f ps at %s, %d over the limit" $scene $worst $worst_pin $scene_over]
+  puts $report [format "%-9s worst %6.1f ps at %s, %6.1f ps at a register or macro, %d over the limit" \
+    $scene $worst $worst_pin $worst_sink $scene_over]
 }
 puts $report [expr {$over ? "0 passed, 1 failed" : "1 passed, 0 failed"}]
 close $report
