@@ -73,6 +73,7 @@ module cse_dispatch (
   assign entry_offset   = entry_q[14:0];
 
   // Handshakes
+  logic next_slot_q;
   logic cand_transfer;
   logic ord_transfer;
   logic send_request;
@@ -86,7 +87,7 @@ module cse_dispatch (
   assign req_slot      = cand_data_q[28];
   assign req_nid2      = cand_data_q[16:15];
   assign ord_transfer  = ord_valid_q & ord_ready;
-  assign send_request  = (state_q == CHECK) & entry_valid & (|slot_free);
+  assign send_request  = (state_q == CHECK) & entry_valid & slot_free[next_slot_q];
   assign load_flush    = (state_q == FLUSH) & ~cand_valid_q;
 
   // Sequencer
@@ -163,6 +164,16 @@ module cse_dispatch (
     entry_q <= list_rd_data;
   end
 
+  // Slot order
+  // Slots are used alternately from slot 0 after each reset, so that the FFT
+  // and the host see one fixed order.
+  always_ff @(posedge clk) begin
+    if (rst)
+      next_slot_q <= 1'b0;
+    else if (req_issue)
+      next_slot_q <= ~next_slot_q;
+  end
+
   // Request register
   logic cand_clk;
 
@@ -186,7 +197,7 @@ module cse_dispatch (
     if (load_flush)
       cand_data_q <= {2'b10, 28'd0};
     else
-      cand_data_q <= {1'b0, ~slot_free[0], burst_number, context_id, index_q[3:2], entry_offset};
+      cand_data_q <= {1'b0, next_slot_q, burst_number, context_id, index_q[3:2], entry_offset};
   end
 
   assign cand_data = cand_data_q;
