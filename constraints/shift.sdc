@@ -19,18 +19,11 @@ source [file join [file dirname [info script]] environment.sdc]
 source /opt/signoff/sdc.tcl
 
 # Scan chains
-# Chains 0 to 14 hold clk_core flip-flops and chain 15 the clk_ring ones.
-set core_chains {0 1 2 3 4 5 6 7 8 9 10 11 12 13 14}
-set core_scan_in [get_ports [lmap chain $core_chains { format {scan_in[%d]} $chain }]]
-set core_scan_out [get_ports [lmap chain $core_chains { format {scan_out[%d]} $chain }]]
-set outside [at_mean_arrival clk_core]
-set_input_delay {*}$outside -max 4000 $core_scan_in
-set_input_delay {*}$outside -min 0 $core_scan_in
-set_output_delay {*}$outside -max 4000 $core_scan_out
-set_output_delay {*}$outside -min 0 $core_scan_out
+source [file join [file dirname [info script]] scan_ports.sdc]
 
 # Functional ports
 # They keep their functional budgets, which a 10 ns clock meets easily.
+set outside [at_mean_arrival clk_core]
 set capture_in [get_ports {cap_tdata[*] cap_tuser[*] cap_tid[*] cap_tlast cap_tvalid}]
 set_input_delay {*}$outside -max 333 $capture_in
 set_input_delay {*}$outside -min 0 $capture_in
@@ -54,12 +47,8 @@ set_output_delay {*}$outside -min 0 [get_ports {res_data[*] res_valid}]
 set_input_delay {*}$outside -max 296 [get_ports res_ready]
 set_input_delay {*}$outside -min 0 [get_ports res_ready]
 
-# Register ring and its chain
+# Register ring
 set outside [at_mean_arrival clk_ring]
-set_input_delay {*}$outside -max 4000 [get_ports {scan_in[15]}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$outside -max 4000 [get_ports {scan_out[15]}]
-set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 set ring_in [get_ports {ring_si ring_shift ring_update ring_capture}]
 set_input_delay {*}$outside -max 4000 $ring_in
 set_input_delay {*}$outside -min 0 $ring_in
