@@ -545,6 +545,8 @@ module cse_fht (
   end
 
   // A winner moves out long before the next candidate's first output
-  assert property (@(posedge clk) disable iff (rst) !(move && p2_valid));
+  // The check waits for a known reset, because the first edges of a four-state
+  // run come before the reset synchronizer has settled.
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(move && p2_valid));
 
 endmodule

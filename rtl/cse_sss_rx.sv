@@ -267,6 +267,6 @@ module cse_sss_rx (
   );
 
   // Reads and writes never share a cycle
-  assert property (@(posedge clk) disable iff (rst) !(sss_rd_en && store));
+  assert property (@(posedge clk) disable iff (rst !== 1'b0) !(sss_rd_en && store));
 
 endmodule
