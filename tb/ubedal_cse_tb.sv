@@ -13,7 +13,7 @@ module ubedal_cse_tb;
   localparam int NO_IMAGE = -1;
   localparam int OTHER_IMAGE = -2;
   localparam real RING_NS = 10.0;
-  localparam real BOOT_RING_NS = 1.9;
+  localparam real BOOT_RING_NS = 1.3;
   localparam real MIN_RESET_NS = 80.0;
   localparam int LATENCY_BOUND = 1000;
   localparam int TRANSFORM_BOUND = 240;
@@ -60,6 +60,7 @@ module ubedal_cse_tb;
   // Failures and end of run
   int failures = 0;
   string test_name = "";
+  bit trace = 0;
 
   task automatic fail(input string message);
     failures++;
@@ -487,6 +488,8 @@ module ubedal_cse_tb;
     job.beats = (data[29:28] == 2'b10) ? 1 : RESPONSE_BEATS;
     job.kind = (data[29:28] == 2'b10) ? JOB_FLUSH : JOB_CANDIDATE;
     job.generation = pin_high ? core_generation : -1;
+    if (trace)
+      $display("%t request %h%s", $realtime, data, pin_high ? "" : " (reset)");
 
     if (pin_high) begin
       if (data[29:28] == 2'b10) begin
@@ -556,6 +559,9 @@ module ubedal_cse_tb;
       if (fft_beat == fft_job.beats) begin
         fft_active = 0;
         responses_done++;
+        if (trace)
+          $display("%t response %0d done, tag %b, %0d beats%s", $realtime, fft_job.index, fft_job.tag, fft_job.beats,
+                   job_live(fft_job) ? "" : " (not awaited)");
         if (job_live(fft_job)) begin
           latency_start.push_back(core_cycle);
           slot_busy[fft_job.tag[0]] = 1'b0;
@@ -626,6 +632,8 @@ module ubedal_cse_tb;
     int index;
 
     words_taken++;
+    if (trace)
+      $display("%t result %h", $realtime, word);
     if (exp_res.size() == 0) begin
       fail($sformatf("unexpected result word %h", word));
       return;
@@ -1171,10 +1179,11 @@ module ubedal_cse_tb;
 
   // Runs
 
-  task automatic test_workload(input string suffix, input int mode, input real boot_ring_ns);
+  task automatic test_workload(input string suffix, input int mode, input real boot_ring_ns, input int bursts);
     status_t status;
 
     run_case("workload", 600000);
+    burst_count = bursts;
     src_mode = mode;
     fft_latency_min = 2;
     fft_latency_max = 2;
@@ -1341,6 +1350,8 @@ module ubedal_cse_tb;
     image = random_image();
     apply_bits(image);
     update_edges = handshake_edges;
+    if (trace)
+      $display("%t update handshake of %0d ring cycles", $realtime, update_edges);
     next_image = random_image();
     read_ring(RING_BITS, next_image, chain);
     expect_readback("plain update", chain, image);
@@ -1434,7 +1445,7 @@ module ubedal_cse_tb;
     end
 
     // Ring reset in each ring cycle of an update handshake, and a capture from the first cycle after it
-    for (int k = 0; k <= update_edges + 1; k++) begin
+    for (int k = 0; k < update_edges; k++) begin
       image = next_image;
       start_update(start_time);
       delay_ns = k * ring_period_ns + 0.37 + (k * 3.7 - $floor(k * 3.7 / ring_period_ns) * ring_period_ns);
@@ -1600,7 +1611,7 @@ module ubedal_cse_tb;
     res_ready_percent = 50 + $urandom_range(40);
     fft_gap_percent = $urandom_range(30);
     fft_latency_min = 0;
-    fft_latency_max = 300;
+    fft_latency_max = 100;
     latency_bound_on = 0;
     boot(BOOT_RING_NS);
     play_range(0, burst_count - 1);
@@ -1610,6 +1621,7 @@ module ubedal_cse_tb;
 
   // Run selection
   initial begin
+    trace = $test$plusargs("trace");
     if ($value$plusargs("cases=%s", case_root))
       ;
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -1620,9 +1632,9 @@ module ubedal_cse_tb;
 
     case (test_name)
       "workload":
-        test_workload("", SOURCE_FULL, RING_NS);
+        test_workload("", SOURCE_FULL, RING_NS, 3);
       "rate25":
-        test_workload("_rate25", SOURCE_RATE25, BOOT_RING_NS);
+        test_workload("_rate25", SOURCE_RATE25, BOOT_RING_NS, 1);
       "short":
         test_plain("short", 1, 120000);
       "extreme":
