@@ -60,8 +60,11 @@ set_output_delay {*}$outside -max 4000 [get_ports {ring_so ring_busy}]
 set_output_delay {*}$outside -min 0 [get_ports {ring_so ring_busy}]
 
 # Scan ports
-# scan_in reaches only scan inputs, which scan_en closes in this mode.
 source [file join [file dirname [info script]] scan_ports.sdc]
+# scan_in reaches only the scan inputs of the flip-flops, which scan_en closes
+# in this mode. The timer keeps their setup checks all the same, so the path is
+# cut here.
+set_false_path -from [get_ports {scan_in[*]}]
 # scan_out carries no defined value in functional mode, so the last flip-flop
 # of each chain is not held to the shift budget at the core clock.
 set_false_path -to [get_ports {scan_out[*]}]
