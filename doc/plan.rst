@@ -169,6 +169,57 @@ without offsets sends one pass with no valid lane and ``pass_last`` set.
      - 1
      - a burst's first pass may start
 
+Capture buffer to correlator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The capture buffer owns the read schedule and tells the correlator when a pass
+starts. A pass at offset ``o`` reads from base word ``B = F + o/8``, where ``F``
+is the burst's first word. Its head, the first ``floor((LANES+13)/8) + 1`` words,
+is read during the previous pass on the SRAM that the running pass leaves free
+in that cycle. After the start, the body comes at one word a cycle for 31 cycles,
+alternating between the SRAMs, so in every cycle one SRAM is free for a head
+read (first) or a queued write. The next burst's head is fetched the same way
+during the previous burst's last pass. The write queue holds two words, because
+a word arrives at most every 16 cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, to
+     - meaning
+   * - ``run_start``
+     - 1
+     - capture buffer, correlator
+     - one-cycle strobe: a pass starts, its first window cycle two cycles later
+   * - ``run_shift``, ``run_lanes``, ``run_offset``
+     - 3, 5, 15
+     - capture buffer, correlator
+     - offset mod 8, number of valid lanes, offset of lane 0, held until the
+       next start
+   * - ``run_last``, ``run_offsets``, ``run_desc``
+     - 1, 16, 39
+     - capture buffer, correlator
+     - last pass, offset count and descriptor, held the same way
+   * - ``run_allow``, ``run_allow_first``
+     - 1, 1
+     - correlator, capture buffer
+     - no reference access is in progress; the second also needs
+       ``peak_free``, for a burst's first pass
+   * - ``cap_busy``
+     - 1
+     - capture buffer, correlator
+     - a burst is in the buffer or a pass is reading
+   * - ``head_valid``, ``head_slot``, ``head_word``
+     - 1, 2, 128
+     - capture buffer, correlator
+     - head word ``i`` of the next pass
+   * - ``body_valid``, ``body_word``
+     - 1, 128
+     - capture buffer, correlator
+     - the next window word
+
 Peak unit to dispatcher
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -405,6 +456,45 @@ Configuration
      - 1
      - ingest, configuration
      - no burst is open in the engine
+
+Ring and configuration
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ring raises a request and holds its chain still. The core synchronizes the
+request and takes what it needs from the image at one edge; a capture freezes
+the status, reads the reference word and raises the acknowledge with its image
+held. The ring synchronizes the acknowledge, loads the chain on a capture and
+drops the request, and the core then drops the acknowledge. If the core's ready
+state is low when the ring closes the operation, a core reset has undone it, and
+the ring sends the request again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - signal
+     - width
+     - from, to
+     - meaning
+   * - ``ring_req``, ``ring_req_capture``
+     - 1, 1
+     - ring, configuration
+     - request, and whether it is a capture, from ``clk_ring`` flip-flops
+   * - ``ring_image``
+     - 301
+     - ring, configuration
+     - chain bits 396:96, held while the request is high
+   * - ``cfg_ack``
+     - 1
+     - configuration, ring
+     - acknowledge, from a ``clk_core`` flip-flop
+   * - ``cfg_ready``
+     - 1
+     - configuration, ring
+     - the core is out of reset
+   * - ``cfg_image``
+     - 397
+     - configuration, ring
+     - capture image, held while the acknowledge is high
 
 Memories
 --------
