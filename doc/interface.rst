@@ -505,7 +505,8 @@ that cycle, only the update is done. ``ring_busy`` rises at the next edge and
 stays high until the operation is complete in ``clk_core`` and acknowledged
 back. While ``ring_busy`` is high, ``ring_shift``, ``ring_update`` and
 ``ring_capture`` are ignored and the chain holds still, so a copy can never mix
-two images. ``ring_busy`` is also high while either reset is in effect: from at
+two images. A shift sampled at the same edge as an update or capture
+is still made, and the operation then takes the shifted chain. ``ring_busy`` is also high while either reset is in effect: from at
 most three ``clk_ring`` cycles after either reset pin falls until the core and
 the ring have both left reset.
 
@@ -517,7 +518,10 @@ reference fields sit at the far end of the chain, so a reference load needs only
 72 shifts. A capture loads the whole chain with the status fields, the core's
 registers, a zero write bit and the reference word at the address register. An
 update or capture that a core reset interrupts is carried out once the core
-leaves reset; an update is then applied to the registers as reset.
+leaves reset; an update is then applied to the registers as reset. A core reset whose pin falls within three ``clk_ring``
+cycles before ``ring_busy`` falls may find the operation complete, and then
+clears its result with the other registers; the host sees ``ring_busy`` low for
+at least one cycle before it rises for the reset.
 
 .. list-table:: Ring image
    :header-rows: 1
