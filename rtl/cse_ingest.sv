@@ -166,12 +166,10 @@ module cse_ingest (
     prev_data <= beat_data;
   end
 
-  // Multiplier stage 1: 12x6 partial products
+  // Multiplier stage 1: four 6x6 partial products per multiplier. A 12x12
+  // product is hh*4096 + (hl + lh)*64 + ll, with the high halves signed.
   logic               mult1_clk;
-  logic signed [17:0] mult1_x_high [4];
-  logic signed [17:0] mult1_x_low  [4];
-  logic signed [17:0] mult1_y_high [4];
-  logic signed [17:0] mult1_y_low  [4];
+  logic signed [11:0] mult1_part [8][4];
   logic [4:0]         mult1_shift;
   logic               mult1_real;
   logic               mult1_imag;
@@ -185,37 +183,39 @@ module cse_ingest (
     .gated_clk  (mult1_clk)
   );
 
-  for (genvar a = 0; a < 4; a++) begin : g_mult1
-    logic signed [11:0] new_i;
-    logic signed [11:0] new_q;
-    logic signed [11:0] old_i;
-    logic signed [11:0] old_q;
-    logic signed [17:0] x_operand;
-    logic signed [17:0] y_operand;
-    logic signed [17:0] old_i_high;
-    logic signed [17:0] old_i_low;
-    logic signed [17:0] old_q_high;
-    logic signed [17:0] old_q_low;
+  // Real part I1*I0 + Q1*Q0, then imaginary part Q1*I0 - I1*Q0. Multiplier
+  // 2a takes the old I of antenna a, multiplier 2a+1 the old Q.
+  for (genvar m = 0; m < 8; m++) begin : g_mult1
+    localparam int ANTENNA = m / 2;
+    logic [11:0]        new_i;
+    logic [11:0]        new_q;
+    logic [11:0]        operand;
+    logic [11:0]        old_value;
+    logic signed [11:0] operand_high;
+    logic signed [11:0] operand_low;
+    logic signed [11:0] old_high;
+    logic signed [11:0] old_low;
 
-    assign new_i = beat_data[24 * a +: 12];
-    assign new_q = beat_data[24 * a + 12 +: 12];
-    assign old_i = prev_data[24 * a +: 12];
-    assign old_q = prev_data[24 * a + 12 +: 12];
+    assign new_i     = beat_data[24 * ANTENNA +: 12];
+    assign new_q     = beat_data[24 * ANTENNA + 12 +: 12];
+    assign old_value = prev_data[24 * ANTENNA + 12 * (m % 2) +: 12];
 
-    // Real part I1*I0 + Q1*Q0, then imaginary part Q1*I0 - I1*Q0
-    assign x_operand = 18'(imag_pending ? new_q : new_i);
-    assign y_operand = 18'(imag_pending ? new_i : new_q);
+    if (m % 2 == 0) begin : g_x
+      assign operand = imag_pending ? new_q : new_i;
+    end else begin : g_y
+      assign operand = imag_pending ? new_i : new_q;
+    end
 
-    assign old_i_high = 18'($signed(old_i[11:6]));
-    assign old_i_low  = 18'($signed({1'b0, old_i[5:0]}));
-    assign old_q_high = 18'($signed(old_q[11:6]));
-    assign old_q_low  = 18'($signed({1'b0, old_q[5:0]}));
+    assign operand_high = 12'($signed(operand[11:6]));
+    assign operand_low  = 12'($signed({1'b0, operand[5:0]}));
+    assign old_high     = 12'($signed(old_value[11:6]));
+    assign old_low      = 12'($signed({1'b0, old_value[5:0]}));
 
     always_ff @(posedge mult1_clk) begin
-      mult1_x_high[a] <= x_operand * old_i_high;
-      mult1_x_low[a]  <= x_operand * old_i_low;
-      mult1_y_high[a] <= y_operand * old_q_high;
-      mult1_y_low[a]  <= y_operand * old_q_low;
+      mult1_part[m][0] <= operand_high * old_high;
+      mult1_part[m][1] <= operand_high * old_low;
+      mult1_part[m][2] <= operand_low * old_high;
+      mult1_part[m][3] <= operand_low * old_low;
     end
   end
 
@@ -239,8 +239,7 @@ module cse_ingest (
 
   // Multiplier stage 2: full products
   logic               mult2_clk;
-  logic signed [23:0] mult2_x [4];
-  logic signed [23:0] mult2_y [4];
+  logic signed [23:0] mult2_product [8];
   logic [4:0]         mult2_shift;
   logic               mult2_real;
   logic               mult2_imag;
@@ -254,16 +253,17 @@ module cse_ingest (
     .gated_clk  (mult2_clk)
   );
 
-  for (genvar a = 0; a < 4; a++) begin : g_mult2
-    logic signed [17:0] x_upper;
-    logic signed [17:0] y_upper;
+  for (genvar m = 0; m < 8; m++) begin : g_mult2
+    logic [11:0]        low_low;
+    logic signed [17:0] upper;
 
-    assign x_upper = mult1_x_high[a] + (mult1_x_low[a] >>> 6);
-    assign y_upper = mult1_y_high[a] + (mult1_y_low[a] >>> 6);
+    assign low_low = mult1_part[m][3];
+    assign upper   = $signed({mult1_part[m][0], low_low[11:6]})
+                   + 18'(mult1_part[m][1])
+                   + 18'(mult1_part[m][2]);
 
     always_ff @(posedge mult2_clk) begin
-      mult2_x[a] <= {x_upper, mult1_x_low[a][5:0]};
-      mult2_y[a] <= {y_upper, mult1_y_low[a][5:0]};
+      mult2_product[m] <= {upper, low_low[5:0]};
     end
   end
 
@@ -305,8 +305,8 @@ module cse_ingest (
     logic signed [24:0] x_wide;
     logic signed [24:0] y_flipped;
 
-    assign x_wide    = 25'(mult2_x[a]);
-    assign y_flipped = 25'(mult2_y[a]) ^ {25{mult2_imag}};
+    assign x_wide    = 25'(mult2_product[2 * a]);
+    assign y_flipped = 25'(mult2_product[2 * a + 1]) ^ {25{mult2_imag}};
 
     always_ff @(posedge sum1_clk) begin
       sum1_pair[a] <= x_wide + y_flipped + 25'(mult2_imag);
@@ -454,11 +454,40 @@ module cse_ingest (
   // Shift and saturation
   logic signed [27:0] scaled;
   logic               scaled_fits;
+  logic               part_clk;
   logic [7:0]         part;
+  logic               part_real;
+  logic               part_imag;
+  logic               part_open;
+  logic               part_close;
 
   assign scaled      = $signed(round_sum) >>> round_shift;
   assign scaled_fits = scaled[27:7] == {21{scaled[27]}};
-  assign part        = scaled_fits ? scaled[7:0] : (scaled[27] ? 8'h80 : 8'h7f);
+
+  cse_clock_gate u_part_gate (
+    .clk        (clk),
+    .enable     (round_real | round_imag),
+    .test_enable(scan_en),
+    .gated_clk  (part_clk)
+  );
+
+  always_ff @(posedge part_clk) begin
+    part <= scaled_fits ? scaled[7:0] : (scaled[27] ? 8'h80 : 8'h7f);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      part_real  <= 1'b0;
+      part_imag  <= 1'b0;
+      part_open  <= 1'b0;
+      part_close <= 1'b0;
+    end else begin
+      part_real  <= round_real;
+      part_imag  <= round_imag;
+      part_open  <= round_open;
+      part_close <= round_close;
+    end
+  end
 
   // Word assembly: I of product k in byte 2k, Q in byte 2k+1
   logic [2:0]   pack_index;
@@ -476,14 +505,14 @@ module cse_ingest (
 
     cse_clock_gate u_i_gate (
       .clk        (clk),
-      .enable     (round_real & (pack_index == 3'(k))),
+      .enable     (part_real & (pack_index == 3'(k))),
       .test_enable(scan_en),
       .gated_clk  (i_clk)
     );
 
     cse_clock_gate u_q_gate (
       .clk        (clk),
-      .enable     (round_imag & (pack_index == 3'(k))),
+      .enable     (part_imag & (pack_index == 3'(k))),
       .test_enable(scan_en),
       .gated_clk  (q_clk)
     );
@@ -500,9 +529,9 @@ module cse_ingest (
   end
 
   always_ff @(posedge clk) begin
-    if (round_open)
+    if (part_open)
       pack_index <= 3'd0;
-    else if (round_imag)
+    else if (part_imag)
       pack_index <= pack_index + 3'd1;
   end
 
@@ -512,22 +541,22 @@ module cse_ingest (
     if (rst)
       done_valid <= 1'b0;
     else
-      done_valid <= (round_imag & ((pack_index == 3'd7) | round_close))
-                  | (round_close & ~round_imag);
+      done_valid <= (part_imag & ((pack_index == 3'd7) | part_close))
+                  | (part_close & ~part_imag);
   end
 
   always_ff @(posedge clk) begin
-    if (round_imag)
+    if (part_imag)
       done_count <= {1'b0, pack_index} + 4'd1;
-    else if (round_open)
+    else if (part_open)
       done_count <= 4'd0;
     else
       done_count <= {1'b0, pack_index};
-    done_last <= round_close;
+    done_last <= part_close;
   end
 
   always_ff @(posedge clk) begin
-    if (round_open)
+    if (part_open)
       word_first <= 1'b1;
     else if (done_valid)
       word_first <= 1'b0;
@@ -627,11 +656,14 @@ module cse_ingest (
       word_pending <= word_pending + 2'(word_made) - 2'(done_valid);
   end
 
-  // Open bursts, from the first beat to the closing word
+  // Open bursts, from the first beat to the closing word. A beat is classified
+  // a cycle after its transfer, but in_burst is already settled at the transfer.
+  logic       open_accepted;
   logic [2:0] open_count;
   logic [2:0] open_next;
 
-  assign open_next = open_count + 3'(opening) - 3'(burst_closed);
+  assign open_accepted = cap_transfer & cap_tuser[0] & ~in_burst;
+  assign open_next     = open_count + 3'(open_accepted) - 3'(burst_closed);
 
   always_ff @(posedge clk) begin
     if (rst) begin
