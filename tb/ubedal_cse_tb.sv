@@ -1108,6 +1108,10 @@ module ubedal_cse_tb;
     read_ring(RING_BITS, '0, chain);
     status = decode_status(chain);
     dropped = beats_since_release - live_beats_since_release - (flush_beats_since_release > 0 ? 1 : 0);
+    if (trace)
+      $display("%t status: closed %0d dropped %0d (ports %0d) transform %0d passes %0d span %0d idle %b flushed %b",
+               $realtime, status.bursts_closed, status.fft_dropped, dropped, status.transform_max, status.pass_count,
+               status.pass_span, status.idle, status.flushed);
 
     if (status.bursts_closed != closed_since_reset % 65536)
       fail($sformatf("status bursts_closed %0d, %0d closing words seen", status.bursts_closed, closed_since_reset));
@@ -1240,23 +1244,29 @@ module ubedal_cse_tb;
   task automatic test_fft_reset();
     status_t status;
     int start;
+    int first_request;
 
     run_case("short", 260000);
     fft_latency_min = 2;
     fft_latency_max = 4;
     boot(BOOT_RING_NS);
 
-    // Core reset in the middle of a candidate response
+    // Core reset in the middle of the second candidate response, with no other request outstanding,
+    // so that the dropped beats stay below the counter's top
     play(SHORT_TWELVE);
+    first_request = requests_taken;
     start = core_cycle;
-    while (!(fft_presenting && job_live(fft_job) && fft_beat >= 100)) begin
+    while (!(fft_presenting && job_live(fft_job) && fft_job.index == req_base[SHORT_TWELVE] + 1 && fft_beat >= 150)) begin
+      if (requests_taken - first_request >= 2)
+        cand_hold = 1;
       if (core_cycle - start > 30000) begin
-        fail("no candidate response reached its 100th beat");
+        fail("the second candidate response did not reach its 150th beat");
         finish_run();
       end
       core_wait(1);
     end
     pulse_reset(1, 0);
+    cand_hold = 0;
 
     // An answer with no request outstanding, and a flush response that nobody awaits
     start = core_cycle;
@@ -1479,6 +1489,9 @@ module ubedal_cse_tb;
     wait_source_stuck(3000, 60000);
     if (segments_done - first_done < 3)
       fail($sformatf("only %0d bursts finished while cand_ready was low", segments_done - first_done));
+    if (trace)
+      $display("%t cand_ready released: %0d bursts sent, source %s", $realtime, segments_done - first_done,
+               source_idle() ? "idle" : "blocked");
     if (requests_taken != 0)
       fail("candidate request taken while cand_ready was low");
     cand_hold = 0;
@@ -1492,6 +1505,9 @@ module ubedal_cse_tb;
     wait_source_stuck(3000, 60000);
     if (segments_done - first_done < 3)
       fail($sformatf("only %0d bursts finished while res_ready was low", segments_done - first_done));
+    if (trace)
+      $display("%t res_ready released: %0d bursts sent, source %s", $realtime, segments_done - first_done,
+               source_idle() ? "idle" : "blocked");
     res_hold = 0;
     wait_drained(100000);
     check_status(status);
