@@ -689,9 +689,11 @@ module cse_ingest (
   end
 
   // Checks
-  queue_room : assert property (@(posedge clk)
-    rst || !queue_write || queue_count < 2'd2 || queue_read);
-  open_limit : assert property (@(posedge clk)
-    rst || open_count <= 3'd4);
+  // They wait for a known reset, because the first edges of a four-state run
+  // come before the reset synchronizer has settled.
+  queue_room : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !queue_write || queue_count < 2'd2 || queue_read);
+  open_limit : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    open_count <= 3'd4);
 
 endmodule

@@ -518,11 +518,13 @@ module cse_peak #(
   assign list_rd_data = read_sel_data ? sram_rdata[1][36:0] : sram_rdata[0][36:0];
 
   // Checks
-  pass_overrun : assert property (@(posedge clk)
-    rst || !pass_valid || !held || issue_last);
-  list_overwrite : assert property (@(posedge clk)
-    rst || !pass_valid || !(list_done || select_end || partial_end || square_end || metric_end || (held && held_last)));
-  insert_during_write : assert property (@(posedge clk)
-    rst || !metric_valid || !(writing || list_done));
+  // They wait for a known reset, because the first edges of a four-state run
+  // come before the reset synchronizer has settled.
+  pass_overrun : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !pass_valid || !held || issue_last);
+  list_overwrite : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !pass_valid || !(list_done || select_end || partial_end || square_end || metric_end || (held && held_last)));
+  insert_during_write : assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !metric_valid || !(writing || list_done));
 
 endmodule
