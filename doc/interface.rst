@@ -301,8 +301,9 @@ until ``cap_tlast``. The source must leave at least one cycle between beats
 cycle after each transfer.
 
 ``cap_tready`` is also low while the capture ring is full, while four bursts
-are already in the engine (accepted but not yet closed), and during a core
-reset.
+are in the engine (from their first beat to their closing word, the one being
+received included), and during a core reset. So with four bursts open, even the
+remaining beats of the fourth wait until the oldest burst closes.
 
 Ingest arithmetic
 ~~~~~~~~~~~~~~~~~

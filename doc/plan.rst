@@ -224,8 +224,13 @@ Peak unit to dispatcher
 ~~~~~~~~~~~~~~~~~~~~~~~
 
 The oldest finished list is offered until the dispatcher releases it. Entry
-``i`` is hypothesis ``i/4`` and rank ``i mod 4``; read data come two cycles after
-the read strobe.
+``i`` is hypothesis ``i/4`` and rank ``i mod 4``. Read data come straight from the
+macro two cycles after the read strobe, and the dispatcher takes them into
+flip-flops with no logic between. ``peak_free`` is formed from the peak unit's
+own flip-flops and ``pass_valid``. The correlator samples it at the start of a
+burst's first pass, never starts that pass before the cycle that presents the
+previous pass's ``pass_valid``, and keeps ``pass_valid`` strobes at least 32
+cycles apart.
 
 .. list-table::
    :header-rows: 1
