@@ -6,6 +6,11 @@ set previous [dict get {global pdn repair place_global detail place_repair} $ste
 read_def $build_dir/$previous.def
 read_sdc constraints/func.sdc
 set_routing_layers -signal [join $signal_layers -]
+
+# The scan_en tree is held again by name, because dont_touch does not travel in
+# DEF, and setup repair would take its buffers for idle ones under the constant
+# scan_en.
+set_dont_touch [get_cells -quiet scan_en_buffer_*]
 source [file join [file dirname [info script]] unit_report.tcl]
 
 # Cells that repair adds inside the cluster's fence join its group, so that
