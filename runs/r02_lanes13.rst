@@ -27,7 +27,7 @@ run took 13 lanes through the same flow (``make place LANES=13``).
      - 208.170 x 138.780
      - +12.3 ps
 
-One lane costs about 3,300 synthesized cells (2,900 of them in the correlator)
+One lane costs about 3,300 synthesized cells, nearly all of them in the correlator,
 and 3,400 placed. So 14 lanes would place about 88,400 cells, and 13 is the
 count nearest 85,000, 48 cells over it. The counts above are after placement
 and before the clock tree and hold buffers, which come on top.
