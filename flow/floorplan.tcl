@@ -1,4 +1,4 @@
-# Floorplan of ubedal_cse: outline, macros, pins, taps, cluster region, scan flops
+# Floorplan of ubedal_cse
 
 source [file join [file dirname [info script]] setup.tcl]
 

@@ -1,4 +1,4 @@
-# Placement of ubedal_cse, one step per run: global, repair or detail
+# Placement of ubedal_cse, one saved step per run
 
 source [file join [file dirname [info script]] setup.tcl]
 set step $::env(PLACE_STEP)

@@ -1,6 +1,4 @@
-# Swap every DFFHQN flip-flop for the SDFH scan flip-flop of the same drive and
-# threshold flavour. The scan input takes the D net until the chains are
-# stitched, so the function is unchanged in both modes.
+# Scan flip-flops in place of the plain ones, same drive and threshold flavour
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -23,6 +21,8 @@ foreach inst [$block getInsts] {
   foreach pin {CLK D QN} {
     [$scan findITerm $pin] connect [dict get $nets $pin]
   }
+  # The scan input takes the D net until the chains are stitched, so the
+  # function stays the same in both modes.
   [$scan findITerm SI] connect [dict get $nets D]
   [$scan findITerm SE] connect $scan_enable
   if {$group ne "NULL"} { $group addInst $scan }
