@@ -150,6 +150,7 @@ module cse_fht (
   logic [6:0]      bit_s;
   logic [6:0]      bit_t;
   logic [3:0][6:0] index;
+  logic [3:0][1:0] index_bank;
   logic [19:0]     rd_addr_d;
   logic [7:0]      slot_bank_d;
   logic [7:0]      bank_slot_d;
@@ -174,13 +175,23 @@ module cse_fht (
     index[2] = base | bit_t;
     index[3] = base | bit_s | bit_t;
 
+    for (int j = 0; j < 4; j++)
+      index_bank[j] = bank_of(index[j]);
+
+    // Written with constant part-selects on the left: the equivalence tools
+    // read a part-select whose place depends on a signal here as place 0.
     rd_addr_d   = '0;
     slot_bank_d = '0;
     bank_slot_d = '0;
-    for (int j = 0; j < 4; j++) begin
-      rd_addr_d[5*bank_of(index[j]) +: 5]   = index[j][6:2];
-      slot_bank_d[2*j +: 2]                 = bank_of(index[j]);
-      bank_slot_d[2*bank_of(index[j]) +: 2] = 2'(j);
+    for (int j = 0; j < 4; j++)
+      slot_bank_d[2*j +: 2] = index_bank[j];
+    for (int b = 0; b < 4; b++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (index_bank[j] == 2'(b)) begin
+          rd_addr_d[5*b +: 5]   = index[j][6:2];
+          bank_slot_d[2*b +: 2] = 2'(j);
+        end
+      end
     end
   end
 
