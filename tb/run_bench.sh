@@ -44,10 +44,13 @@ fi
 files=$(cat rtl/files.f)
 files="$files $(ls tb/models/*.sv) $(ls tb/cse_tb_*.sv 2>/dev/null) tb/ubedal_cse_tb.sv"
 
+# Sign-off's build: unknowns start random, and the model is compiled at -O1, which runs about
+# half as fast as the default build, so the budget is measured on this one.
 if [ "$rebuild" = 1 ]; then
   rm -rf "$build/obj"
-  if ! verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module ubedal_cse_tb \
-      -j 4 -Mdir "$build/obj" -o bench $files > "$build/build.log" 2>&1; then
+  if ! verilator --cc --main --exe --timing --timescale 1ns/1ps -Wno-fatal --x-initial unique --x-assign unique \
+      --top-module ubedal_cse_tb --prefix Vbench -Mdir "$build/obj" -o bench $files > "$build/build.log" 2>&1 \
+    || ! make -s -C "$build/obj" -f Vbench.mk -j 4 OPT_FAST=-O1 OPT_GLOBAL=-O1 >> "$build/build.log" 2>&1; then
     tail -20 "$build/build.log"
     echo "bench build failed, see $build/build.log" >&2
     exit 1
@@ -78,7 +81,7 @@ run_one() {
   local start end status
   start=$(date +%s.%N)
   # shellcheck disable=SC2086
-  timeout 600 "$build/obj/bench" $entry "+period_ns=$period_ns" > "$log" 2>&1
+  timeout 600 "$build/obj/bench" +verilator+seed+1 $entry "+period_ns=$period_ns" > "$log" 2>&1
   status=$?
   end=$(date +%s.%N)
   echo "$status $(echo "$end - $start" | bc)" > "$log.result"

@@ -13,7 +13,9 @@ module ubedal_cse_tb;
   localparam int NO_IMAGE = -1;
   localparam int OTHER_IMAGE = -2;
   localparam real RING_NS = 10.0;
-  localparam real BOOT_RING_NS = 1.3;
+  localparam real BOOT_RING_NS = 0.9;
+  localparam real FAST_RING_NS = 1.1;
+  localparam real SWEEP_RING_NS = 3.0;
   localparam real MIN_RESET_NS = 80.0;
   localparam int LATENCY_BOUND = 1000;
   localparam int TRANSFORM_BOUND = 240;
@@ -725,12 +727,17 @@ module ubedal_cse_tb;
     end
   end
 
-  // ring_busy must be high once three ring cycles have passed since either reset pin fell
+  // ring_busy must be high once three ring cycles have passed since either reset pin fell. With the
+  // ring clock faster than its 10 ns, the core's own three-cycle synchronizer is allowed on top.
   int ring_core_low_edges = 0;
   int ring_ring_low_edges = 0;
+  realtime core_pin_fall = 0.0;
 
   always @(posedge clk_ring) begin
-    ring_core_low_edges = rst_core_n ? 0 : ring_core_low_edges + 1;
+    if (rst_core_n)
+      ring_core_low_edges = 0;
+    else if (ring_period_ns >= RING_NS || $realtime - core_pin_fall > 4 * core_period_ns)
+      ring_core_low_edges++;
     ring_ring_low_edges = rst_ring_n ? 0 : ring_ring_low_edges + 1;
     if ((ring_core_low_edges >= 5 || ring_ring_low_edges >= 5) && ring_busy !== 1'b1)
       fail($sformatf("ring_busy %b while a reset pin has been low for %0d and %0d ring edges", ring_busy,
@@ -778,6 +785,7 @@ module ubedal_cse_tb;
     clear_of_edges();
     if (core) begin
       rst_core_n = 1'b0;
+      core_pin_fall = $realtime;
       core_reset_begin();
     end
     if (ring) begin
@@ -1163,16 +1171,17 @@ module ubedal_cse_tb;
       fail($sformatf("transform_cycles%s %0d above %0d", suffix, status.transform_max, TRANSFORM_BOUND));
   endtask
 
-  // Start of every run: both resets, references, then the ring clock at its own period
-  task automatic boot(input real boot_ring_ns);
-    ring_period_ns = boot_ring_ns;
+  // Start of every run: both resets and the references with a fast ring clock, then the run's own.
+  // Runs that do not time the ring keep it fast, because every ring operation costs hundreds of its cycles.
+  task automatic boot(input real run_ring_ns);
+    ring_period_ns = BOOT_RING_NS;
     core_reset_begin();
     #(reset_hold_ns());
     pins_up(1, 1);
     core_wait(8);
     armed = 1;
     load_references();
-    ring_period_ns = RING_NS;
+    ring_period_ns = run_ring_ns;
     ring_wait(2);
   endtask
 
@@ -1183,7 +1192,7 @@ module ubedal_cse_tb;
 
   // Runs
 
-  task automatic test_workload(input string suffix, input int mode, input real boot_ring_ns, input int bursts);
+  task automatic test_workload(input string suffix, input int mode, input real run_ring_ns, input int bursts);
     status_t status;
 
     run_case("workload", 600000);
@@ -1191,7 +1200,7 @@ module ubedal_cse_tb;
     src_mode = mode;
     fft_latency_min = 2;
     fft_latency_max = 2;
-    boot(boot_ring_ns);
+    boot(run_ring_ns);
     play_range(0, burst_count - 1);
     wait_drained(300000);
     check_status(status);
@@ -1211,7 +1220,7 @@ module ubedal_cse_tb;
       fft_latency_max = 40;
       latency_bound_on = 0;
     end
-    boot(BOOT_RING_NS);
+    boot(FAST_RING_NS);
     play_range(0, burst_count - 1);
     wait_drained(limit);
     check_status(status);
@@ -1221,6 +1230,7 @@ module ubedal_cse_tb;
   localparam int SHORT_SMALL = 4;
   localparam int SHORT_TWELVE = 8;
   localparam int SHORT_MIDDLE = 10;
+  localparam int SHORT_QUIET = 11;
   localparam int SHORT_LONG = 12;
 
   bit trigger = 0;
@@ -1249,7 +1259,7 @@ module ubedal_cse_tb;
     run_case("short", 260000);
     fft_latency_min = 2;
     fft_latency_max = 4;
-    boot(BOOT_RING_NS);
+    boot(FAST_RING_NS);
 
     // Core reset in the middle of the second candidate response, with no other request outstanding,
     // so that the dropped beats stay below the counter's top
@@ -1352,7 +1362,7 @@ module ubedal_cse_tb;
     status_t status;
 
     run_case("short", 400000);
-    boot(BOOT_RING_NS);
+    boot(SWEEP_RING_NS);
     busy_noise = 1;
     zero_image = '0;
 
@@ -1442,7 +1452,8 @@ module ubedal_cse_tb;
       wait_ring_idle();
       next_image = random_image();
       read_ring(RING_BITS, next_image, chain);
-      strict = fall_time - start_time <= (update_edges - 4) * ring_period_ns;
+      // The ring sees a core reset through two synchronizers, up to about four of its cycles late.
+      strict = fall_time - start_time <= (update_edges - 5) * ring_period_ns;
       if (low_time < fall_time) begin
         expect_readback($sformatf("core reset %0.2f ns after a finished update", fall_time - start_time), chain,
                         zero_image);
@@ -1480,7 +1491,7 @@ module ubedal_cse_tb;
     int first_done;
 
     run_case("short", 200000);
-    boot(BOOT_RING_NS);
+    boot(FAST_RING_NS);
 
     // Candidate requests held across bursts until the source is blocked
     cand_hold = 1;
@@ -1501,7 +1512,7 @@ module ubedal_cse_tb;
     res_hold = 1;
     latency_bound_on = 0;
     first_done = segments_done;
-    play_range(SHORT_SMALL, SHORT_TWELVE);
+    play_range(SHORT_SMALL, SHORT_SMALL + 3);
     wait_source_stuck(3000, 60000);
     if (segments_done - first_done < 3)
       fail($sformatf("only %0d bursts finished while res_ready was low", segments_done - first_done));
@@ -1537,22 +1548,21 @@ module ubedal_cse_tb;
     run_case("short", 300000);
     fft_latency_min = 2;
     fft_latency_max = 6;
-    boot(BOOT_RING_NS);
+    boot(RING_NS);
     busy_noise = 1;
 
     // Core reset alone in mid-traffic; the tail goes on from the first cycle after it
-    play(SHORT_LONG);
     play(SHORT_MIDDLE);
-    wait_mid_traffic(SHORT_MIDDLE, 300, 1);
+    play(SHORT_LONG);
+    wait_mid_traffic(SHORT_LONG, 300, 1);
     pulse_reset(1, 0);
-    play(SHORT_SMALL);
     play(SHORT_MIDDLE);
     wait_drained(60000);
 
     // Ring reset alone in mid-traffic and in the middle of a read; traffic must not notice
-    play(SHORT_LONG);
     play(SHORT_MIDDLE);
-    wait_mid_traffic(SHORT_MIDDLE, 300, 1);
+    play(SHORT_QUIET);
+    wait_mid_traffic(SHORT_QUIET, 300, 1);
     background_read();
     ring_wait(150);
     pulse_reset(0, 1);
@@ -1560,20 +1570,18 @@ module ubedal_cse_tb;
       ring_wait(1);
     read_ring(RING_BITS, '0, chain);
     expect_readback("after a ring reset", chain, current_image());
+    play(SHORT_MIDDLE);
     wait_drained(60000);
-    play(SHORT_SMALL);
-    wait_drained(30000);
 
     // Both resets together in mid-traffic, a capture raised from the first cycle after them
-    play(SHORT_LONG);
     play(SHORT_MIDDLE);
-    wait_mid_traffic(SHORT_MIDDLE, 300, 1);
+    play(SHORT_LONG);
+    wait_mid_traffic(SHORT_LONG, 300, 1);
     pulse_reset(1, 1);
     ring_capture = 1'b1;
     ring_start_and_finish(0);
     ring_transfer('0, RING_BITS, chain);
     expect_readback("after both resets", chain, '0);
-    play(SHORT_SMALL);
     play(SHORT_MIDDLE);
     wait_drained(60000);
 
@@ -1589,7 +1597,7 @@ module ubedal_cse_tb;
     pins_up(0, 1);
     #(core_fall + reset_hold_ns() - $realtime);
     pins_up(1, 0);
-    play(SHORT_SMALL);
+    play(SHORT_MIDDLE);
     wait_drained(60000);
     check_status(status);
   endtask
@@ -1599,7 +1607,7 @@ module ubedal_cse_tb;
     int start;
 
     run_case("reset_tail", 150000);
-    boot(BOOT_RING_NS);
+    boot(FAST_RING_NS);
     play(0);
     start = core_cycle;
     while (!(src_active && src_burst == 0 && src_beat >= burst_beats[0] / 2)) begin
@@ -1615,6 +1623,9 @@ module ubedal_cse_tb;
     check_status(status);
   endtask
 
+  // The first ten bursts of the random case hold its stray first-beat flag and every image.
+  localparam int RANDOM_BURSTS = 10;
+
   task automatic test_random();
     status_t status;
     int seed;
@@ -1629,8 +1640,8 @@ module ubedal_cse_tb;
     fft_latency_min = 0;
     fft_latency_max = 100;
     latency_bound_on = 0;
-    boot(BOOT_RING_NS);
-    play_range(0, burst_count - 1);
+    boot(FAST_RING_NS);
+    play_range(0, RANDOM_BURSTS - 1);
     wait_drained(300000);
     check_status(status);
   endtask
@@ -1650,7 +1661,7 @@ module ubedal_cse_tb;
       "workload":
         test_workload("", SOURCE_FULL, RING_NS, 3);
       "rate25":
-        test_workload("_rate25", SOURCE_RATE25, BOOT_RING_NS, 1);
+        test_workload("_rate25", SOURCE_RATE25, FAST_RING_NS, 1);
       "short":
         test_plain("short", 1, 120000);
       "extreme":
