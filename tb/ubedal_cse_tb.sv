@@ -132,7 +132,6 @@ module ubedal_cse_tb;
 
   // Test data
   string case_root = "tests/cases";
-  string case_name = "";
   logic [31:0]  meta_mem [0:3+4*BURST_DEPTH-1];
   logic [399:0] cfg_mem [0:IMAGE_DEPTH-1];
   logic [71:0]  ref_mem [0:127];
@@ -173,7 +172,6 @@ module ubedal_cse_tb;
     int total_words;
     int last_image;
 
-    case_name = name;
     dir = {case_root, "/", name, "/"};
     names = '{"meta.hex", "cfg.hex", "ref.hex", "cap.hex", "req.hex", "fft.hex", "res.hex"};
     foreach (names[i]) begin
@@ -472,8 +470,6 @@ module ubedal_cse_tb;
   int cand_ready_percent = 100;
   bit cand_hold = 0;
   int requests_taken = 0;
-  int flushes_taken = 0;
-  int responses_done = 0;
   bit cand_pending = 0;
   logic [29:0] cand_pending_data;
   bit cand_pending_pin = 0;
@@ -495,7 +491,6 @@ module ubedal_cse_tb;
 
     if (pin_high) begin
       if (data[29:28] == 2'b10) begin
-        flushes_taken++;
         if (data[27:0] != 0)
           fail($sformatf("flush request %h carries nonzero bits", data));
         if (flush_requested)
@@ -560,7 +555,6 @@ module ubedal_cse_tb;
       fft_presenting = 0;
       if (fft_beat == fft_job.beats) begin
         fft_active = 0;
-        responses_done++;
         if (trace)
           $display("%t response %0d done, tag %b, %0d beats%s", $realtime, fft_job.index, fft_job.tag, fft_job.beats,
                    job_live(fft_job) ? "" : " (not awaited)");
@@ -627,13 +621,10 @@ module ubedal_cse_tb;
   bit res_pending_pin = 0;
   int latency_worst = 0;
   int latency_count = 0;
-  int words_taken = 0;
-  int closing_taken = 0;
 
   task automatic check_word(input logic [63:0] word);
     int index;
 
-    words_taken++;
     if (trace)
       $display("%t result %h", $realtime, word);
     if (exp_res.size() == 0) begin
@@ -644,7 +635,6 @@ module ubedal_cse_tb;
     if (word !== res_mem[index])
       fail($sformatf("result word %0d: got %h, expected %h", index, word, res_mem[index]));
     if (res_mem[index][63]) begin
-      closing_taken++;
       closed_since_reset++;
       open_bursts--;
     end
@@ -1232,8 +1222,6 @@ module ubedal_cse_tb;
   localparam int SHORT_MIDDLE = 10;
   localparam int SHORT_QUIET = 11;
   localparam int SHORT_LONG = 12;
-
-  bit trigger = 0;
 
   // Waits until the source is inside burst b with at least the given beats and a candidate response is on the FFT port.
   task automatic wait_mid_traffic(input int b, input int beats, input bit with_response);
