@@ -21,13 +21,17 @@ RTL := $(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings/design.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place picture check early ci clean FORCE
+.PHONY: synth floorplan pdn place cts route final gds picture check early ci clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells_by_unit.txt
 floorplan: $(BUILD_DIR)/floorplan.def
 pdn: $(BUILD_DIR)/pdn.def
 place: $(BUILD_DIR)/place_detail.def
+cts: $(BUILD_DIR)/cts.def
+route: $(BUILD_DIR)/route.def
+final: $(BUILD_DIR)/final/$(DESIGN).def
+gds: $(BUILD_DIR)/final/$(DESIGN).gds
 picture: doc/layout_placed.png
 check: $(BUILD_DIR)/check_floorplan.txt
 early: $(BUILD_DIR)/place_detail.def
@@ -77,6 +81,25 @@ $(SUMS)/place_repair.sum: $(INPUTS_place_repair)
 $(SUMS)/place_detail.sum: $(INPUTS_place_detail)
 $(BUILD_DIR)/place_%.def: $(SUMS)/place_%.sum
 	PLACE_STEP=$* $(ROUTER) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place_$*.log
+
+# Clock trees, routing and the final views
+INPUTS_cts = $(BUILD_DIR)/place_detail.def $(PLACE_COMMON) flow/cts.tcl scripts/scenes.tcl scripts/clock_tree_report.tcl
+INPUTS_route = $(BUILD_DIR)/cts.def $(PLACE_COMMON) flow/route.tcl scripts/scenes.tcl
+INPUTS_final = $(BUILD_DIR)/route.def $(FLOW_COMMON) flow/finish.tcl
+INPUTS_gds = $(BUILD_DIR)/final/$(DESIGN).def flow/gds.py
+$(SUMS)/cts.sum: $(INPUTS_cts)
+$(SUMS)/route.sum: $(INPUTS_route)
+$(SUMS)/final.sum: $(INPUTS_final)
+$(SUMS)/gds.sum: $(INPUTS_gds)
+$(BUILD_DIR)/cts.def: $(SUMS)/cts.sum
+	$(ROUTER) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
+$(BUILD_DIR)/route.def: $(SUMS)/route.sum
+	$(ROUTER) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+$(BUILD_DIR)/final/$(DESIGN).def: $(SUMS)/final.sum
+	@mkdir -p $(@D)
+	$(ROUTER) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final.log
+$(BUILD_DIR)/final/$(DESIGN).gds: $(SUMS)/gds.sum
+	flow/gds.py $(BUILD_DIR)/final/$(DESIGN).def $@ 2>&1 | tee $(BUILD_DIR)/gds.log
 
 # Layout picture
 INPUTS_picture = $(BUILD_DIR)/place_detail.def flow/picture.tcl flow/picture_draw.tcl

@@ -68,13 +68,15 @@ proc macros_of {master_pattern path_pattern} {
   }
   return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
 }
+# place_macro moves each macro onto the routing tracks, or the router finds no
+# access to its M4 pins.
 proc place_at {inst x y orientation} {
-  set master [$inst getMaster]
-  $inst setOrient $orientation
-  set box [$inst getBBox]
-  $inst setLocation [um $x] [um $y]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
-  puts [format "macro %s (%s) %s at %.3f %.3f" [$inst getName] [$master getName] $orientation $x $y]
+  lassign [$inst getLocation] placed_x placed_y
+  set dbu [[ord::get_db_block] getDefUnits]
+  puts [format "macro %s (%s) %s at %.3f %.3f" [$inst getName] [[$inst getMaster] getName] $orientation \
+    [expr {$placed_x / double($dbu)}] [expr {$placed_y / double($dbu)}]]
 }
 proc macro_size {inst} {
   set master [$inst getMaster]
@@ -123,17 +125,18 @@ set capture_right [expr {$core_left + 2 * $capture_width + $capture_channel}]
 
 # Subcarrier columns at the east edge
 # The receiver sits in the channel between two stacked columns, and the FFT pins
-# come in below them.
+# come in below them. Stacked macros keep a small gap, since their M4 pins and
+# blockages abutting break the M4 spacing rule.
 lassign [macro_size [lindex $subcarrier 0]] column_width column_height
 set column_channel [channel_width [expr {2 * 2 * [signal_pins [lindex $subcarrier 0]]}]]
 set east_x [expr {$core_right - $column_width}]
 set west_x [expr {$east_x - $column_channel - $column_width}]
-set upper_y [expr {$core_top - $column_height}]
-set lower_y [expr {$core_top - 2 * $column_height}]
-place_at [lindex $subcarrier 0] $west_x $upper_y MY
+set lower_y [expr {$core_top - 2 * $column_height - $macro_stack_gap - $row_height}]
 place_at [lindex $subcarrier 1] $west_x $lower_y MY
-place_at [lindex $subcarrier 2] $east_x $upper_y R0
 place_at [lindex $subcarrier 3] $east_x $lower_y R0
+set upper_y [expr {[lindex [[lindex $subcarrier 1] getLocation] 1] / double($dbu) + $column_height + $macro_stack_gap}]
+place_at [lindex $subcarrier 0] $west_x $upper_y MY
+place_at [lindex $subcarrier 2] $east_x $upper_y R0
 
 # Register-file cluster
 # The transform and the soft values get a fence west of the columns, sized for a
@@ -176,8 +179,8 @@ set reference_y [expr {$core_bottom + 0.65 * ($core_top - $core_bottom) - $refer
 place_at [lindex $reference 0] $reference_x $reference_y MY
 set peak_x [expr {$middle_right - $peak_width}]
 set peak_y [expr {$core_bottom + 0.3 * ($core_top - $core_bottom) - $peak_height}]
-place_at [lindex $peak 0] $peak_x [expr {$peak_y + $peak_height}] R0
 place_at [lindex $peak 1] $peak_x $peak_y R0
+place_at [lindex $peak 0] $peak_x [expr {[lindex [[lindex $peak 1] getLocation] 1] / double($dbu) + $peak_height + $macro_stack_gap}] R0
 
 # Rows, taps and keep-outs
 # Rows are cut a halo away from every macro. Pieces too short for a tap are

@@ -4,6 +4,7 @@ set utilization 0.62
 set aspect 1.5
 set core_margin 1.08
 set macro_halo 2.0
+set macro_stack_gap 1.0
 set tap_distance 25
 set min_row_height 14.0
 set pin_layer_horizontal M4
