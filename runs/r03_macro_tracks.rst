@@ -39,5 +39,5 @@ stacked macros touched, so stacked macros now keep a 1 um gap
      - +3.5 ps
 
 The routed figures are the router's own, on extracted wires at the slow corner.
-The floorplan check passed all 32 items and the placed design has 81,680
+The floorplan check passed all 32 items and the placed design has 82,194
 cells. Sign-off timing, the fast corner and the grid checks were not run.
