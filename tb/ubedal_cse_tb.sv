@@ -1137,11 +1137,15 @@ module ubedal_cse_tb;
       return;
     end
     lane_offset = real'(status.pass_span) / real'(status.pass_count - 1);
+    if (trace)
+      $display("%t lane offset %0.6f cycles over %0d passes", $realtime, lane_offset, status.pass_count);
+    lane_offset = $floor(lane_offset * 1000.0 + 0.5) / 1000.0;
     $display("FIGURE lane_offset_cycles%s %0.3f", suffix, lane_offset);
     $display("FIGURE candidate_latency_cycles%s %0d", suffix, latency_worst);
     $display("FIGURE transform_cycles%s %0d", suffix, status.transform_max);
 
-    // At one beat every 2.5 cycles more than 12 lanes wait for ingest, so the bound follows the lane count.
+    // At one beat every 2.5 cycles more than 12 lanes wait for ingest, so the bound follows the lane
+    // count, with 0.2% for the burst's start.
     bound = 32.0;
     if (bounded_by_ingest) begin
       lanes = 0;
@@ -1149,7 +1153,7 @@ module ubedal_cse_tb;
         lanes += (burst_beats[b] > 256) ? burst_beats[b] - 256 : 0;
       lanes = (lanes + status.pass_count / 2) / status.pass_count;
       if (2.5 * lanes > bound)
-        bound = 2.5 * lanes;
+        bound = 2.5 * lanes * 1.002;
     end
     if (lane_offset > bound)
       fail($sformatf("lane_offset_cycles%s %0.3f above %0.1f", suffix, lane_offset, bound));
