@@ -1,6 +1,6 @@
 // Ubedal-CSE top level
 module ubedal_cse #(
-  parameter int LANES = 12
+  parameter int LANES = 10
 ) (
   input  logic         clk_core,
   input  logic         clk_ring,
