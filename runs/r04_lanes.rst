@@ -29,7 +29,7 @@ design, so 10 and 11 lanes were taken through the same flow to routing
      - +8.8 ps
      - +4.6 ps
    * - 11
-     - 75,120
+     - 74,664
      - 78,787
      - 84,266
      - 87,633
@@ -37,7 +37,7 @@ design, so 10 and 11 lanes were taken through the same flow to routing
      - +3.2 ps
    * - 12
      - 78,032
-     - 82,203
+     - 82,194
      - 88,541
      - 91,365
      - +3.3 ps
