@@ -620,3 +620,165 @@ and setup.
   to ``pt_out``. Stage 1 sits at the south pins and stage 2 at the north pins,
   so the 130 um crossing is a whole cycle from stage 1 to stage 2, on M5 and M7.
 * The ring ports have 4 ns each way at 10 ns and take no care.
+
+Size and lane count
+-------------------
+
+``LANES`` is set to the value that brings the placed cell count of the routed
+design nearest 85,000, because that is the count that the layout is judged by.
+Each lane costs about 3,300 synthesized and 3,600 routed cells, nearly all in
+the correlator. The tree, hold repair and the repair after routing add about 10%
+to the synthesized count, most of it hold buffers on the scan links between
+neighbouring flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - lanes
+     - synthesized
+     - placed
+     - routed
+   * - 10
+     - 72,121
+     - 76,286
+     - 84,067
+   * - 11
+     - 74,664
+     - 78,787
+     - 87,633
+   * - 12
+     - 78,032
+     - 82,194
+     - 91,365
+   * - 13
+     - 81,354
+     - 85,048
+     - about 95,000
+
+So the design is built with 10 lanes (runs r02 and r04). Ten lanes still score
+one offset per lane per 32 cycles at both input rates. A half-frame takes
+61,440 cycles to score, 45 us, about 110 times real time.
+
+.. list-table:: Synthesized cells by unit at 10 lanes
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flip-flops
+     - area um2
+   * - ``u_correlator``
+     - 33,358
+     - 4,522
+     - 5,081
+   * - ``u_sss_soft``
+     - 10,517
+     - 2,206
+     - 1,619
+   * - ``u_ingest``
+     - 7,724
+     - 1,683
+     - 1,156
+   * - ``u_fht``
+     - 6,118
+     - 2,595
+     - 1,165
+   * - ``u_peak``
+     - 5,441
+     - 1,925
+     - 1,068
+   * - ``u_capbuf``
+     - 3,015
+     - 996
+     - 3,213
+   * - ``u_config``
+     - 1,578
+     - 511
+     - 230
+   * - ``u_result``
+     - 1,325
+     - 425
+     - 197
+   * - ``u_ring``
+     - 1,221
+     - 405
+     - 184
+   * - ``u_passthrough``
+     - 1,028
+     - 514
+     - 172
+   * - ``u_sss_rx``
+     - 462
+     - 171
+     - 2,821
+   * - ``u_dispatch``
+     - 300
+     - 83
+     - 42
+   * - top level and reset synchronizers
+     - 34
+     - 6
+     - 4
+   * - total
+     - 72,121
+     - 16,042
+     - 16,952
+
+The areas of ``u_capbuf``, ``u_correlator``, ``u_peak`` and ``u_sss_rx``
+include their macros. The transform is much smaller than first estimated
+(6,100 cells against 14,000), because the banked register file needs only
+32-entry multiplexers.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle, wider than tall, sized for 62% starting
+utilization with the scan flip-flops counted:
+
+.. math::
+
+   A_{core} = \frac{A_{cells,scan}}{0.62} + A_{macros}
+
+At 10 lanes the cells with scan take 12,150 um2 and the macros 6,115 um2, so the
+core is 25,757 um2 and the die, with a 1.08 um margin, is 199.26 x 132.84 um.
+
+The macros are found by master and instance name and placed where the data flow
+puts them, their pin edges (all pins are on M4 at the left edge) facing their
+logic:
+
+* The capture pair sits at the south-west over the ``cap_*`` pins, facing a
+  shared channel that holds ingest and the capture buffer.
+* The reference SRAM sits beside the correlator's broadcast registers, and the
+  two peak SRAMs, stacked with a 1 um gap, beside the peak unit.
+* The four SSS SRAMs form two stacked columns at the east edge around the
+  receiver, with the soft-value and transform cluster just west of them.
+
+A channel is wide enough for its pins at half the M3, M5 and M7 tracks, plus a
+2 um halo on each side, which gives about 21 um. The soft-value and transform
+cluster is fenced at 55% density over the full core height, since the register
+file's write nets are its densest wiring. Macros are placed with
+``place_macro`` so that their pins lie on the M4 tracks (run r03).
+
+Pins follow the edges of the interface: south ``cap_*`` and ``pt_in_*``, north
+``pt_out_*``, east ``fft_*`` and ``cand_*``, west ``res_*``, ``ring_*``,
+clocks, resets and scan. ``pt_out_data[i]`` sits straight above
+``pt_in_data[i]`` on M5, so the bus runs straight north, and the two
+pass-through stages are placed next to their pins.
+
+Power grid
+----------
+
+M1 and M2 carry the rails. M5 and M6 straps run over the rows and the macros,
+whose supplies are M4 stripes. M6 and M8 are both horizontal, so M7 straps join
+them, and M8 and M9 straps are the block's supply pins. Vias between M6 and M7
+use a cut pitch that keeps the deck's V6 spacing. Static drop is held within 3%
+per rail with 4 mW per 256x128, 3 mW per 256x64 and 1 mW per smaller SRAM.
+
+Clock tree
+----------
+
+``clk_core`` enters at the west and is balanced to a root near the middle of
+the lanes, with buffers of the strongest class and the tree's wires estimated on
+M5. The SRAM clock pins are taken off before the tree is built and hung on the
+register tree afterwards, each on its own copy of the nearest leaf buffer, so
+that the macros are clocked with their flip-flops. ``clk_ring`` gets its own
+small tree.
