@@ -28,6 +28,7 @@ runs=(
   "+test=reset_tail"
   "+test=cfg2"
   "+test=random +seed=1"
+  "+test=random +seed=2"
 )
 period_ns=0.741
 budget_s=40
