@@ -508,7 +508,8 @@ back. While ``ring_busy`` is high, ``ring_shift``, ``ring_update`` and
 ``ring_capture`` are ignored and the chain holds still, so a copy can never mix
 two images. A shift sampled at the same edge as an update or capture
 is still made, and the operation then takes the shifted chain. ``ring_busy`` is also high while either reset is in effect: from at
-most three ``clk_ring`` cycles after either reset pin falls until the core and
+most three ``clk_ring`` cycles after either reset pin falls (with the ring at
+10 ns; a faster ring clock sees the core reset a few core cycles later) until the core and
 the ring have both left reset.
 
 An update with the reference write bit clear copies the configuration fields
@@ -519,8 +520,8 @@ reference fields sit at the far end of the chain, so a reference load needs only
 72 shifts. A capture loads the whole chain with the status fields, the core's
 registers, a zero write bit and the reference word at the address register. An
 update or capture that a core reset interrupts is carried out once the core
-leaves reset; an update is then applied to the registers as reset. A core reset whose pin falls within three ``clk_ring``
-cycles before ``ring_busy`` falls may find the operation complete, and then
+leaves reset; an update is then applied to the registers as reset. A core reset whose pin falls within five ``clk_ring``
+cycles before ``ring_busy`` would fall may find the operation complete, and then
 clears its result with the other registers; the host sees ``ring_busy`` low for
 at least one cycle before it rises for the reset.
 
@@ -624,10 +625,10 @@ synchronizers, the ring's view of the core reset and the handshakes.
      - everything in ``clk_core``
 
 While the core is in reset, ``cap_tready``, ``fft_ready``, ``cand_valid`` and
-``res_valid`` are low and ``ring_busy`` is high. In the first three
-``clk_core`` cycles after ``rst_core_n`` falls, transfers may still happen and
-their data are lost; the order is free. After reset, the ports open within four
-``clk_core`` cycles. A result, request or beat in flight at a reset is lost,
+``res_valid`` are low and ``ring_busy`` is high. Up to the fourth
+``clk_core`` edge after ``rst_core_n`` falls, transfers may still happen and
+their data are lost; the order is free. From the fifth edge the ports are closed.
+After the pin rises, the ports open by the fifth ``clk_core`` edge. A result, request or beat in flight at a reset is lost,
 and a word that was being presented is withdrawn. A burst cut by the reset gets
 no closing word, and its remaining beats are discarded as described above.
 
