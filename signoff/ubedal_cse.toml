@@ -2,10 +2,13 @@ include = "signoff/ubedal_cse.limits.toml"
 design = "design.json"
 patience = 3
 
+[vars]
+build = "build"
+
 [files]
-synth = "build/synth/ubedal_cse.v"
-def = "build/final/ubedal_cse.def"
-gds = "build/final/ubedal_cse.gds"
+synth = "$build/synth/ubedal_cse.v"
+def = "$build/final/ubedal_cse.def"
+gds = "$build/final/ubedal_cse.gds"
 
 [[mode]]
 name = "func"
