@@ -1,0 +1,3 @@
+# Team tools for the checks of continuous integration (see tools/README.rst)
+
+EQUIVALENCE = bash tools/eqcheck.sh
