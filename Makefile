@@ -1,6 +1,7 @@
 # Ubedal-CSE implementation flow
 
 include tools/tools.mk
+include tools/ci.mk
 
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -21,7 +22,7 @@ RTL := $(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings/design.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route final gds picture check early ci clean FORCE
+.PHONY: synth floorplan pdn place cts route final gds picture check early ci ci-equivalence ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells_by_unit.txt
@@ -36,7 +37,6 @@ picture: doc/layout_placed.png
 check: $(BUILD_DIR)/check_floorplan.txt
 early: $(BUILD_DIR)/place_detail.def
 	$(SIGNOFF) --early $<
-ci: check early
 
 # Content fingerprints
 # A stage is redone only when the content of its inputs changes, not their
@@ -117,3 +117,15 @@ $(BUILD_DIR)/check_floorplan.txt: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place_
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SUMS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.log $(BUILD_DIR)/place $(BUILD_DIR)/check_floorplan.txt
+
+# Continuous integration
+# Each step writes its log to build/ci. The checks below read the flow's
+# results as they stand and never start a stage.
+ci:
+	MAKE="$(MAKE)" scripts/ci_run.py
+
+ci-equivalence:
+	$(EQUIVALENCE) $(BUILD_DIR)/final/$(DESIGN).v
+
+ci-layout:
+	$(ROUTER) scripts/ci_layout_checks.tcl
