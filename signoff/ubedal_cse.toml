@@ -72,6 +72,40 @@ modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
+# clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config.ack", "u_ring.request"]
+reason = "the ring's request and the core's acknowledge of the four-phase handshake, each through a two-flop synchronizer in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_ring_n"]
+to = ["u_rst_ring.stage1"]
+reason = "the ring reset pin is asynchronous and goes only to its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n"]
+to = ["u_rst_core.stage1"]
+reason = "the core reset pin is asynchronous and goes only to its reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_config.cfg_ready"]
+reason = "the core's out-of-reset state, synchronized into the ring domain, holds ring_busy high and clears the ring's handshake during a core reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.ref_addr", "u_config.ref_word", "u_config.settings", "u_config.status_frozen"]
+to = ["u_ring.chain"]
+reason = "the capture image is held still while the acknowledge is high, and the ring loads it into the chain only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.capture_op", "u_ring.chain"]
+reason = "the ring image and the operation are held still while the request is high, and the core takes them only after the synchronized request"
+
 # SRAM macros: the kit's views, with behavioural models of our own that
 # overwrite on a write (the kit's models OR the new word into the old one)
 [[macro]]
