@@ -301,6 +301,32 @@ def matched_response(nid1, nid2, sign=1):
     return response
 
 
+def lane_samples(first, windows, spacing, length):
+    """Windows of 256 products of 65, each with one product of 81 at window position 100."""
+    samples = np.zeros((length, 4, 2), dtype=np.int64)
+    for window in range(windows):
+        start = first + window * spacing
+        samples[start:start + 257, 0, 0] = 8
+        samples[start:start + 257, 1, 0] = 1
+        samples[start + 100:start + 102, 2, 0] = 4
+    return samples
+
+
+def tie_response(nid1, nid2):
+    """Soft values of d_SSS at a soft shift of 20, each total 2048 above a rounding tie.
+
+    Antenna 2 adds 256 * 8 for both I and Q, and antenna 0 brings the total to
+    +-(2^19 + 2048).
+    """
+    sign = cse_model.pss_sequence(nid2) * cse_model.sss_sequence(nid1, nid2)
+    response = np.zeros((cse_model.RESPONSE_BEATS, 4, 2), dtype=np.int64)
+    response[:cse_model.SEQ_LEN, 0, 0] = 512
+    response[:cse_model.SEQ_LEN, 2, :] = 256
+    response[cse_model.SEQ_LEN:, 2, :] = 8
+    response[cse_model.SEQ_LEN:, 0, 0] = np.where(sign > 0, 1020, -1036)
+    return response
+
+
 def extreme_case():
     case = Case("extreme", 1006)
     rng = case.rng
@@ -314,7 +340,16 @@ def extreme_case():
         case.memory[address] = pattern
         case.ref_addresses.append(address)
 
+    # Set 2 is 1+j for hypothesis 0 and -1-j for hypotheses 1 and 2.
+    pattern = 0
+    for position in range(8):
+        pattern |= 0b111100 << (6 * position)
+    for address in range(64, 96):
+        case.memory[address] = pattern
+        case.ref_addresses.append(address)
+
     contexts = [(0, 0, 0)] * 8
+    contexts[1] = (0, 135000, 2)
     contexts[3] = (0, 1048575, 3)
     contexts[4] = (0, 1048576, 3)
     contexts[5] = (31, 0, 0)
@@ -349,6 +384,11 @@ def extreme_case():
     case.bursts.append(CaseBurst(2, 0xE5, corners, image=1))
     case.noise_rms = 20000.0
 
+    # Four windows of products 65 against set 2, starting at offsets 4, 265, 526 and 787, so
+    # that consecutive lanes score them. Each window sums to 64k + 16 in its real part, which
+    # leaves the metric one step from changing for an error of 17 or more in either direction.
+    case.bursts.append(CaseBurst(1, 0xE6, lane_samples(4, 4, 261, 1060)))
+
     beats = cse_model.RESPONSE_BEATS
     lowest = np.full((beats, 4, 2), -32768, dtype=np.int64)
     mixed = lowest.copy()
@@ -363,6 +403,7 @@ def extreme_case():
     special[(0, 1, 1)] = mixed
     special[(0, 1, 2)] = matched_response(0, 1)
     special[(0, 2, 0)] = matched_response(335, 2)
+    special[(0, 2, 1)] = tie_response(94, 2)
     special[(4, 0, 0)] = matched_response(111, 0)
     special[(4, 1, 0)] = matched_response(112, 1)
     special[(4, 2, 0)] = matched_response(223, 2)
