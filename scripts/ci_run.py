@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Continuous integration of ubedal_cse: every step, its log and one summary line."""
+"""Continuous integration run of ubedal_cse."""
 import os
 import subprocess
 import sys
