@@ -19,6 +19,7 @@ module ubedal_cse_tb;
   localparam real MIN_RESET_NS = 80.0;
   localparam int LATENCY_BOUND = 1000;
   localparam int TRANSFORM_BOUND = 240;
+  localparam int PASS_CYCLES = 32;
   localparam int MAX_FAILURES = 40;
 
   // Ports
@@ -470,9 +471,14 @@ module ubedal_cse_tb;
   int cand_ready_percent = 100;
   bit cand_hold = 0;
   int requests_taken = 0;
+  int last_request = 0;
   bit cand_pending = 0;
   logic [29:0] cand_pending_data;
   bit cand_pending_pin = 0;
+
+  // Responses cut short, by request index, and the result words that they leave undefined
+  int short_beats[int];
+  bit loose_word[int];
 
   function automatic bit job_live(input job_t job);
     return job.kind == JOB_CANDIDATE && job.generation == core_generation;
@@ -511,12 +517,15 @@ module ubedal_cse_tb;
           fail($sformatf("unexpected candidate request %h", data));
         end else begin
           job.index = exp_req.pop_front();
+          if (short_beats.exists(job.index))
+            job.beats = short_beats[job.index];
           if (data[27:0] !== req_mem[job.index][27:0])
             fail($sformatf("candidate request %0d: got %h, expected %h (bits 27:0)", job.index, data,
                            req_mem[job.index][29:0]));
         end
         requests_taken++;
         candidates_since_reset++;
+        last_request = core_cycle;
       end
     end
     jobs.push_back(job);
@@ -608,6 +617,19 @@ module ubedal_cse_tb;
     jobs.push_back(job);
   endtask
 
+  // Returns once no candidate request has been taken for the given cycles.
+  task automatic wait_requests_stalled(input int quiet, input int limit);
+    int start;
+    start = core_cycle;
+    while (core_cycle - last_request <= quiet) begin
+      if (core_cycle - start > limit) begin
+        fail("candidate requests went on while the results were held");
+        finish_run();
+      end
+      core_wait(1);
+    end
+  endtask
+
   function automatic bit fft_idle();
     return !fft_active && jobs.size() == 0;
   endfunction
@@ -632,8 +654,12 @@ module ubedal_cse_tb;
       return;
     end
     index = exp_res.pop_front();
-    if (word !== res_mem[index])
+    if (loose_word.exists(index)) begin
+      if (word[63])
+        fail($sformatf("result word %0d: got the closing word %h after a short response", index, word));
+    end else if (word !== res_mem[index]) begin
       fail($sformatf("result word %0d: got %h, expected %h", index, word, res_mem[index]));
+    end
     if (res_mem[index][63]) begin
       closed_since_reset++;
       open_bursts--;
@@ -1123,9 +1149,24 @@ module ubedal_cse_tb;
       fail($sformatf("status transform_max %0d cycles", status.transform_max));
     if (candidates_since_reset > 0 && status.transform_max == 0)
       fail("status transform_max is 0 after decoded candidates");
+    if (status.pass_count > 1 && status.pass_span < PASS_CYCLES * longint'(status.pass_count - 1))
+      fail($sformatf("status pass_span %0d is shorter than %0d passes of %0d cycles", status.pass_span,
+                     status.pass_count - 1, PASS_CYCLES));
     if (applied_image != OTHER_IMAGE && !readback_matches(chain, current_image()))
       fail($sformatf("configuration read back %h, expected %h", chain[396:96], current_image() >> 96));
   endtask
+
+  function automatic int lanes_for_passes(input int passes);
+    int total;
+    for (int lanes = 4; lanes <= 16; lanes++) begin
+      total = 0;
+      for (int b = 0; b < burst_count; b++)
+        total += (burst_beats[b] > 256) ? (burst_beats[b] - 256 + lanes - 1) / lanes : 0;
+      if (total == passes)
+        return lanes;
+    end
+    return 0;
+  endfunction
 
   task automatic print_figures(input string suffix, input status_t status, input bit bounded_by_ingest);
     real lane_offset;
@@ -1146,7 +1187,7 @@ module ubedal_cse_tb;
 
     // At one beat every 2.5 cycles more than 12 lanes wait for ingest, so the bound follows the lane
     // count, with 0.2% for the burst's start.
-    bound = 32.0;
+    bound = real'(PASS_CYCLES);
     if (bounded_by_ingest) begin
       lanes = 0;
       for (int b = 0; b < burst_count; b++)
@@ -1157,6 +1198,16 @@ module ubedal_cse_tb;
     end
     if (lane_offset > bound)
       fail($sformatf("lane_offset_cycles%s %0.3f above %0.1f", suffix, lane_offset, bound));
+
+    // At full rate nothing stalls the correlator, so the passes follow each other exactly and
+    // their count must fit one lane count.
+    if (!bounded_by_ingest) begin
+      if (status.pass_span != PASS_CYCLES * longint'(status.pass_count - 1))
+        fail($sformatf("status pass_span %0d, expected %0d for %0d passes", status.pass_span,
+                       PASS_CYCLES * longint'(status.pass_count - 1), status.pass_count));
+      if (lanes_for_passes(status.pass_count) == 0)
+        fail($sformatf("status pass_count %0d fits no lane count from 4 to 16", status.pass_count));
+    end
     if (latency_count == 0)
       fail("no candidate latency was measured");
     if (latency_worst > LATENCY_BOUND)
@@ -1500,35 +1551,26 @@ module ubedal_cse_tb;
     cand_hold = 0;
     wait_drained(100000);
 
-    // Result words held across bursts
+    // Result words held across bursts. The burst with twelve results goes first: four of them fill
+    // the output, so the fifth waits in the decoder while the sixth is decoded behind it. Its ninth
+    // response is cut to 100 beats and arrives while the decoder is still busy.
     res_hold = 1;
     latency_bound_on = 0;
     first_done = segments_done;
-    play_range(SHORT_SMALL, SHORT_SMALL + 3);
+    short_beats[req_base[SHORT_TWELVE] + 8] = 100;
+    loose_word[word_base[SHORT_TWELVE] + 8] = 1;
+    play(SHORT_TWELVE);
+    play_range(SHORT_TWELVE - 3, SHORT_TWELVE - 1);
     wait_source_stuck(3000, 60000);
     if (segments_done - first_done < 3)
       fail($sformatf("only %0d bursts finished while res_ready was low", segments_done - first_done));
+    wait_requests_stalled(3000, 60000);
     if (trace)
       $display("%t res_ready released: %0d bursts sent, source %s", $realtime, segments_done - first_done,
                source_idle() ? "idle" : "blocked");
     res_hold = 0;
     wait_drained(100000);
     check_status(status);
-  endtask
-
-  // Ring operation that a ring reset may cut; what it reads is not used.
-  bit background_done = 0;
-
-  task automatic background_read();
-    background_done = 0;
-    fork
-      begin
-        logic [RING_BITS-1:0] ignored;
-        ring_operation(0, 0);
-        ring_transfer('0, RING_BITS, ignored);
-        background_done = 1;
-      end
-    join_none
   endtask
 
   task automatic test_resets();
@@ -1551,17 +1593,21 @@ module ubedal_cse_tb;
     play(SHORT_MIDDLE);
     wait_drained(60000);
 
-    // Ring reset alone in mid-traffic and in the middle of a read; traffic must not notice
+    // Ring reset alone in mid-traffic while a capture waits for the passes, then an update of the
+    // cleared chain from the first cycle after it. The cut capture must not answer the update,
+    // which zeroes the settings; traffic must not notice.
     play(SHORT_MIDDLE);
     play(SHORT_QUIET);
     wait_mid_traffic(SHORT_QUIET, 300, 1);
-    background_read();
-    ring_wait(150);
+    raise_operation(0);
+    ring_wait_start();
+    ring_wait(3);
     pulse_reset(0, 1);
-    while (!background_done)
-      ring_wait(1);
+    ring_update = 1'b1;
+    ring_start_and_finish(0);
     read_ring(RING_BITS, '0, chain);
-    expect_readback("after a ring reset", chain, current_image());
+    expect_readback("update after a ring reset that cut a capture", chain, '0);
+    applied_image = NO_IMAGE;
     play(SHORT_MIDDLE);
     wait_drained(60000);
 
