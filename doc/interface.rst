@@ -401,8 +401,8 @@ reset until the flush response, and a flush response when none is awaited.
 Such beats are counted in ``fft_dropped``; the awaited flush response is not. A
 flush response counts as awaited only once the engine's own flush request has
 been taken. A response that ends after more or
-fewer than 254 beats keeps the stream in step, but that candidate's result is
-undefined, and beats past the 254th are neither stored elsewhere nor counted.
+fewer than 254 beats keeps the stream in step and still gives exactly one result
+word, but the content of that word (bit 63 aside) is undefined, and beats past the 254th are neither stored elsewhere nor counted.
 
 ``fft_ready`` is low during a core reset. At the first beat of a candidate
 response it can stay low until the decoder can take the candidate's soft values
