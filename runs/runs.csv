@@ -2,6 +2,6 @@ run,date,stage reached,WNS ps,TNS ps,hold ps,overflow,DRC count,area um2
 r01_first_synthesis,2026-12-25,placement,9.1,0.0,-11.7,0,,13497
 r02_lanes13,2026-12-25,placement,12.3,0.0,-9.7,0,,14014
 r03_macro_tracks,2026-12-25,detailed route,6.7,0.0,-12.7,0,0,13539
-r04_lanes10,2026-12-25,detailed route,8.8,0.0,4.6,0,0,16952
-r04_lanes11,2026-12-25,detailed route,14.1,0.0,3.2,0,0,17416
+r04_lanes10,2026-12-25,detailed route,8.8,0.0,4.6,0,0,13476
+r04_lanes11,2026-12-25,detailed route,14.1,0.0,3.2,0,0,14156
 s01_signoff,2026-12-25,sign-off (GDS),19.1,0.0,4.8,0,0,13476
