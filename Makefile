@@ -22,7 +22,7 @@ RTL := $(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings/design.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route final gds picture check early ci ci-equivalence ci-layout clean FORCE
+.PHONY: synth floorplan pdn place cts route final gds picture check early signoff own-checks ci ci-equivalence ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells_by_unit.txt
@@ -117,6 +117,21 @@ $(BUILD_DIR)/check_floorplan.txt: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place_
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SUMS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.log $(BUILD_DIR)/place $(BUILD_DIR)/check_floorplan.txt
+
+# Sign-off
+# The whole sign-off run, after the project's own checks of what it does not
+# measure. Each own check runs even when an earlier one fails.
+signoff: gds own-checks
+	signoff run signoff/ubedal_cse.toml -D build=$(BUILD_DIR) -j 8 --out $(BUILD_DIR)/signoff_run
+
+own-checks: $(BUILD_DIR)/final/$(DESIGN).def
+	@status=0; \
+	scripts/scan_shift.py $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/scan/chains.txt --work $(BUILD_DIR)/scan_sim --threads $(THREADS) || status=1; \
+	bash tools/xcheck.sh || status=1; \
+	$(ROUTER) scripts/check_targets.tcl || status=1; \
+	$(ROUTER) scripts/regfile_paths.tcl || status=1; \
+	$(ROUTER) scripts/clock_slew.tcl || status=1; \
+	exit $$status
 
 # Continuous integration
 # Each step writes its log to build/ci. The checks below read the flow's
