@@ -782,3 +782,19 @@ M5. The SRAM clock pins are taken off before the tree is built and hung on the
 register tree afterwards, each on its own copy of the nearest leaf buffer, so
 that the macros are clocked with their flip-flops. ``clk_ring`` gets its own
 small tree.
+
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at commit 19f0207. The first whole sign-off run (s01) met
+setup and hold at every mode and corner, and its failures were all in the
+layout and the configuration, so no run called for a further RTL change. From
+here on a change of function is made as an ECO on the frozen design.
+
+The outline proposed for the frozen design is the die of s01: 199.26 x
+132.84 um, 26,470 um2, exactly 3:2 and wider than tall. It comes from the
+synthesized cells with scan (12,150 um2) at 62% of the core area left by the
+macros (6,115 um2), 25,757 um2 of core, with a 1.08 um margin on each side.
+The macros' halos and channels lie inside that core. Routed, the cells and
+macros fill 76.5% of the core, after the tree, hold repair, taps and the repair
+after routing.
