@@ -4,6 +4,12 @@ source [file join [file dirname [info script]] setup.tcl]
 read_def $build_dir/place_detail.def
 read_sdc constraints/func.sdc
 
+# Held cells
+# The scan_en tree and the port buffers lose dont_touch in the DEF. Without it
+# the repairs below rebuild the tree under its constant enable (leaf nets of
+# 90 um and 0.34 ns of slew at the flip-flops) and fold port buffers into logic.
+set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
+
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 

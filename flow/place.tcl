@@ -7,10 +7,11 @@ read_def $build_dir/$previous.def
 read_sdc constraints/func.sdc
 set_routing_layers -signal [join $signal_layers -]
 
-# The scan_en tree is held again by name, because dont_touch does not travel in
-# DEF, and setup repair would take its buffers for idle ones under the constant
-# scan_en.
-set_dont_touch [get_cells -quiet scan_en_buffer_*]
+# The scan_en tree and the port buffers are held again by name, because
+# dont_touch does not travel in DEF. Setup repair would take the tree's buffers
+# for idle ones under the constant scan_en, and fold a port buffer into the
+# logic behind it.
+set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
 source [file join [file dirname [info script]] unit_report.tcl]
 
 # Cells that repair adds inside the cluster's fence join its group, so that
@@ -44,6 +45,35 @@ switch $step {
 
     # Scan chains by location
     source [file join [file dirname [info script]] scan_stitch.tcl]
+
+    # Port buffers
+    # Every port that switches meets a single buffer placed at its pin. The
+    # clocks get theirs from the tree builder, and scan_en, held in both modes,
+    # feeds its own tree. Output ports are buffered after the scan stitch, which
+    # moves scan_out onto the last register of each chain.
+    set block [ord::get_db_block]
+    set dbu [$block getDefUnits]
+    set core [$block getCoreArea]
+    set buffered 0
+    foreach bterm [$block getBTerms] {
+      set net [$bterm getNet]
+      if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+      if {[$bterm getName] in {clk_core clk_ring scan_en}} continue
+      if {[llength [$net getITerms]] == 0} continue
+      lassign [$bterm getFirstPinLocation] found x y
+      set x [expr {min(max($x, [$core xMin]), [$core xMax]) / double($dbu)}]
+      set y [expr {min(max($y, [$core yMin]), [$core yMax]) / double($dbu)}]
+      if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -net [$net getName] -buffer_cell $port_input_buffer -location [list $x $y] \
+          -buffer_name port_buffer -net_name port_net
+      } else {
+        insert_buffer -load_pins [get_ports [$bterm getName]] -buffer_cell $port_output_buffer -location [list $x $y] \
+          -buffer_name port_buffer -net_name port_net
+      }
+      incr buffered
+    }
+    set_dont_touch [get_cells port_buffer*]
+    puts "ports: $buffered buffers"
   }
   repair {
     estimate_parasitics -placement

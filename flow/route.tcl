@@ -4,6 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 read_def $build_dir/cts.def
 source scripts/scenes.tcl
 
+# Held cells, as in the clock-tree step
+set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
+
 # Layers
 # Signals stay on M2 to M7, since M8 and M9 carry the supply pins. Clock trunks
 # start on M5 and so pass over the SRAMs, which block M1 to M4.
@@ -45,10 +48,22 @@ if {[check_antennas] > 0} {
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $reports/route_drc.rpt -verbose 1
 
+# Port budgets on the routed tree
+# Port delays count from the register nearest the mean clock arrival, and
+# routing moves the arrivals. The constraints are read again on extracted wires
+# so that the last repair counts from the same register as sign-off. Left at
+# the one chosen after the tree, port inputs met hold by 12 ps here and missed
+# by 2.5 ps at sign-off.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+
 # Repair on extracted wires
 # Routing moves hold at the fast corner by a few picoseconds, mostly at the
-# SRAM inputs, so the routed design gets its own rounds.
-repair_routed_timing -hold_margin 2 \
+# SRAM inputs, so the routed design gets its own rounds. The 4 ps margin
+# covers the quick pricing of most nets here, about 2% off sign-off's own
+# extraction.
+repair_routed_timing -hold_margin 4 \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -route_args "-bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt"
 
