@@ -82,3 +82,52 @@ Causes and fixes
 
 All five stand in ``signoff/pending``. IR drop and the grid were not judged in
 this run.
+
+Own checks on the same layout
+-----------------------------
+
+``make own-checks BUILD_DIR=build/lanes10`` ran the project's checks of what
+sign-off does not measure on the s01 layout:
+
+::
+
+    scan shift: chain  0 on clk_core, 1043 registers, passed   (and 14 more)
+    scan shift: chain 15 on clk_ring, 408 registers, passed
+    16 passed, 0 failed
+    four-state reset check: 1 passed, 0 failed
+    outline                  passed 199.260 x 132.840 um, 1.500 to 1
+    starting_utilization     passed 61.9 %
+    slvt_share               passed 3.4 % of 84058 cells
+    placed_cells             passed 84058 against 85000 planned (-1.1 %)
+    signal_layers            passed 0 signal shapes on M8 or M9
+    passthrough_stages       passed 257 bits through 2 registers each
+    skew_func_ss_clk_core    FAILED latency 225.8 to 286.7 ps, mean 246.0, skew 60.9
+    skew_func_ff_clk_core    passed latency 133.1 to 172.7 ps, mean 150.5, skew 39.6
+    clock slew: no limit in the constraints; worst 97.5 ps at an ICG clock pin,
+    68.2 ps at a register or macro (SS)
+
+The register file's worst paths, on the router's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - read (register file through its muxes into a butterfly)
+     - +160.7 ps
+     - +117.3 ps
+     - +431.8 ps
+     - +33.7 ps
+   * - write-back (butterfly into the register file)
+     - +78.5 ps
+     - +137.1 ps
+     - +361.6 ps
+     - +58.2 ps
+
+The skew of ``clk_core`` at SS is 60.9 ps against the project's own bound of 5%
+of the period (37 ps); sign-off's clocks check, which bounds the registers at
+ports, passed. It stands in ``signoff/pending`` as the own item
+``clock_skew``.
