@@ -5,3 +5,5 @@ r03_macro_tracks,2026-12-25,detailed route,6.7,0.0,-12.7,0,0,13539
 r04_lanes10,2026-12-25,detailed route,8.8,0.0,4.6,0,0,13476
 r04_lanes11,2026-12-25,detailed route,14.1,0.0,3.2,0,0,14156
 s01_signoff,2026-12-25,sign-off (GDS),19.1,0.0,4.8,0,0,13476
+r05_port_buffers,2026-12-25,final views,6.0,0.0,-2.5,0,0,
+r05_port_hold,2026-12-25,final views,6.1,0.0,2.4,0,0,13698
