@@ -112,5 +112,46 @@ this tree. The worst clock slew at a register or macro is 57.8 ps at SS and
 The scan shift simulation passed all 16 chains on the final netlist, with the
 port buffers on ``scan_in`` and ``scan_out``.
 
-Not checked on these layouts: the clocks check and IR drop (still running when
-this was written), DRC, LVS and the simulations of sign-off.
+IR drop
+-------
+
+With every supply pin now on its net, the ir check ran for the first time on
+this layout, and failed::
+
+    fail drop/VDD: 4.1613 % (at most 3), 29.1 mV at
+    u_peak.g_sram[1].u_list_sram.u_macro (92.879, 34.512)
+    fail drop/VSS: 4.092 % (at most 3), 28.6 mV at the same macro
+
+The mean drop on VDD is 6.4 mV (0.9%) at 105 mW. The worst drop in each 10 um
+square of the die shows where the grid is short:
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - worst drop
+   * - transform and soft-value cluster
+     - 3 to 8 mV
+   * - correlator lanes
+     - 10 to 14 mV
+   * - east edge above y = 116 um
+     - 16 to 20 mV
+   * - east SSS column (``u_sram2``, ``u_sram3``, 3 mW each)
+     - 25 to 28 mV
+   * - peak pair (1 mW each)
+     - 28 to 29 mV
+
+The straps above M6 stand 21.6 um apart. The last VDD strap on M7 is at x =
+176.7 um and the last on M8 at y = 115.7 um, so the east column (x 181.5 to
+198.2 um) and the top of the east edge are fed along the 0.288 um M6 straps
+over up to 21 um. The peak macros are 6.1 um wide and meet one VDD strap on M5
+and two M5 to M6 vias. The capture pair, with 4 mW each under four M7 to M8
+crossings, drops only 8 mV. M8 and M9 carry no signals, so they can be made
+denser (10.8 um, with the outer straps near the core edges) at no cost to
+routing. M7 at 10.8 um would take about 5% of its tracks, and a macro grid with
+its own M5 straps would tap the small macros' M4 stripes more often. This was
+not tried in these runs. The macro power is the configured estimate, since the
+SRAM views have none.
+
+Not checked on these layouts: the clocks check (still running when this was
+written), DRC, LVS and the simulations of sign-off.
