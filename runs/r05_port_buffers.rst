@@ -153,5 +153,8 @@ its own M5 straps would tap the small macros' M4 stripes more often. This was
 not tried in these runs. The macro power is the configured estimate, since the
 SRAM views have none.
 
-Not checked on these layouts: the clocks check (still running when this was
-written), DRC, LVS and the simulations of sign-off.
+The clocks check passed on the second layout: 43.6 ps of skew, 246.5 ps of
+insertion at SS, 14.4 ps of port skew against 37 ps, and a worst register clock
+slew of 49.6 ps at TT against 60 ps.
+
+Not checked on these layouts: DRC, LVS and the simulations of sign-off.
