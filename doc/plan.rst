@@ -655,7 +655,9 @@ neighbouring flip-flops.
      - 85,048
      - about 95,000
 
-So the design is built with 10 lanes (runs r02 and r04). Ten lanes still score
+So the design is built with 10 lanes (runs r02 and r04). Buffers at every switching port and the hold
+buffers behind them later added about 2,000 cells, which took the routed count
+to 86,092 (run r05). Ten lanes still score
 one offset per lane per 32 cycles at both input rates. A half-frame takes
 61,440 cycles to score, 45 us, about 110 times real time.
 

@@ -19,23 +19,24 @@ See the targets below and [signoff/pending](signoff/pending) for what is open.
 
 ## Targets and results
 
-Layout figures come from the whole sign-off run s01 and the project's own
-checks on the same layout (flow and RTL of commit 19f0207, 10 lanes); bench
-figures from the bench at the current commit. Runs are recorded in
+Layout figures come from the whole sign-off run s01 (flow and RTL of commit
+19f0207, 10 lanes) and, where the row names it, from the partial sign-off run
+r05 on the mended flow (commit 013a3cc), with the project's own checks on the
+same layouts; bench figures come from the bench at the current commit. Runs are recorded in
 [runs/](runs/).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS (func) | 741 ps, slack >= 0 | +19.1 ps | s01 |
-| hold at FF (func) | slack >= 0 | +4.8 ps | s01 |
+| core clock, setup at SS (func) | 741 ps, slack >= 0 | +6.1 ps (s01: +19.1 ps) | r05 (s01) |
+| hold at FF (func) | slack >= 0 | +2.4 ps (s01: +4.8 ps) | r05 (s01) |
 | shift mode, both clocks at 10 ns | slack >= 0 | setup +285.6 ps, hold +4.8 ps | s01 |
 | uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s01 |
 | ring clock, asynchronous | 10 ns | crossings listed since s01, not yet confirmed | s01, pending |
 | outline | 3:2, wider than tall, 62% at start | 199.26 x 132.84 um, 61.9% at start | s01 |
 | signal layers | M1 to M7 | no signal shape on M8 or M9 | s01 |
-| static IR drop | 3% per rail | not measured (supply pins of fill off the grid) | s01, pending |
+| static IR drop | 3% per rail | 4.16% VDD, 4.09% VSS | r05, pending |
 | SLVT share | at most 35% | 3.4% of cells | s01 |
-| placed cells | about 85,000 | 84,058 | s01 |
+| placed cells | about 85,000 | 86,092 with port buffers (s01: 84,058) | r05 (s01) |
 | pass-through | exactly two stages | 257 bits through 2 registers each | s01 |
 | lane offset cycles | at most 32.0 | 32.000 (also at one beat every 2.5 cycles) | bench `workload`, `rate25` |
 | candidate latency | at most 1,000 cycles | 863 | bench `workload` |
@@ -45,7 +46,9 @@ figures from the bench at the current commit. Runs are recorded in
 | mutants | 85% and 70% caught | 96.7%, 95% | latest bench |
 | scan | 16 chains, shift through each | 16 passed | s01 own checks |
 | DRC, LVS | no marker beyond a stock block's | 0, passed | s01 |
-| sign-off | SIGNOFF PASS | FAIL: crossings, grid, ir, electrical, record | s01 |
+| electrical (slew, port buffers) | Liberty and SDC limits | passed (s01: 57 slew, 17 bare ports) | r05 (s01) |
+| clock skew, clk_core at SS | registers within 37 ps of the mean (own check) | 229.5 to 271.3 ps around a mean of 246.3 ps; sign-off clocks passed | r05 |
+| sign-off | SIGNOFF PASS | s01 FAIL: crossings, grid, ir, electrical, record; r05 (partial) still fails ir | s01, r05 |
 
 ## Closed and open
 
@@ -56,11 +59,11 @@ GDS, with the design review's findings each covered by a run. The RTL is frozen
 at commit 19f0207, and the outline proposed for the frozen design is
 199.26 x 132.84 um.
 
-Open: the misses of run s01 in [signoff/pending](signoff/pending) (supply pins
-of the fill, IR drop, the crossing entries to be confirmed, port buffers and the
-scan-enable slew, the clk_core skew of the own check, and the sign-off record),
-and the hand-off views that the Makefile does not build yet (LEF, Liberty at
-SS, TT and FF, SPEF and SDC).
+Open: the items in [signoff/pending](signoff/pending) (static IR drop at
+4.16% against 3%, the crossing entries to be confirmed by a whole run, and the
+sign-off record), and the hand-off views that the Makefile does not build yet
+(LEF, Liberty at SS, TT and FF, SPEF and SDC). DRC, LVS and the gate
+simulations were not run again on the r05 layout.
 
 ## Use
 
