@@ -109,6 +109,48 @@ doc/layout_placed.png: $(SUMS)/picture.sum
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(BUILD_DIR)/picture.log 2>&1
 	convert $(BUILD_DIR)/place/placed_full.png -resize 800x -colors 32 PNG8:$@
 
+# Routed layout picture
+# The full-size image and the log go with the views, so that a finished build
+# keeps its other folders as they were.
+INPUTS_picture_routed = $(BUILD_DIR)/final/$(DESIGN).def flow/picture.tcl flow/picture_draw.tcl
+$(SUMS)/picture_routed.sum: $(INPUTS_picture_routed)
+doc/layout_routed.png: $(SUMS)/picture_routed.sum
+	@mkdir -p $(BUILD_DIR)/views
+	PICTURE_DEF=$(BUILD_DIR)/final/$(DESIGN).def PICTURE_PNG=$(abspath $(BUILD_DIR)/views/layout_routed_full.png) \
+	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(BUILD_DIR)/views/picture_routed.log 2>&1
+	convert $(BUILD_DIR)/views/layout_routed_full.png -resize 800x -colors 32 PNG8:$@
+
+# Hand-off views
+# The abstract and the written constraints come from one session, and each
+# corner's model and parasitics from a session of its own.
+.PHONY: views
+VIEWS_DIR = $(BUILD_DIR)/views
+VIEW_CORNERS = ss tt ff
+VIEW_FILES = $(addprefix $(VIEWS_DIR)/$(DESIGN),.lef .sdc _shift.sdc .v .gds) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib $(VIEWS_DIR)/$(DESIGN)_$(corner).spef)
+INPUTS_views_abstract = $(BUILD_DIR)/final/$(DESIGN).def flow/settings/design.tcl flow/views.tcl $(CONSTRAINTS)
+INPUTS_views_ss = $(INPUTS_views_abstract)
+INPUTS_views_tt = $(INPUTS_views_abstract)
+INPUTS_views_ff = $(INPUTS_views_abstract)
+$(SUMS)/views_abstract.sum $(VIEW_CORNERS:%=$(SUMS)/views_%.sum): $(INPUTS_views_abstract)
+
+views: $(VIEWS_DIR)/check.txt
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc &: $(SUMS)/views_abstract.sum
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=abstract $(ROUTER) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/abstract.log
+$(VIEWS_DIR)/$(DESIGN)_%.lib $(VIEWS_DIR)/$(DESIGN)_%.spef: $(SUMS)/views_%.sum
+	@mkdir -p $(VIEWS_DIR)
+	VIEW_STEP=$* $(ROUTER) flow/views.tcl 2>&1 | tee $(VIEWS_DIR)/$*.log
+$(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final/$(DESIGN).def
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/final/$(DESIGN).v $@
+$(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).gds
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+$(VIEWS_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.tcl
+	$(ROUTER) scripts/check_views.tcl 2>&1 | tee $@
+
 # Floorplan targets
 CHECK_SETTINGS = flow/settings/design.tcl flow/settings/floorplan.tcl
 $(BUILD_DIR)/check_floorplan.txt: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place_detail.def scripts/check_floorplan.py $(CHECK_SETTINGS)
@@ -121,7 +163,7 @@ clean:
 # Sign-off
 # The whole sign-off run, after the project's own checks of what it does not
 # measure. Each own check runs even when an earlier one fails.
-signoff: gds own-checks
+signoff: gds own-checks views
 	signoff run signoff/ubedal_cse.toml -D build=$(BUILD_DIR) -j 8 --out $(BUILD_DIR)/signoff_run
 
 own-checks: $(BUILD_DIR)/final/$(DESIGN).def

@@ -4,7 +4,12 @@
 # The neighbouring blocks meet this one through a register and a small buffer
 # within a few tens of microns, so every input, the clocks too, is driven by a
 # BUFx2 and every output sees about four gate inputs and 15 um of wire.
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+# The timing views step sets ::port_drivers to 0 and leaves the driver out,
+# because a block model would count its delay into every arc, and the chip
+# level sets its own drivers.
+if {![info exists ::port_drivers] || $::port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 # On-chip variation

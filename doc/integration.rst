@@ -13,6 +13,84 @@ the standard cells as instances and leaves the nine SRAM macros as empty cells
 to be filled from the kit at the chip level. The constraints are
 ``constraints/func.sdc`` and ``constraints/shift.sdc``, in ps and fF.
 
+Hand-off views
+--------------
+
+``make views`` writes the views that the chip level reads into
+``build/views/``, from the routed and filled layout of ``make final``. It ends
+with a read-back check, and ``make signoff`` runs it too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``ubedal_cse.lef``
+     - abstract with the outline, the signal pins on M4 and M5, the supply pins
+       ``VDD`` and ``VSS`` as the M8 and M9 straps, and obstructions
+   * - ``ubedal_cse_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model of the block at each corner, library ``ubedal_cse_ss`` and
+       so on, cell ``ubedal_cse``
+   * - ``ubedal_cse_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - extracted parasitics of the routed block at each corner
+   * - ``ubedal_cse.sdc``, ``ubedal_cse_shift.sdc``
+     - functional and shift constraints as resolved on the routed layout
+   * - ``ubedal_cse.v``, ``ubedal_cse.gds``
+     - copies of the routed netlist and the layout from ``build/final/``
+
+Each corner's model is written in a session that holds that corner's libraries
+alone, because with a second corner loaded the fast model took the slow
+clock-to-output, which would hide hold misses at the chip level. The model is
+timed on the extracted parasitics that are handed over with it, with the clocks
+propagated, so every arc contains the block's own clock tree. The SRAMs have
+one Liberty view, which is used at every corner.
+
+The models leave out the port drivers of ``constraints/environment.sdc``, since
+a driver in the block's constraints would be counted into every arc and the
+chip level brings its own. The views step sets the Tcl variable
+``::port_drivers`` to 0 before it reads the constraints, and every other reader
+gets the drivers as before. The output loads (4 fF) stay.
+
+Some points to note when the views are used:
+
+* The setup and hold checks of the models already contain the block's 5%
+  on-chip-variation derate (10% on the SRAMs), while the clock-to-output arcs
+  do not. A chip-level derate on the ``ubedal_cse`` cell adds to the first.
+* Exceptions written with ``-to`` or ``-through`` do not reach the models. The
+  false path to ``scan_out`` and the bounds into the synchronizers are
+  therefore missing from them, so the models are tighter there than the block.
+* The kit has one set of extraction rules, so the three SPEF files carry the
+  same resistances and capacitances. They are still written one per corner so
+  that the chip level reads each with its own corner.
+* The written constraints give each port budget a reference pin, the clock pin
+  of the register nearest the mean clock arrival at SS. Sign-off resolves the
+  source constraints again at each corner and can pick a neighbouring register.
+
+The check reads every view back. It fails when a view is missing or empty,
+when a model or a SPEF file does not parse, when the abstract's signal pins
+differ from the netlist's ports or lie outside M2 to M7, when the
+clock-to-output of ``res_valid`` does not fall from SS to TT to FF, when the
+setup of ``res_ready`` is the same at every corner, when the three SPEF files
+hold different numbers of nets, and when a driver with a load has no
+parasitics. As an example, the current layout gives these first table entries
+(least slew and load, in ps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - ``res_valid`` clock-to-output
+     - ``res_ready`` setup
+   * - SS
+     - 455.7
+     - 81.4
+   * - TT
+     - 338.7
+     - 47.3
+   * - FF
+     - 272.2
+     - 29.1
+
 Outline and pins
 ----------------
 
