@@ -2,3 +2,4 @@
 
 SYNTHESIZE = gatesyn tools/synth.tcl
 ROUTER = laypnr -exit
+export ROUTED_REPAIR := tools/routed_repair.tcl
