@@ -84,7 +84,7 @@ $(BUILD_DIR)/place_%.def: $(SUMS)/place_%.sum
 
 # Clock trees, routing and the final views
 INPUTS_cts = $(BUILD_DIR)/place_detail.def $(PLACE_COMMON) flow/cts.tcl scripts/scenes.tcl scripts/clock_tree_report.tcl
-INPUTS_route = $(BUILD_DIR)/cts.def $(PLACE_COMMON) flow/route.tcl scripts/scenes.tcl
+INPUTS_route = $(BUILD_DIR)/cts.def $(PLACE_COMMON) flow/route.tcl scripts/scenes.tcl $(ROUTED_REPAIR)
 INPUTS_final = $(BUILD_DIR)/route.def $(FLOW_COMMON) flow/finish.tcl
 INPUTS_gds = $(BUILD_DIR)/final/$(DESIGN).def flow/gds.py
 $(SUMS)/cts.sum: $(INPUTS_cts)

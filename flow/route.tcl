@@ -60,12 +60,11 @@ read_sdc -mode shift constraints/shift.sdc
 
 # Repair on extracted wires
 # Routing moves hold at the fast corner by a few picoseconds, mostly at the
-# SRAM inputs, so the routed design gets its own rounds. The 4 ps margin
-# covers the quick pricing of most nets here, about 2% off sign-off's own
-# extraction.
-repair_routed_timing -hold_margin 4 \
-  -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
-  -route_args "-bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt"
+# SRAM inputs, so the routed design gets its own rounds of repair and routing.
+# They keep 4 ps of hold margin, because most nets are priced quickly here,
+# about 2% off sign-off's own extraction. The rounds are the router's own step,
+# named by the make include.
+source $::env(ROUTED_REPAIR)
 
 set channel [open $reports/route_drc.rpt]
 set markers [regexp -all {violation type} [read $channel]]
