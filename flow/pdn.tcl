@@ -32,10 +32,14 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM supplies
-# The macros bring VDD and VSS as M4 stripes across their whole width, which the
-# M5 straps cross.
+# The macros bring VDD and VSS as M4 stripes across their whole width. Each
+# SRAM draws its current through a few square microns, so it gets M5 straps of
+# its own at five times the core's density, tied to the M6 straps above.
 define_pdn_grid -name sram -macro -default -voltage_domains CORE -halo $macro_halo
+add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_sram_m5 width] -spacing [dict get $strap_sram_m5 spacing] \
+  -pitch [dict get $strap_sram_m5 pitch] -offset [dict get $strap_sram_m5 offset]
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
