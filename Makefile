@@ -33,7 +33,7 @@ cts: $(BUILD_DIR)/cts.def
 route: $(BUILD_DIR)/route.def
 final: $(BUILD_DIR)/final/$(DESIGN).def
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
-picture: doc/layout_placed.png
+picture: doc/layout_placed.png doc/layout_routed.png
 check: $(BUILD_DIR)/check_floorplan.txt
 early: $(BUILD_DIR)/place_detail.def
 	$(SIGNOFF) --early $<
@@ -116,7 +116,7 @@ INPUTS_picture_routed = $(BUILD_DIR)/final/$(DESIGN).def flow/picture.tcl flow/p
 $(SUMS)/picture_routed.sum: $(INPUTS_picture_routed)
 doc/layout_routed.png: $(SUMS)/picture_routed.sum
 	@mkdir -p $(BUILD_DIR)/views
-	PICTURE_DEF=$(BUILD_DIR)/final/$(DESIGN).def PICTURE_PNG=$(abspath $(BUILD_DIR)/views/layout_routed_full.png) \
+	PICTURE_ROUTED=1 PICTURE_DEF=$(BUILD_DIR)/final/$(DESIGN).def PICTURE_PNG=$(abspath $(BUILD_DIR)/views/layout_routed_full.png) \
 	  QT_QPA_PLATFORM=offscreen $(PICTURE_TOOL) flow/picture.tcl > $(BUILD_DIR)/views/picture_routed.log 2>&1
 	convert $(BUILD_DIR)/views/layout_routed_full.png -resize 800x -colors 32 PNG8:$@
 
