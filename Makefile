@@ -164,7 +164,7 @@ clean:
 # The whole sign-off run, after the project's own checks of what it does not
 # measure. Each own check runs even when an earlier one fails.
 signoff: gds own-checks views
-	signoff run signoff/ubedal_cse.toml -D build=$(BUILD_DIR) -j 8 --out $(BUILD_DIR)/signoff_run
+	signoff run signoff/ubedal_cse.toml -D build=$(BUILD_DIR) -j 8 --out $(BUILD_DIR)/signoff_run --record
 
 own-checks: $(BUILD_DIR)/final/$(DESIGN).def
 	@status=0; \
