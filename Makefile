@@ -161,10 +161,14 @@ clean:
 	rm -rf $(SYNTH_DIR) $(SUMS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.log $(BUILD_DIR)/place $(BUILD_DIR)/check_floorplan.txt
 
 # Sign-off
-# The whole sign-off run, after the project's own checks of what it does not
-# measure. Each own check runs even when an earlier one fails.
-signoff: gds own-checks views
-	signoff run signoff/ubedal_cse.toml -D build=$(BUILD_DIR) -j 8 --out $(BUILD_DIR)/signoff_run --record
+# The project's own checks of what sign-off does not measure, then the whole
+# sign-off run. Every check runs even when an earlier one fails, and the target
+# fails if any did.
+signoff: gds views
+	@status=0; \
+	$(MAKE) own-checks || status=1; \
+	signoff run signoff/ubedal_cse.toml -D build=$(BUILD_DIR) -j 8 --out $(BUILD_DIR)/signoff_run --record || status=1; \
+	exit $$status
 
 own-checks: $(BUILD_DIR)/final/$(DESIGN).def
 	@status=0; \
