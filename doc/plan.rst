@@ -775,6 +775,37 @@ them, and M8 and M9 straps are the block's supply pins. Vias between M6 and M7
 use a cut pitch that keeps the deck's V6 spacing. Static drop is held within 3%
 per rail with 4 mW per 256x128, 3 mW per 256x64 and 1 mW per smaller SRAM.
 
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width
+     - pitch of a VDD and VSS pair
+   * - M5 over the rows
+     - 0.12 um
+     - 5.4 um
+   * - M5 over each SRAM
+     - 0.12 um
+     - 1.08 um
+   * - M6
+     - 0.288 um
+     - 3.6 um
+   * - M7
+     - 0.544 um
+     - 10.8 um
+   * - M8, M9
+     - 1.6 um
+     - 10.8 um
+
+The block is fed from the chip grid over its M9 straps. A first grid with the
+straps above M6 at 21.6 um dropped 4.2% (run r05): each SRAM draws its current
+through a small area, and the M5 and M6 straps carried it sideways to the few
+M7 straps. The straps above M6 at 10.8 um reach within 8 um of the core edges,
+and the SRAMs get M5 straps of their own at five times the core's density. On
+the r05 layout with its own power, that grid gave an estimated 1.4% on VDD and
+1.9% on VSS, with the same strap widths and via shapes as before, so the
+deck's via rules stand. M6 gives 19% of its tracks to the grid, M7 13%.
+
 Clock tree
 ----------
 

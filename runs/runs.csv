@@ -7,3 +7,6 @@ r04_lanes11,2026-12-25,detailed route,14.1,0.0,3.2,0,0,14156
 s01_signoff,2026-12-25,sign-off (GDS),19.1,0.0,4.8,0,0,13476
 r05_port_buffers,2026-12-25,final views,6.0,0.0,-2.5,0,0,
 r05_port_hold,2026-12-25,final views,6.1,0.0,2.4,0,0,13698
+s02_signoff,2026-12-25,sign-off (GDS),11.7,0.0,4.0,0,0,13693
+r06_tree_skew48,2026-12-25,clock tree,,,,,,
+r06_clone_gates,2026-12-25,clock tree,,,,,,
