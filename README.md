@@ -5,65 +5,73 @@ ASAP7 hard macro at 741 ps (1.35 GHz at SS, 0.63 V, 100 C). It takes capture
 bursts of four antennas, finds the PSS by differential correlation on 10 lanes,
 asks the modem's FFT for the PSS and SSS subcarriers of each promising timing,
 decodes the SSS with a 128-point fast Hadamard transform and reports cell ID,
-timing and metric. It holds nine SRAM macros and about 84,000 placed cells.
+timing and metric. It holds nine SRAM macros and about 85,600 placed cells.
 
-![Placed layout at 10 lanes](doc/layout_placed.png)
+![Routed layout](doc/layout_routed.png)
+
+The placed layout without wires is [doc/layout_placed.png](doc/layout_placed.png).
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), the review record is
 [doc/design_review.rst](doc/design_review.rst), and chip-level use is in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** The design goes from RTL through routing to GDS.
+**Status: not signed off.** The design goes from RTL through routing to GDS
+and hand-off views. The last whole sign-off run failed only on pending rows
+that its checks had made stale; the project's own clock-skew target is missed.
 See the targets below and [signoff/pending](signoff/pending) for what is open.
 
 ## Targets and results
 
-Layout figures come from the whole sign-off run s01 (flow and RTL of commit
-19f0207, 10 lanes) and, where the row names it, from the partial sign-off run
-r05 on the mended flow (commit 013a3cc), with the project's own checks on the
-same layouts; bench figures come from the bench at the current commit. Runs are recorded in
-[runs/](runs/).
+Layout figures come from the whole sign-off run s02 on the layout built with
+the flow of commit 23601aa (RTL frozen at 19f0207), with the project's own
+checks on the same layout. Bench figures come from the bench at the current
+commit. Runs are recorded in [runs/](runs/), and the figures of each whole run
+in [runs/signoff.csv](runs/signoff.csv).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS (func) | 741 ps, slack >= 0 | +6.1 ps (s01: +19.1 ps) | r05 (s01) |
-| hold at FF (func) | slack >= 0 | +2.4 ps (s01: +4.8 ps) | r05 (s01) |
-| shift mode, both clocks at 10 ns | slack >= 0 | setup +285.6 ps, hold +4.8 ps | s01 |
-| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s01 |
-| ring clock, asynchronous | 10 ns | crossings listed since s01, not yet confirmed | s01, pending |
-| outline | 3:2, wider than tall, 62% at start | 199.26 x 132.84 um, 61.9% at start | s01 |
-| signal layers | M1 to M7 | no signal shape on M8 or M9 | s01 |
-| static IR drop | 3% per rail | 4.16% VDD, 4.09% VSS | r05, pending |
-| SLVT share | at most 35% | 3.4% of cells | s01 |
-| placed cells | about 85,000 | 86,092 with port buffers (s01: 84,058) | r05 (s01) |
-| pass-through | exactly two stages | 257 bits through 2 registers each | s01 |
+| core clock, setup at SS (func) | 741 ps, slack >= 0 | +11.7 ps | s02 |
+| hold at FF (func) | slack >= 0 | +4.0 ps | s02 |
+| shift mode, both clocks at 10 ns | slack >= 0 | setup +259.2 ps, hold +4.0 ps | s02 |
+| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s02 |
+| ring clock, asynchronous | 10 ns | crossings passed | s02 |
+| outline | 3:2, wider than tall, 62% at start | 199.26 x 132.84 um, 61.9% at start | s02 |
+| signal layers | M2 to M7 | no signal shape on M8 or M9 | s02 |
+| static IR drop | 3% per rail | 1.53% VDD, 1.26% VSS (SRAM power as configured, an estimate) | s02 |
+| SLVT share | at most 35% | 4.0% of cells | s02 own checks |
+| placed cells | about 85,000 | 85,639 | s02 own checks |
+| pass-through | exactly two stages | 257 bits through 2 registers each | s02 own checks |
 | lane offset cycles | at most 32.0 | 32.000 (also at one beat every 2.5 cycles) | bench `workload`, `rate25` |
 | candidate latency | at most 1,000 cycles | 863 | bench `workload` |
 | transform cycles | at most 240 | 225 | bench `workload` |
-| register file read, write-back | slack at SS and FF | read +160.7 / +33.7 ps hold FF, write-back +78.5 / +58.2 ps hold FF | s01 own checks |
-| coverage | 90% lines and branches | 99.7%, 99.0% | s01 |
-| mutants | 85% and 70% caught | 96.7%, 95% | latest bench |
-| scan | 16 chains, shift through each | 16 passed | s01 own checks |
-| DRC, LVS | no marker beyond a stock block's | 0, passed | s01 |
-| electrical (slew, port buffers) | Liberty and SDC limits | passed (s01: 57 slew, 17 bare ports) | r05 (s01) |
-| clock skew, clk_core at SS | registers within 37 ps of the mean (own check) | 229.5 to 271.3 ps around a mean of 246.3 ps; sign-off clocks passed | r05 |
-| sign-off | SIGNOFF PASS | s01 FAIL: crossings, grid, ir, electrical, record; r05 (partial) still fails ir | s01, r05 |
+| register file read, write-back | slack at SS and FF | read +156.2 ps setup SS, +30.0 ps hold FF; write-back +70.7 / +67.9 ps | s02 own checks |
+| coverage | 90% lines and branches | 99.7%, 99.3% | s02 |
+| mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s02 |
+| scan | 16 chains, shift through each | 16 passed | s02 own checks |
+| DRC, LVS | no marker beyond a stock block's | passed | s02 |
+| electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s02 |
+| clock slew | 60 ps at registers (SDC) | 44.7 ps at TT; own check at every corner and mode, 96.1 ps worst at a buffer input | s02 |
+| port skew, clk_core | 5% of the period | 27.1 ps at SS | s02 |
+| clock skew, clk_core at SS | every register within 37 ps of the mean (own check) | 231.8 to 291.9 ps around a mean of 250.2 ps: **missed** | s02 own checks, pending |
+| power on the workload | recorded | 105.7 mW at TT (SRAM power as configured, an estimate) | s02 |
+| sign-off | SIGNOFF PASS | s02 FAIL on three stale pending rows (crossings, ir, record), since removed | s02 |
 
 ## Closed and open
 
 Closed: the specification, reference model, full RTL at 10 lanes, the
 self-checking bench (twelve runs, bit-exact against the model), constraints for
-both modes, and the flow from synthesis through scan, clock trees, routing and
-GDS, with the design review's findings each covered by a run. The RTL is frozen
-at commit 19f0207, and the outline proposed for the frozen design is
-199.26 x 132.84 um.
+both modes, and the flow from synthesis through scan, clock trees, routing,
+fill and GDS, with the design review's findings each covered by a run. The
+static drop is within 3% since the grid was made denser (run s02). The RTL is
+frozen at commit 19f0207, and the outline proposed for the frozen design is
+199.26 x 132.84 um. The Makefile builds the hand-off views (LEF, Liberty at
+SS, TT and FF, SPEF, SDC, netlist and GDS).
 
-Open: the items in [signoff/pending](signoff/pending) (static IR drop at
-4.16% against 3%, the crossing entries to be confirmed by a whole run, and the
-sign-off record), and the hand-off views that the Makefile does not build yet
-(LEF, Liberty at SS, TT and FF, SPEF and SDC). DRC, LVS and the gate
-simulations were not run again on the r05 layout.
+Open: the project's own clock-skew target, which 106 registers of the
+soft-value unit miss by up to 4.7 ps (see [signoff/pending](signoff/pending)
+and the record of s02). SRAM timing, power and drop rest on typical views and
+configured power, so those figures are estimates.
 
 ## Use
 
@@ -73,6 +81,9 @@ simulations were not run again on the r05 layout.
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make route` | clock trees, timing repair, global and detailed routing |
 | `make final gds` | fill, final DEF and netlist, GDS |
+| `make views` | abstract, Liberty at SS, TT and FF, SPEF, SDC, netlist and GDS in `build/views` |
+| `make picture` | the placed and routed layout pictures in `doc/` |
+| `make signoff` | the layout through GDS and views, the project's own checks and the whole sign-off run, whose figures go to `runs/signoff.csv` |
 | `make ci` | what CI runs (see below) |
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
