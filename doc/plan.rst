@@ -816,6 +816,16 @@ register tree afterwards, each on its own copy of the nearest leaf buffer, so
 that the macros are clocked with their flip-flops. ``clk_ring`` gets its own
 small tree.
 
+The tree builder hangs the registers of a large clock gate two buffer levels
+below it, where a lane's gate drives its registers through one. The soft-value
+unit's gates each serve about 400 registers, and in run s02 106 of them arrived
+up to 41.7 ps after the mean of 250.2 ps at SS. After the tree is built, a gate
+whose registers arrive more than 25 ps after the mean is therefore moved one
+level up the tree, onto the input of the buffer that drives it, unless that
+would put its earliest register more than 25 ps before the mean. On the current
+layout this moves one gate, and the registers lie 231.8 to 286.6 ps around a
+mean of 250.4 ps.
+
 RTL freeze and outline
 ----------------------
 

@@ -125,6 +125,70 @@ foreach entry $sram_clocks sinks $sram_neighbours {
 source scripts/scenes.tcl
 estimate_parasitics -placement
 
+# Late gated branches
+# The tree builder hangs the registers of a large clock gate two buffer levels
+# below it where a lane's gate has one, and they then arrive about 40 ps after
+# the rest of the tree. Such a gate is moved one level up, onto the input net
+# of the buffer that drives it.
+proc register_latency {pin} {
+  with_output_to_variable text [list report_arrival -scene func_ss -digits 3 $pin]
+  set at [string first "(clk_core ^) r " $text]
+  if {$at < 0 || [scan [string range $text [expr {$at + 15}] end] %f:%f early late] != 2} { return "" }
+  return [expr {($early + $late) / 2}]
+}
+
+proc gate_registers {net} {
+  set registers {}
+  foreach sink [$net getITerms] {
+    if {![$sink isInputSignal]} continue
+    set inst [$sink getInst]
+    set output [$inst findITerm Y]
+    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend registers {*}[gate_registers [$output getNet]]
+    } elseif {[[$sink getMTerm] getName] eq "CLK"} {
+      lappend registers [string map {\\ {}} [$inst getName]]
+    }
+  }
+  return $registers
+}
+
+set late_gate_margin 25
+set gate_step 45
+for {set pass 0} {$pass < 3} {incr pass} {
+  set latencies {}
+  foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+    set latency [register_latency $pin]
+    if {$latency ne ""} { dict set latencies [get_name [$pin instance]] $latency }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set moved 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    set gate_clock [$gate findITerm CLK]
+    set gate_output [$gate findITerm GCLK]
+    if {[$gate_clock getNet] eq "NULL" || [$gate_output getNet] eq "NULL"} continue
+    set gate_latencies {}
+    foreach name [gate_registers [$gate_output getNet]] {
+      if {[dict exists $latencies $name]} { lappend gate_latencies [dict get $latencies $name] }
+    }
+    if {![llength $gate_latencies]} continue
+    set latest [tcl::mathfunc::max {*}$gate_latencies]
+    set earliest [tcl::mathfunc::min {*}$gate_latencies]
+    if {$latest <= $mean + $late_gate_margin || $earliest - $gate_step < $mean - $late_gate_margin} continue
+    set driver [[$gate_clock getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_input [[$driver getInst] findITerm A]
+    if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL"} continue
+    $gate_clock disconnect
+    $gate_clock connect [$driver_input getNet]
+    incr moved
+    puts [format "cts: %s moved onto %s, its registers %.1f to %.1f ps against a mean of %.1f ps" \
+      [$gate getName] [[$driver_input getNet] getName] $earliest $latest $mean]
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+
 # Threshold flavours
 # At most 35% of the cells may be SLVT, and the placed design has taken its
 # share already. Repairs from here on use LVT and RVT cells only.
