@@ -10,3 +10,4 @@ r05_port_hold,2026-12-25,final views,6.1,0.0,2.4,0,0,13698
 s02_signoff,2026-12-25,sign-off (GDS),11.7,0.0,4.0,0,0,13693
 r06_tree_skew48,2026-12-25,clock tree,,,,,,
 r06_clone_gates,2026-12-25,clock tree,,,,,,
+s03_signoff,2026-12-25,sign-off (GDS),11.7,0.0,4.0,0,0,13693
