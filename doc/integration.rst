@@ -72,8 +72,8 @@ differ from the netlist's ports or lie outside M2 to M7, when the
 clock-to-output of ``res_valid`` does not fall from SS to TT to FF, when the
 setup of ``res_ready`` is the same at every corner, when the three SPEF files
 hold different numbers of nets, and when a driver with a load has no
-parasitics. As an example, the current layout gives these first table entries
-(least slew and load, in ps):
+parasitics. As an example, the layout of run s04 gives these first table
+entries (least slew and load, in ps):
 
 .. list-table::
    :header-rows: 1
@@ -82,14 +82,14 @@ parasitics. As an example, the current layout gives these first table entries
      - ``res_valid`` clock-to-output
      - ``res_ready`` setup
    * - SS
-     - 455.7
-     - 81.4
+     - 459.5
+     - 115.9
    * - TT
-     - 338.7
-     - 47.3
+     - 338.9
+     - 67.9
    * - FF
-     - 272.2
-     - 29.1
+     - 271.2
+     - 43.5
 
 Outline and pins
 ----------------
