@@ -18,7 +18,7 @@ and the tree's estimate went from 241.7 to 314.3 ps to 241.7 to 293.4 ps.
 
 The layout was built with the flow of commit 1e00447 and judged by a whole run
 (``signoff run signoff/ubedal_cse.toml -D build=build/t -j 8 --record``) with
-an empty ``signoff/pending``. It took 42 minutes on 8 cores::
+an empty ``signoff/pending``. It took 40 minutes on 8 cores::
 
     SIGNOFF PASS ubedal_cse: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 

@@ -5,7 +5,7 @@ ASAP7 hard macro at 741 ps (1.35 GHz at SS, 0.63 V, 100 C). It takes capture
 bursts of four antennas, finds the PSS by differential correlation on 10 lanes,
 asks the modem's FFT for the PSS and SSS subcarriers of each promising timing,
 decodes the SSS with a 128-point fast Hadamard transform and reports cell ID,
-timing and metric. It holds nine SRAM macros and about 85,600 placed cells.
+timing and metric. It holds nine SRAM macros and about 85,900 placed cells.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -16,62 +16,62 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and chip-level use is in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: not signed off.** The design goes from RTL through routing to GDS
-and hand-off views. The last whole sign-off run failed only on pending rows
-that its checks had made stale; the project's own clock-skew target is missed.
-See the targets below and [signoff/pending](signoff/pending) for what is open.
+**Status: signed off.** The whole sign-off run s04 gave `SIGNOFF PASS` (28
+checks) on the layout that the committed flow builds, and every check of the
+project's own passed on it. `signoff/pending` is empty.
 
 ## Targets and results
 
-Layout figures come from the whole sign-off run s02 on the layout built with
-the flow of commit 23601aa (RTL frozen at 19f0207), with the project's own
-checks on the same layout. Bench figures come from the bench at the current
-commit. Runs are recorded in [runs/](runs/), and the figures of each whole run
-in [runs/signoff.csv](runs/signoff.csv).
+Layout figures come from the whole sign-off run s04 on the layout built with
+the flow of commit 1e00447 (RTL frozen at 19f0207), and from the project's own
+checks on the same layout. CI builds the same routed layout from a clean
+checkout. Bench figures come from the bench at the current commit. Runs are
+recorded in [runs/](runs/), and the figures of the last whole run in
+[runs/signoff.csv](runs/signoff.csv).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS (func) | 741 ps, slack >= 0 | +11.7 ps | s02 |
-| hold at FF (func) | slack >= 0 | +4.0 ps | s02 |
-| shift mode, both clocks at 10 ns | slack >= 0 | setup +259.2 ps, hold +4.0 ps | s02 |
-| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s02 |
-| ring clock, asynchronous | 10 ns | crossings passed | s02 |
-| outline | 3:2, wider than tall, 62% at start | 199.26 x 132.84 um, 61.9% at start | s02 |
-| signal layers | M2 to M7 | no signal shape on M8 or M9 | s02 |
-| static IR drop | 3% per rail | 1.53% VDD, 1.26% VSS (SRAM power as configured, an estimate) | s02 |
-| SLVT share | at most 35% | 4.0% of cells | s02 own checks |
-| placed cells | about 85,000 | 85,639 | s02 own checks |
-| pass-through | exactly two stages | 257 bits through 2 registers each | s02 own checks |
+| core clock, setup at SS (func) | 741 ps, slack >= 0 | +15.4 ps | s04 |
+| hold at FF (func) | slack >= 0 | +6.7 ps | s04 |
+| shift mode, both clocks at 10 ns | slack >= 0 | setup +278.7 ps, hold +6.7 ps | s04 |
+| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s04 |
+| ring clock, asynchronous | 10 ns | crossings passed | s04 |
+| outline | 3:2, wider than tall, 62% at start | 199.26 x 132.84 um, 61.9% at start | s04 |
+| signal layers | M2 to M7 | no signal shape on M8 or M9 | s04 |
+| static IR drop | 3% per rail | 1.63% VDD, 1.36% VSS (SRAM power as configured, an estimate) | s04 |
+| SLVT share | at most 35% | 2.9% of cells | s04 own checks |
+| placed cells | about 85,000 | 85,924 | s04 own checks |
+| pass-through | exactly two stages | 257 bits through 2 registers each | s04 own checks |
 | lane offset cycles | at most 32.0 | 32.000 (also at one beat every 2.5 cycles) | bench `workload`, `rate25` |
 | candidate latency | at most 1,000 cycles | 863 | bench `workload` |
 | transform cycles | at most 240 | 225 | bench `workload` |
-| register file read, write-back | slack at SS and FF | read +156.2 ps setup SS, +30.0 ps hold FF; write-back +70.7 / +67.9 ps | s02 own checks |
-| coverage | 90% lines and branches | 99.7%, 99.3% | s02 |
-| mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s02 |
-| scan | 16 chains, shift through each | 16 passed | s02 own checks |
-| DRC, LVS | no marker beyond a stock block's | passed | s02 |
-| electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s02 |
-| clock slew | 60 ps at registers (SDC) | 44.7 ps at TT; own check at every corner and mode, 96.1 ps worst at a buffer input | s02 |
-| port skew, clk_core | 5% of the period | 27.1 ps at SS | s02 |
-| clock skew, clk_core at SS | every register within 37 ps of the mean (own check) | 231.8 to 291.9 ps around a mean of 250.2 ps: **missed** | s02 own checks, pending |
-| power on the workload | recorded | 105.7 mW at TT (SRAM power as configured, an estimate) | s02 |
-| sign-off | SIGNOFF PASS | s02 FAIL on three stale pending rows (crossings, ir, record), since removed | s02 |
+| register file read, write-back | slack at SS and FF | read +166.8 ps setup SS, +34.4 ps hold FF; write-back +74.0 / +58.5 ps | s04 own checks |
+| coverage | 90% lines and branches | 99.7%, 99.3% | s04 |
+| mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s04 |
+| scan | 16 chains, shift through each | 16 passed | s04 own checks |
+| DRC, LVS | no marker beyond a stock block's | passed (the deck ran on 56 of 280 windows) | s04 |
+| electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s04 |
+| clock slew | 60 ps at registers (SDC) | 45.5 ps at TT; own check at every corner and mode, 96.3 ps worst at a buffer input | s04 |
+| port skew, clk_core | 5% of the period | 27.3 ps at SS | s04 |
+| clock skew, clk_core | every register within 37 ps of the mean (own check) | 231.8 to 286.6 ps around 250.4 ps at SS, 139.6 to 178.5 ps around 152.5 ps at FF | s04 own checks |
+| power on the workload | recorded | 106.2 mW at TT (SRAM power as configured, an estimate) | s04 |
+| sign-off | SIGNOFF PASS | PASS, 28 checks | s04 |
 
 ## Closed and open
 
 Closed: the specification, reference model, full RTL at 10 lanes, the
 self-checking bench (twelve runs, bit-exact against the model), constraints for
-both modes, and the flow from synthesis through scan, clock trees, routing,
-fill and GDS, with the design review's findings each covered by a run. The
-static drop is within 3% since the grid was made denser (run s02). The RTL is
-frozen at commit 19f0207, and the outline proposed for the frozen design is
-199.26 x 132.84 um. The Makefile builds the hand-off views (LEF, Liberty at
-SS, TT and FF, SPEF, SDC, netlist and GDS).
+both modes, the flow from synthesis through scan, clock trees, routing, fill
+and GDS, the hand-off views (LEF, Liberty at SS, TT and FF, SPEF, SDC, netlist
+and GDS), and sign-off of the block with its own checks. The design review's
+findings are each covered by a run. The RTL is frozen at commit 19f0207, and
+the outline proposed for the frozen design is 199.26 x 132.84 um.
 
-Open: the project's own clock-skew target, which 106 registers of the
-soft-value unit miss by up to 4.7 ps (see [signoff/pending](signoff/pending)
-and the record of s02). SRAM timing, power and drop rest on typical views and
-configured power, so those figures are estimates.
+Open: nothing is pending. The thinnest margins are hold at FF (+6.7 ps) and
+the own skew bound (the latest register 36.2 ps after the mean, against 37 ps).
+SRAM timing, power and drop rest on typical views and configured power, so
+those figures are estimates, and the DRC deck ran on a sample of windows as the
+command draws them.
 
 ## Use
 
@@ -91,8 +91,8 @@ reference model's self-check, the sign-off command's lock, design, bench,
 mutation and coverage checks, the flow at full size through detailed routing,
 the early sign-off run on the placed design, the equivalence check of the
 routed netlist against the RTL, the layout checks and the floorplan check, and
-ends with a line `ci: N passed, M failed`. It takes about 21 minutes on 15
-cores.
+ends with a line `ci: N passed, M failed`. It takes about 15 to 18 minutes on
+15 cores.
 
 The bench alone runs with `tb/run_bench.sh`, and the reference model with
 `python3 model/check_model.py`. The test cases in `tests/cases/` are generated
