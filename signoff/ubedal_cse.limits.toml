@@ -90,3 +90,9 @@ max = 1000
 [[goal]]
 figure = "bench_transform_cycles"
 max = 240
+
+# outline fixed at RTL freeze: 199.26 x 132.84 um, 3:2 at 62% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 26469
+max = 26470
