@@ -581,6 +581,13 @@ Status fields (bits 95:0) are read-only and an update ignores them. The chain
 itself resets to all zeros with the ring reset. ``pass_span / (pass_count - 1)``
 is the mean number of cycles from one pass start to the next.
 
+A pass scores ``LANES`` offsets, and the engine is built with 10 lanes. A burst
+of ``S`` samples therefore adds ``ceil((S-256)/10)`` to ``pass_count``, and a
+burst without offsets adds one pass with no valid lane. For example, three
+half-frames of 19,456 samples sent back to back at full input rate after a core
+reset leave ``pass_count`` at 5,760 and ``pass_span`` at 184,288 (32 x 5,759),
+because no pass waits for its products.
+
 Reference memory
 ~~~~~~~~~~~~~~~~
 

@@ -6,8 +6,9 @@ the receiver, finds the PSS by differential correlation, asks the shared FFT for
 the PSS and SSS subcarriers at each promising timing, decodes the SSS and
 reports cell ID, timing and metric. It is one flat hard macro, ``ubedal_cse``,
 clocked at 741 ps (1.35 GHz at SS, 0.63 V, 100 C), with nine SRAM macros. The
-lane count ``LANES`` (4 to 16, 12 planned) sizes the correlator. The ports,
-words and registers are in ``doc/interface.rst``.
+lane count ``LANES`` sizes the correlator. The RTL accepts 4 to 16 lanes, and
+the design is built with 10, the count chosen in "Size and lane count" below.
+The ports, words and registers are in ``doc/interface.rst``.
 
 Data flow
 ---------
@@ -147,11 +148,11 @@ without offsets sends one pass with no valid lane and ``pass_last`` set.
      - 1
      - one-cycle strobe at the end of a pass
    * - ``pass_acc``
-     - 72 x LANES
+     - 72 x LANES (720 as built)
      - ``floor(A/64)`` of lane ``l``, hypothesis ``h``, part ``p`` (0 real, 1
        imaginary) in bits ``72l+24h+12p+11 : 72l+24h+12p``
    * - ``pass_lane_valid``
-     - LANES
+     - LANES (10 as built)
      - lane scored an offset of the burst
    * - ``pass_offset``
      - 15
@@ -174,13 +175,13 @@ Capture buffer to correlator
 
 The capture buffer owns the read schedule and tells the correlator when a pass
 starts. A pass at offset ``o`` reads from base word ``B = F + o/8``, where ``F``
-is the burst's first word. Its head, the first ``floor((LANES+13)/8) + 1`` words,
-is read during the previous pass on the SRAM that the running pass leaves free
-in that cycle. After the start, the body comes at one word a cycle for 31 cycles,
-alternating between the SRAMs, so in every cycle one SRAM is free for a head
-read (first) or a queued write. The next burst's head is fetched the same way
-during the previous burst's last pass. The write queue holds two words, because
-a word arrives at most every 16 cycles.
+is the burst's first word. Its head, the first ``floor((LANES+13)/8) + 1`` words
+(three at 10 lanes), is read during the previous pass on the SRAM that the
+running pass leaves free in that cycle. After the start, the body comes at one
+word a cycle for 31 cycles, alternating between the SRAMs, so in every cycle one
+SRAM is free for a head read (first) or a queued write. The next burst's head
+is fetched the same way during the previous burst's last pass. The write queue
+holds two words, because a word arrives at most every 16 cycles.
 
 .. list-table::
    :header-rows: 1
@@ -196,8 +197,8 @@ a word arrives at most every 16 cycles.
    * - ``run_shift``, ``run_lanes``, ``run_offset``
      - 3, 5, 15
      - capture buffer, correlator
-     - offset mod 8, number of valid lanes, offset of lane 0, held until the
-       next start
+     - offset mod 8, number of valid lanes (``LANES`` in a full pass, so 10
+       as built), offset of lane 0, held until the next start
    * - ``run_last``, ``run_offsets``, ``run_desc``
      - 1, 16, 39
      - capture buffer, correlator
@@ -568,15 +569,16 @@ Rates and cycle budgets
 
 **Correlator.** A lane takes 8 products a cycle, so a 256-product window is
 exactly 32 cycles, and a pass of ``LANES`` lanes moves the offset by ``LANES``.
-At 12 lanes the correlator takes 12/32 = 0.375 products a cycle, against at most
+At 10 lanes the correlator takes 10/32 = 0.31 products a cycle, against at most
 0.5 from ingest (one beat every two cycles) or 0.4 at one beat every 2.5 cycles,
-so in steady state ingest waits and the lanes never do. A pass needs the
+so in steady state ingest waits and the lanes do not. A pass needs the
 ``256 + LANES - 1`` products from its first offset on, which lie in at most 35
-words for ``LANES`` up to 16 and any alignment. Up to four words are carried
-from the start of one pass to the start of the next, so a pass reads at most 31
-words in its 32 cycles. The reads alternate between the two capture SRAMs, so
-each SRAM is free every other cycle, and ingest needs only ``LANES/8`` word
-writes a pass.
+words for ``LANES`` up to 16 and any alignment. At 10 lanes that is 265
+products, which always span 34 words. The head carried from the start of one
+pass to the start of the next is at most four words (three at 10 lanes), so a
+pass reads at most 31 words in its 32 cycles. The reads alternate between the
+two capture SRAMs, so each SRAM is free every other cycle, and ingest needs
+only ``LANES/8`` word writes a pass (1.25 at 10 lanes).
 
 At 16 lanes the correlator would take 0.5 products a cycle, the capture stream's
 full rate with no gap, so the throughput target holds only for 15 lanes or
@@ -584,8 +586,10 @@ fewer.
 
 **Burst.** A burst of ``S`` samples gives ``S - 1`` products and ``S - 256``
 offsets. A half-frame (5 ms at 3.84 Msps plus one window, 19,456 samples) has
-19,200 offsets, 1,600 passes at 12 lanes, and takes 51,200 cycles (38 us) to
-score, against 5 ms of real time: about 130 times real time.
+19,200 offsets. At 10 lanes that is 1,920 passes, which take 61,440 cycles
+(45.5 us) to score against 5 ms of real time, about 110 times real time.
+Twelve lanes, the count first planned, would have run about 130 times real
+time.
 
 **Transform.** Seven radix-2 stages of 64 butterflies on two butterfly units
 take 7 x 32 = 224 cycles, and the budget of 240 leaves 16 for pipeline fill.
@@ -597,8 +601,8 @@ beat of the next response only when the decoder can take its soft values as
 soon as its last beat is in, so a candidate waits at most about 75 cycles for
 the previous one's transforms, about 920 cycles in all against the bound of
 1,000. The decoder takes one candidate about every 700 cycles, which is 8,400
-cycles for a burst's twelve candidates, far inside the 51,200 cycles of the
-next burst's scoring.
+cycles for a burst's twelve candidates (four per hypothesis), far inside the
+61,440 cycles of the next burst's scoring.
 
 Timing budgets at SS
 --------------------
@@ -655,11 +659,13 @@ neighbouring flip-flops.
      - 85,048
      - about 95,000
 
-So the design is built with 10 lanes (runs r02 and r04). Buffers at every switching port and the hold
-buffers behind them later added about 2,000 cells, which took the routed count
-to 86,092 (run r05). Ten lanes still score
-one offset per lane per 32 cycles at both input rates. A half-frame takes
-61,440 cycles to score, 45 us, about 110 times real time.
+So the design is built with 10 lanes (runs r02 and r04), and 10 is the
+default of ``LANES`` in the frozen RTL, which synthesis takes unless a lane
+count is given on the make command line. Buffers at every switching port and
+the hold buffers behind them later added about 2,000 cells, which took the
+routed count to 86,092 (run r05). The signed-off layout has 85,924 placed cells
+(run s04). Ten lanes still score one offset per lane per 32 cycles at both
+input rates, and the bench gives 32.000 cycles per offset for each.
 
 .. list-table:: Synthesized cells by unit at 10 lanes
    :header-rows: 1
@@ -740,8 +746,11 @@ utilization with the scan flip-flops counted:
 
    A_{core} = \frac{A_{cells,scan}}{0.62} + A_{macros}
 
-At 10 lanes the cells with scan take 12,150 um2 and the macros 6,115 um2, so the
-core is 25,757 um2 and the die, with a 1.08 um margin, is 199.26 x 132.84 um.
+At 10 lanes the cells with scan take 12,150 um2 and the macros 6,115 um2,
+which asks for 25,712 um2 of core. The core height is rounded up to whole rows
+(484 rows of 0.27 um) and the die width follows at 3:2 on the site grid, so the
+core is 25,757 um2 (61.9% starting utilization) and the die, with a 1.08 um
+margin, is 199.26 x 132.84 um.
 
 The macros are found by master and instance name and placed where the data flow
 puts them, their pin edges (all pins are on M4 at the left edge) facing their
@@ -835,9 +844,7 @@ layout and the configuration, so no run called for a further RTL change. From
 here on a change of function is made as an ECO on the frozen design.
 
 The outline proposed for the frozen design is the die of s01: 199.26 x
-132.84 um, 26,470 um2, exactly 3:2 and wider than tall. It comes from the
-synthesized cells with scan (12,150 um2) at 62% of the core area left by the
-macros (6,115 um2), 25,757 um2 of core, with a 1.08 um margin on each side.
-The macros' halos and channels lie inside that core. Routed, the cells and
-macros fill 76.5% of the core, after the tree, hold repair, taps and the repair
-after routing.
+132.84 um, 26,470 um2, 3:2 and wider than tall, derived at 10 lanes in
+"Floorplan" above. The macros' halos and channels lie inside its core. Routed,
+the cells and macros fill 76.5% of the core, after the tree, hold repair, taps
+and the repair after routing.
