@@ -3,3 +3,4 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 ROUTER = laypnr -exit
 export ROUTED_REPAIR := tools/routed_repair.tcl
+export EXTRACT_ARGS := -for_timing
