@@ -22,7 +22,7 @@ RTL := $(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings/design.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route final gds picture check early signoff own-checks ci ci-equivalence ci-layout clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final gds picture check early signoff release own-checks ci ci-equivalence ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells_by_unit.txt
@@ -31,6 +31,7 @@ pdn: $(BUILD_DIR)/pdn.def
 place: $(BUILD_DIR)/place_detail.def
 cts: $(BUILD_DIR)/cts.def
 route: $(BUILD_DIR)/route.def
+eco: $(BUILD_DIR)/eco.def
 final: $(BUILD_DIR)/final/$(DESIGN).def
 gds: $(BUILD_DIR)/final/$(DESIGN).gds
 picture: doc/layout_placed.png doc/layout_routed.png
@@ -82,19 +83,23 @@ $(SUMS)/place_detail.sum: $(INPUTS_place_detail)
 $(BUILD_DIR)/place_%.def: $(SUMS)/place_%.sum
 	PLACE_STEP=$* $(ROUTER) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place_$*.log
 
-# Clock trees, routing and the final views
+# Clock trees, routing, the ECO stage on the routed database and the final views
 INPUTS_cts = $(BUILD_DIR)/place_detail.def $(PLACE_COMMON) flow/cts.tcl scripts/scenes.tcl scripts/clock_tree_report.tcl
-INPUTS_route = $(BUILD_DIR)/cts.def $(PLACE_COMMON) flow/route.tcl scripts/scenes.tcl $(ROUTED_REPAIR)
-INPUTS_final = $(BUILD_DIR)/route.def $(FLOW_COMMON) flow/finish.tcl
+INPUTS_route = $(BUILD_DIR)/cts.def $(PLACE_COMMON) flow/route.tcl scripts/scenes.tcl
+INPUTS_eco = $(BUILD_DIR)/route.def $(PLACE_COMMON) flow/eco.tcl scripts/scenes.tcl $(ROUTED_REPAIR) $(wildcard eco/*.tcl)
+INPUTS_final = $(BUILD_DIR)/eco.def $(FLOW_COMMON) flow/finish.tcl
 INPUTS_gds = $(BUILD_DIR)/final/$(DESIGN).def flow/gds.py
 $(SUMS)/cts.sum: $(INPUTS_cts)
 $(SUMS)/route.sum: $(INPUTS_route)
+$(SUMS)/eco.sum: $(INPUTS_eco)
 $(SUMS)/final.sum: $(INPUTS_final)
 $(SUMS)/gds.sum: $(INPUTS_gds)
 $(BUILD_DIR)/cts.def: $(SUMS)/cts.sum
 	$(ROUTER) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
 $(BUILD_DIR)/route.def: $(SUMS)/route.sum
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+$(BUILD_DIR)/eco.def: $(SUMS)/eco.sum
+	$(ROUTER) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
 $(BUILD_DIR)/final/$(DESIGN).def: $(SUMS)/final.sum
 	@mkdir -p $(@D)
 	$(ROUTER) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final.log
@@ -164,11 +169,19 @@ clean:
 # The project's own checks of what sign-off does not measure, then the whole
 # sign-off run. Every check runs even when an earlier one fails, and the target
 # fails if any did.
+SIGNOFF_OUT = $(BUILD_DIR)/signoff_run
+SIGNOFF_FLAGS = --record
 signoff: gds views
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	signoff run signoff/ubedal_cse.toml -D build=$(BUILD_DIR) -j 8 --out $(BUILD_DIR)/signoff_run --record || status=1; \
+	$(SIGNOFF) -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
+
+# Release
+# The same run with the release bars, under which nothing may be open.
+release: SIGNOFF_OUT = $(BUILD_DIR)/signoff_release
+release: SIGNOFF_FLAGS = --record --release
+release: signoff
 
 own-checks: $(BUILD_DIR)/final/$(DESIGN).def
 	@status=0; \

@@ -1,7 +1,7 @@
 # Fill and final views of ubedal_cse for sign-off
 
 source [file join [file dirname [info script]] setup.tcl]
-read_def $build_dir/route.def
+read_def $build_dir/eco.def
 
 # Row fill
 # Every gap in the rows gets a filler, so that wells and rails run through.

@@ -48,36 +48,10 @@ if {[check_antennas] > 0} {
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
   -output_drc $reports/route_drc.rpt -verbose 1
 
-# Port budgets on the routed tree
-# Port delays count from the register nearest the mean clock arrival, and
-# routing moves the arrivals. The constraints are read again on extracted wires
-# so that the last repair counts from the same register as sign-off. Left at
-# the one chosen after the tree, port inputs met hold by 12 ps here and missed
-# by 2.5 ps at sign-off.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-read_sdc -mode func constraints/func.sdc
-read_sdc -mode shift constraints/shift.sdc
-
-# Repair on extracted wires
-# Routing moves hold at the fast corner by a few picoseconds, mostly at the
-# SRAM inputs, so the routed design gets its own rounds of repair and routing.
-# They keep 4 ps of hold margin, because most nets are priced quickly here,
-# about 2% off sign-off's own extraction. The rounds are the router's own step,
-# named by the make include.
-source $::env(ROUTED_REPAIR)
-
 set channel [open $reports/route_drc.rpt]
 set markers [regexp -all {violation type} [read $channel]]
 close $channel
 puts "route: $markers router violations left"
 check_antennas -report_file $reports/antenna.rpt
-
-# Slack on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-  puts "route: scene $scene"
-  report_checks -scenes $scene -path_delay max -format slack_only
-  report_checks -scenes $scene -path_delay min -format slack_only
-}
 
 write_def $build_dir/route.def

@@ -29,3 +29,6 @@ set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
 
 # Wire parasitics
 source $platform/setRC.tcl
+
+# Extraction options of the router, named by the make include
+set extract_args $::env(EXTRACT_ARGS)

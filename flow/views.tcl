@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] settings design.tcl]
 set_thread_count $::env(THREADS)
+set extract_args $::env(EXTRACT_ARGS)
 set step $::env(VIEW_STEP)
 set corner [expr {$step eq "abstract" ? "SS" : [string toupper $step]}]
 set views_dir $build_dir/views
@@ -43,7 +44,7 @@ set ::clock_tree_built 1
 # budgets name the reference register that the final tree gives.
 if {$step eq "abstract"} {
   write_abstract_lef $views_dir/$design.lef
-  extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
   read_sdc -mode func constraints/func.sdc
   read_sdc -mode shift constraints/shift.sdc
   write_sdc -mode func $views_dir/$design.sdc

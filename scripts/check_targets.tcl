@@ -148,7 +148,7 @@ result passthrough_stages [expr {![llength $wrong]}] \
 # Every register of a clock is held within 5% of its period of the clock's
 # mean arrival, as sign-off holds the registers of port paths.
 source scripts/scenes.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 set clock_report [file join $build_dir reports final_clocks.txt]
 source scripts/clock_tree_report.tcl
 set periods [dict create clk_core 741.0 clk_ring 10000.0]

@@ -9,7 +9,7 @@ proc setting {name default} {
 
 set layout [setting CI_LAYOUT_DEF $build_dir/final/$design.def]
 set constraints [setting CI_CONSTRAINTS constraints]
-set drc_report [setting CI_ROUTE_DRC $build_dir/reports/route_drc.rpt]
+set drc_report [setting CI_ROUTE_DRC $build_dir/reports/eco_drc.rpt]
 set pending_file [setting CI_PENDING signoff/pending]
 set failures 0
 
@@ -246,7 +246,7 @@ result constrained [llength $faults] "[llength $faults] unconstrained endpoints"
 show $faults 20
 
 # Slack on extracted wires
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 set faults {}
 set listed {}
 foreach mode {func shift} {

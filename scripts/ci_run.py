@@ -31,7 +31,7 @@ STEPS = {
         "command": SIGNOFF + ["--only", "lock,design,bench,mutants,coverage", "--out", f"{LOG_DIR}/signoff_function", "-j", "6"],
         "judge": signoff_partial,
     },
-    "flow": {"command": [MAKE, "synth", "floorplan", "pdn", "place", "cts", "route", "final"]},
+    "flow": {"command": [MAKE, "synth", "floorplan", "pdn", "place", "cts", "route", "eco", "final"]},
     "early": {
         "command": SIGNOFF + ["--early", "build/place_detail.def", "--out", f"{LOG_DIR}/early", "-j", "4"],
         "judge": signoff_partial,

@@ -5,7 +5,7 @@ set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_d
 read_def $layout
 set scene_corners {SS TT FF}
 source scripts/scenes.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 set block [ord::get_db_block]
 
 # Limit from the constraints

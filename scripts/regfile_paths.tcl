@@ -4,7 +4,7 @@ source flow/setup.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
 read_def $layout
 source scripts/scenes.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 
 # Reads start at the register file's flip-flops and pass its read muxes into
 # data inputs. Write-backs run from the butterflies' registers into those

@@ -1,0 +1,107 @@
+# ECO stage of ubedal_cse on the routed database
+
+source [file join [file dirname [info script]] setup.tcl]
+read_def $build_dir/route.def
+source scripts/scenes.tcl
+
+# Held cells and routing settings, as in the routing step
+set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
+set_routing_layers -signal M2-M7 -clock M5-M7
+set_wire_rc -clock -layer M5
+set_dont_use {*_ASAP7_75t_SL}
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+proc cell_masters {} {
+  set masters [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+  return $masters
+}
+
+proc slack_table {label} {
+  foreach scene {func_ss func_ff shift_ss shift_ff} {
+    set setup [expr {[sta::worst_slack_scene [sta::find_scene $scene] max] * 1e12}]
+    set hold [expr {[sta::worst_slack_scene [sta::find_scene $scene] min] * 1e12}]
+    puts [format "eco: %-6s %-8s setup %8.1f ps  hold %8.1f ps" $label $scene $setup $hold]
+  }
+}
+
+# Port budgets on the routed tree
+# Port delays count from the register nearest the mean clock arrival, and
+# routing moves the arrivals. The constraints are read again on extracted wires
+# so that the repair counts from the same register as sign-off. Left at the one
+# chosen after the tree, port inputs met hold by 12 ps here and missed by
+# 2.5 ps at sign-off.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+slack_table before
+set before [cell_masters]
+
+# Fixes after the freeze
+# Each script in eco/ edits the routed database in name order, ahead of the
+# repair, which then routes what they changed.
+foreach fix [lsort [glob -nocomplain eco/*.tcl]] {
+  puts "eco: applying $fix"
+  source $fix
+}
+
+# Repair on extracted wires
+# Routing moves hold at the fast corner by a few picoseconds, mostly at the
+# SRAM inputs, so the routed design gets its own rounds of repair. Each round
+# routes again only the nets that it changed. Most nets are priced quickly
+# here, about 2% off sign-off's own extraction, hence the margins in the hook.
+set drc_report $reports/eco_drc.rpt
+file delete -force $drc_report
+source $::env(ROUTED_REPAIR)
+
+# Router violations left
+# A repair that keeps no round routes nothing, and the routing step's markers
+# stand.
+if {![file exists $drc_report]} {
+  file copy -force $reports/route_drc.rpt $drc_report
+}
+set channel [open $drc_report]
+set markers [regexp -all {violation type} [read $channel]]
+close $channel
+puts "eco: $markers router violations left"
+check_antennas -report_file $reports/eco_antenna.rpt
+
+# Changes
+set after [cell_masters]
+set added {}
+set resized {}
+set removed {}
+dict for {name master} $after {
+  if {![dict exists $before $name]} {
+    lappend added "$name $master"
+  } elseif {[dict get $before $name] ne $master} {
+    lappend resized "$name [dict get $before $name] $master"
+  }
+}
+dict for {name master} $before {
+  if {![dict exists $after $name]} { lappend removed "$name $master" }
+}
+set channel [open $reports/eco_changes.rpt w]
+foreach {kind entries} [list added $added resized $resized removed $removed] {
+  foreach entry $entries { puts $channel "$kind $entry" }
+}
+close $channel
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $removed] removed (list in $reports/eco_changes.rpt)"
+foreach {kind entries} [list added $added resized $resized] {
+  set count [dict create]
+  foreach entry $entries { dict incr count [lindex $entry end] }
+  dict for {master number} $count { puts "eco:   $kind $number x $master" }
+}
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
+slack_table after
+
+write_def $build_dir/eco.def
