@@ -40,12 +40,12 @@ foreach kind {read write_back} {
 }
 close $report
 
-# Full paths of the slow corner's setup and the fast corner's hold
+# Full paths, setup and hold at both corners
 set details [open [file rootname $report_file]_detail.txt w]
 close $details
 foreach kind {read write_back} {
   set selection [expr {$kind eq "read" ? [list -from $regfile_clocks -to $data_inputs] : [list -from $butterfly_clocks -to $regfile_data]}]
-  foreach {scene side} {func_ss max func_ff min} {
+  foreach {scene side} {func_ss max func_ss min func_ff max func_ff min} {
     report_checks {*}$selection -path_delay $side -scenes $scene -fields {slew capacitance fanout} \
       >> [file rootname $report_file]_detail.txt
   }
