@@ -410,6 +410,32 @@ def extreme_case():
     return case
 
 
+def long_case():
+    case = Case("long", 1007)
+    rng = case.rng
+    load_sets(case, [2])
+    contexts = [(0, 0, 0)] * 8
+    contexts[2] = (14, 30000, 2)
+    contexts[6] = (14, 30000, 2)
+    case.images.append((contexts, 19))
+
+    # The first burst runs 500 beats past the 32,768 that are kept. The cell at offset 32,511, the
+    # last one scored, needs beat 32,767 in its window, and the cell at 32,700 lies in the
+    # discarded beats, where the engine must not find it.
+    plan = [
+        (33268, 6, [(9000, 77, 1), (32511, 200, 2), (32700, 15, 0)]),
+        (1500, 2, [(600, 311, 1)]),
+        (2000, 6, [(1201, 42, 0)]),
+    ]
+    for index, (length, context, cell_plan) in enumerate(plan):
+        cells = [Cell(rng, offset, nid1, nid2, 520.0, 5200.0)
+                 for offset, nid1, nid2 in cell_plan]
+        samples = capture(rng, length, cells, 260.0)
+        case.bursts.append(CaseBurst(context, 0x70 + index, samples,
+                                     image=0 if index == 0 else None, cells=cells))
+    return case
+
+
 CASE_BUILDERS = {
     "workload": workload_case,
     "short": short_case,
@@ -417,6 +443,7 @@ CASE_BUILDERS = {
     "cfg2": cfg2_case,
     "reset_tail": reset_tail_case,
     "random": random_case,
+    "long": long_case,
 }
 
 
