@@ -1,15 +1,19 @@
 #!/bin/bash
 # Builds the top-level testbench in Verilator and runs the bench runs as sign-off does.
-# Usage: tb/run_bench.sh [-j JOBS] [-n] [TEST ...]   (-n reuses the last build)
+# Usage: tb/run_bench.sh [-j JOBS] [-n] [-p] [TEST ...]
+#   -n reuses the last build, -p builds without the RTL probes as sign-off and netlist runs do
+#   BENCH_BUILD sets the build folder (default build/bench)
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 jobs=1
 rebuild=1
-while getopts "j:n" option; do
+probes=1
+while getopts "j:np" option; do
   case "$option" in
     j) jobs="$OPTARG" ;;
     n) rebuild=0 ;;
+    p) probes=0 ;;
     *) exit 2 ;;
   esac
 done
@@ -33,7 +37,7 @@ runs=(
 period_ns=0.741
 budget_s=40
 
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 if [ ! -f rtl/files.f ]; then
@@ -41,9 +45,13 @@ if [ ! -f rtl/files.f ]; then
   exit 1
 fi
 
-# The kit's clock gate is modelled here; sign-off brings its own.
+# The kit's clock gate is modelled here; sign-off brings its own. The probes reach into the RTL,
+# so sign-off's bench, which also runs on netlists, leaves them out.
 files=$(cat rtl/files.f)
-files="$files $(ls tb/models/*.sv) $(ls tb/cse_tb_*.sv 2>/dev/null) tb/ubedal_cse_tb.sv"
+files="$files $(ls tb/models/*.sv) $(ls tb/cse_tb_*.sv 2>/dev/null | grep -v cse_tb_probes.sv) tb/ubedal_cse_tb.sv"
+if [ "$probes" = 1 ]; then
+  files="$files tb/cse_tb_probes.sv"
+fi
 
 # Sign-off's build: unknowns start random, and the model is compiled at -O1, which runs about
 # half as fast as the default build, so the budget is measured on this one.

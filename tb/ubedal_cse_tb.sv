@@ -20,6 +20,7 @@ module ubedal_cse_tb;
   localparam int LATENCY_BOUND = 1000;
   localparam int TRANSFORM_BOUND = 240;
   localparam int PASS_CYCLES = 32;
+  localparam int PORT_SLACK = 1000;
   localparam int MAX_FAILURES = 40;
 
   // Ports
@@ -152,6 +153,8 @@ module ubedal_cse_tb;
   int beat_base [BURST_DEPTH];
   int req_base [BURST_DEPTH];
   int word_base [BURST_DEPTH];
+  int burst_first_beat [BURST_DEPTH];
+  int burst_first_request [BURST_DEPTH];
 
   logic [63:0] ref_word [0:127];
   bit ref_known [0:127];
@@ -228,6 +231,8 @@ module ubedal_cse_tb;
       if (burst_image[b] != NO_IMAGE)
         last_image = burst_image[b];
       effective_image[b] = last_image;
+      burst_first_beat[b] = -1;
+      burst_first_request[b] = -1;
       beat_base[b] = total_beats;
       req_base[b] = total_reqs;
       word_base[b] = total_words;
@@ -385,6 +390,7 @@ module ubedal_cse_tb;
         if (open_bursts >= 4)
           fail($sformatf("capture: first beat of burst %0d taken with four bursts in the engine", src_burst));
         open_burst(src_burst);
+        burst_first_beat[src_burst] = core_cycle;
       end
       src_beat++;
       src_presenting = 0;
@@ -517,6 +523,10 @@ module ubedal_cse_tb;
           fail($sformatf("unexpected candidate request %h", data));
         end else begin
           job.index = exp_req.pop_front();
+          for (int b = 0; b < burst_count; b++) begin
+            if (job.index == req_base[b] && burst_reqs[b] > 0)
+              burst_first_request[b] = core_cycle;
+          end
           if (short_beats.exists(job.index))
             job.beats = short_beats[job.index];
           if (data[27:0] !== req_mem[job.index][27:0])
@@ -642,7 +652,9 @@ module ubedal_cse_tb;
   logic [63:0] res_pending_data;
   bit res_pending_pin = 0;
   int latency_worst = 0;
+  logic [63:0] latency_worst_word = '0;
   int latency_count = 0;
+  int results_seen = 0;
 
   task automatic check_word(input logic [63:0] word);
     int index;
@@ -663,6 +675,8 @@ module ubedal_cse_tb;
     if (res_mem[index][63]) begin
       closed_since_reset++;
       open_bursts--;
+    end else begin
+      results_seen++;
     end
   endtask
 
@@ -676,14 +690,21 @@ module ubedal_cse_tb;
         fail($sformatf("res_data changed from %h to %h before the transfer", res_pending_data, res_data));
     end
 
-    // latency counts to the first cycle that a result word is presented
-    if (res_valid === 1'b1 && !res_pending && rst_core_n && res_data[63] == 1'b0 && latency_start.size() > 0) begin
-      latency = core_cycle - latency_start.pop_front();
-      latency_count++;
-      if (latency > latency_worst)
-        latency_worst = latency;
-      if (latency_bound_on && latency > LATENCY_BOUND)
-        fail($sformatf("result %h presented %0d cycles after its last FFT beat", res_data, latency));
+    // Latency counts from the cycle that takes a response's last beat to the first cycle that its
+    // result word is presented.
+    if (res_valid === 1'b1 && !res_pending && rst_core_n && res_data[63] == 1'b0) begin
+      if (latency_start.size() == 0) begin
+        fail($sformatf("result %h presented before its response ended", res_data));
+      end else begin
+        latency = core_cycle - latency_start.pop_front();
+        latency_count++;
+        if (latency > latency_worst) begin
+          latency_worst = latency;
+          latency_worst_word = res_data;
+        end
+        if (latency_bound_on && latency > LATENCY_BOUND)
+          fail($sformatf("result %h presented %0d cycles after its last FFT beat", res_data, latency));
+      end
     end
 
     if (res_valid === 1'b1 && res_ready) begin
@@ -696,6 +717,88 @@ module ubedal_cse_tb;
     res_pending_data = res_data;
     res_pending_pin = rst_core_n;
     res_ready <= !res_hold && ($urandom_range(99) < res_ready_percent);
+  end
+
+  // Pass and transform timing of our own. The RTL build of the bench script binds
+  // tb/cse_tb_probes.sv, which sets probes_bound and drives probe_strobes from the design's internal
+  // strobes. Sign-off and netlist builds have no probes, so they print the status registers' figures.
+  bit probes_bound = 1'b0;
+  logic [4:0] probe_strobes;
+
+  int probe_passes = 0;
+  int probe_first_pass = 0;
+  int probe_last_pass = 0;
+  int probe_gap_min = 0;
+  int probe_gap_max = 0;
+  int probe_read_cycle[$];
+  int probe_transforms = 0;
+  int probe_transform_max = 0;
+  bit probe_writing = 0;
+  bit probe_reading = 0;
+
+  // The probes' counts at the last status freeze, as the status fields must show them
+  bit frozen_seen = 0;
+  int frozen_passes = 0;
+  int frozen_first_pass = 0;
+  int frozen_last_pass = 0;
+  int frozen_transform_max = 0;
+
+  always @(posedge clk_core) begin
+    int gap;
+    int length;
+
+    if (probes_bound && probe_strobes[0] === 1'b1) begin
+      probe_passes = 0;
+      probe_read_cycle.delete();
+      probe_transform_max = 0;
+      probe_writing = 0;
+      probe_reading = 0;
+    end else if (probes_bound) begin
+      // A capture freezes the counters as they stand before this edge. transform_max takes a
+      // transform two cycles after its last write, and the probe sees that write end one cycle
+      // late, so the two agree here too.
+      if (probe_strobes[4] === 1'b1) begin
+        frozen_seen = 1;
+        frozen_passes = probe_passes;
+        frozen_first_pass = probe_first_pass;
+        frozen_last_pass = probe_last_pass;
+        frozen_transform_max = probe_transform_max;
+      end
+
+      if (probe_strobes[1] === 1'b1) begin
+        if (probe_passes == 0) begin
+          probe_first_pass = core_cycle;
+        end else begin
+          gap = core_cycle - probe_last_pass;
+          if (gap < PASS_CYCLES)
+            fail($sformatf("pass started %0d cycles after the previous one", gap));
+          if (probe_passes == 1 || gap < probe_gap_min)
+            probe_gap_min = gap;
+          if (probe_passes == 1 || gap > probe_gap_max)
+            probe_gap_max = gap;
+        end
+        probe_last_pass = core_cycle;
+        probe_passes++;
+      end
+
+      if (probe_strobes[2] === 1'b1 && !probe_reading)
+        probe_read_cycle.push_back(core_cycle);
+      probe_reading = probe_strobes[2] === 1'b1;
+
+      if (probe_strobes[3] !== 1'b1 && probe_writing) begin
+        if (probe_read_cycle.size() == 0) begin
+          fail("transform wrote its last outputs without a first read");
+        end else begin
+          length = core_cycle - probe_read_cycle.pop_front();
+          probe_transforms++;
+          if (length > probe_transform_max)
+            probe_transform_max = length;
+          if (length > TRANSFORM_BOUND)
+            fail($sformatf("transform of %0d cycles, first read to last write", length));
+        end
+      end
+      probe_writing = probe_strobes[3] === 1'b1;
+    end
   end
 
   // Port rules around core resets, and no unknowns once the bench is armed
@@ -1124,11 +1227,34 @@ module ubedal_cse_tb;
     return '0;
   endfunction
 
+  // The pass and transform fields must equal the probes' own counts at the freeze: pass_count the
+  // pass starts since the core reset (wrapping at 2^20), pass_span the cycles from the first of them
+  // to the last, and transform_max the longest transform from first read to last write, both counted,
+  // stopping at 255.
+  task automatic check_status_timing(input status_t status);
+    longint span;
+
+    if (!frozen_seen) begin
+      fail("the probes saw no status freeze during the capture");
+      return;
+    end
+    span = (frozen_passes > 0) ? longint'(frozen_last_pass - frozen_first_pass) : 0;
+    if (status.pass_count != frozen_passes % (1 << 20))
+      fail($sformatf("status pass_count %0d, the probes counted %0d pass starts", status.pass_count, frozen_passes));
+    if (status.pass_span != span)
+      fail($sformatf("status pass_span %0d, the probes timed %0d cycles from the first pass start to the last",
+                     status.pass_span, span));
+    if (status.transform_max != saturate(frozen_transform_max, 255))
+      fail($sformatf("status transform_max %0d, the probes timed %0d cycles for the longest transform",
+                     status.transform_max, frozen_transform_max));
+  endtask
+
   // End-of-run status: counters against what the ports saw
   task automatic check_status(output status_t status);
     logic [RING_BITS-1:0] chain;
     int dropped;
 
+    frozen_seen = 0;
     read_ring(RING_BITS, '0, chain);
     status = decode_status(chain);
     dropped = beats_since_release - live_beats_since_release - (flush_beats_since_release > 0 ? 1 : 0);
@@ -1154,6 +1280,8 @@ module ubedal_cse_tb;
                      status.pass_count - 1, PASS_CYCLES));
     if (applied_image != OTHER_IMAGE && !readback_matches(chain, current_image()))
       fail($sformatf("configuration read back %h, expected %h", chain[396:96], current_image() >> 96));
+    if (probes_bound)
+      check_status_timing(status);
   endtask
 
   function automatic int lanes_for_passes(input int passes);
@@ -1172,18 +1300,40 @@ module ubedal_cse_tb;
     real lane_offset;
     real bound;
     int lanes;
+    int passes;
+    longint span;
+    int transform;
+    int last;
+    longint window;
 
-    if (status.pass_count < 2) begin
-      fail($sformatf("status pass_count %0d is too small for a rate", status.pass_count));
+    // Our own figures where the probes are bound, else the status registers'
+    if (probes_bound) begin
+      passes = probe_passes;
+      span = longint'(probe_last_pass - probe_first_pass);
+      transform = probe_transform_max;
+      $display("figures from the bench's probes: %0d passes %0d to %0d cycles apart, %0d transforms",
+               passes, probe_gap_min, probe_gap_max, probe_transforms);
+    end else begin
+      passes = status.pass_count;
+      span = status.pass_span;
+      transform = status.transform_max;
+      $display("figures from the status registers: no RTL probes in this build");
+    end
+
+    if (passes < 2) begin
+      fail($sformatf("%0d passes are too few for a rate", passes));
       return;
     end
-    lane_offset = real'(status.pass_span) / real'(status.pass_count - 1);
+    lane_offset = real'(span) / real'(passes - 1);
     if (trace)
-      $display("%t lane offset %0.6f cycles over %0d passes", $realtime, lane_offset, status.pass_count);
+      $display("%t lane offset %0.6f cycles over %0d passes", $realtime, lane_offset, passes);
     lane_offset = $floor(lane_offset * 1000.0 + 0.5) / 1000.0;
     $display("FIGURE lane_offset_cycles%s %0.3f", suffix, lane_offset);
     $display("FIGURE candidate_latency_cycles%s %0d", suffix, latency_worst);
-    $display("FIGURE transform_cycles%s %0d", suffix, status.transform_max);
+    $display("FIGURE transform_cycles%s %0d", suffix, transform);
+    $display("worst candidate: cell %0d, context %0d, offset %0d, result word %h after %0d cycles",
+             latency_worst_word[62:53], latency_worst_word[52:50], latency_worst_word[49:35], latency_worst_word,
+             latency_worst);
 
     // At one beat every 2.5 cycles more than 12 lanes wait for ingest, so the bound follows the lane
     // count, with 0.2% for the burst's start.
@@ -1192,7 +1342,7 @@ module ubedal_cse_tb;
       lanes = 0;
       for (int b = 0; b < burst_count; b++)
         lanes += (burst_beats[b] > 256) ? burst_beats[b] - 256 : 0;
-      lanes = (lanes + status.pass_count / 2) / status.pass_count;
+      lanes = (lanes + passes / 2) / passes;
       if (2.5 * lanes > bound)
         bound = 2.5 * lanes * 1.002;
     end
@@ -1207,13 +1357,34 @@ module ubedal_cse_tb;
                        PASS_CYCLES * longint'(status.pass_count - 1), status.pass_count));
       if (lanes_for_passes(status.pass_count) == 0)
         fail($sformatf("status pass_count %0d fits no lane count from 4 to 16", status.pass_count));
+      if (probes_bound && probe_gap_max != PASS_CYCLES)
+        fail($sformatf("passes up to %0d cycles apart at full rate", probe_gap_max));
     end
+
+    // The same span at the ports. The last burst's first request follows its last pass by at least
+    // the 32 cycles of that pass, and the first pass waits for 256 products, 512 cycles of beats at
+    // the full rate. At most PORT_SLACK cycles go to the first pass's start and the last request.
+    last = burst_count - 1;
+    if (burst_reqs[last] == 0 || burst_first_request[last] < 0 || burst_first_beat[0] < 0) begin
+      fail("no first beat or no request of the last burst to time the passes at the ports");
+    end else begin
+      window = longint'(burst_first_request[last] - burst_first_beat[0]);
+      if (trace)
+        $display("%t ports: %0d cycles from the first beat to the last burst's first request, span %0d",
+                 $realtime, window, span);
+      if (window < span + PASS_CYCLES + 512 || window > span + PORT_SLACK)
+        fail($sformatf("%0d cycles from the first beat to the last burst's first request, for a pass span of %0d",
+                       window, span));
+    end
+
     if (latency_count == 0)
       fail("no candidate latency was measured");
+    if (latency_count != results_seen)
+      fail($sformatf("latency measured for %0d of %0d candidates", latency_count, results_seen));
     if (latency_worst > LATENCY_BOUND)
       fail($sformatf("candidate_latency_cycles%s %0d above %0d", suffix, latency_worst, LATENCY_BOUND));
-    if (status.transform_max > TRANSFORM_BOUND)
-      fail($sformatf("transform_cycles%s %0d above %0d", suffix, status.transform_max, TRANSFORM_BOUND));
+    if (transform > TRANSFORM_BOUND)
+      fail($sformatf("transform_cycles%s %0d above %0d", suffix, transform, TRANSFORM_BOUND));
   endtask
 
   // Start of every run: both resets and the references with a fast ring clock, then the run's own.
