@@ -16,6 +16,7 @@ module ubedal_cse_tb;
   localparam real BOOT_RING_NS = 0.9;
   localparam real FAST_RING_NS = 1.1;
   localparam real SWEEP_RING_NS = 3.0;
+  localparam real SHIFT_SWEEP_RING_NS = 0.5;
   localparam real MIN_RESET_NS = 80.0;
   localparam int LATENCY_BOUND = 1000;
   localparam int TRANSFORM_BOUND = 240;
@@ -1442,6 +1443,20 @@ module ubedal_cse_tb;
     check_status(status);
   endtask
 
+  // The extreme case, then the long one: a burst of 33,268 beats, of which only the first 32,768 may
+  // be scored, and two bursts that must decode normally after it.
+  task automatic test_extreme();
+    status_t status;
+
+    test_plain("extreme", 0, 100000);
+    run_case("long", core_cycle + 160000);
+    applied_image = NO_IMAGE;
+    load_references();
+    play_range(0, burst_count - 1);
+    wait_drained(160000);
+    check_status(status);
+  endtask
+
   // Bursts of the short case used where a run needs traffic or a normal burst
   localparam int SHORT_SMALL = 4;
   localparam int SHORT_TWELVE = 8;
@@ -1563,6 +1578,9 @@ module ubedal_cse_tb;
   endtask
 
   task automatic test_ring_reset();
+    logic [RING_BITS-1:0] reference;
+    logic [RING_BITS-1:0] mask;
+    int capture_edges;
     logic [RING_BITS-1:0] image;
     logic [RING_BITS-1:0] next_image;
     logic [RING_BITS-1:0] chain;
@@ -1698,6 +1716,87 @@ module ubedal_cse_tb;
     play(SHORT_SMALL);
     wait_drained(30000);
     check_status(status);
+
+    // The burst leaves bursts_closed at 1, so bit 0 of every capture is set and a chain that was
+    // not loaded shows at once. The ring runs faster than the core here, because the sweep below
+    // shifts about 14,000 bits.
+    ring_period_ns = SHIFT_SWEEP_RING_NS;
+    ring_wait(2);
+    read_ring(RING_BITS, '0, reference);
+    if (reference[0] !== 1'b1)
+      fail("capture before the ring reset sweep: bit 0 is not set");
+    ring_operation(0, 1);
+    capture_edges = handshake_edges;
+    ring_transfer('0, RING_BITS, chain);
+    if (chain !== reference)
+      fail($sformatf("second capture read %h, the first %h", chain, reference));
+
+    // Ring reset in each ring cycle of a capture handshake, then a capture from the first cycle after it
+    for (int k = 0; k <= capture_edges + 1; k++) begin
+      raise_operation(0);
+      while (ring_busy !== 1'b0)
+        @(negedge clk_ring);
+      @(posedge clk_ring);
+      start_time = $realtime;
+      fork
+        begin
+          @(negedge clk_ring);
+          ring_capture = 1'b0;
+        end
+      join_none
+      delay_ns = k * ring_period_ns + cycle_phase(k);
+      #(start_time + delay_ns - $realtime);
+      ring_reset_and_capture($sformatf("ring reset %0.2f ns into a capture", delay_ns));
+      ring_transfer('0, RING_BITS, chain);
+      if (chain !== reference)
+        fail($sformatf("capture after a ring reset %0.2f ns into a capture: read %h, expected %h", delay_ns,
+                       chain, reference));
+    end
+
+    // Ring reset during a shift-out: in each ring cycle of the first 96 shifts, which read the status
+    // fields, then every 8th and the last. Every cycle of the whole chain would add about 3 s to the
+    // bench for 65,000 more shifts. Each capture after a reset is read by the next step as far as that
+    // step shifts, and the last one in full.
+    for (int j = 0; j < RING_BITS; j = next_sweep_bit(j)) begin
+      ring_transfer('0, j, chain);
+      mask = (j == 0) ? '0 : ({RING_BITS{1'b1}} >> (RING_BITS - j));
+      if (((chain ^ reference) & mask) != '0)
+        fail($sformatf("capture after a ring reset, %0d bits shifted out: read %h, expected %h", j, chain & mask,
+                       reference & mask));
+      ring_shift = 1'b1;
+      #(cycle_phase(j));
+      ring_reset_and_capture($sformatf("ring reset at bit %0d of a shift-out", j));
+    end
+    ring_transfer('0, RING_BITS, chain);
+    if (chain !== reference)
+      fail($sformatf("capture after the last ring reset of the sweep: read %h, expected %h", chain, reference));
+    check_status(status);
+  endtask
+
+  function automatic int next_sweep_bit(input int bit_index);
+    if (bit_index < 96 || bit_index == RING_BITS - 1)
+      return bit_index + 1;
+    return (bit_index + 8 < RING_BITS - 1) ? bit_index + 8 : RING_BITS - 1;
+  endfunction
+
+  // A point inside one ring cycle, at least 0.05 ns from either end, that moves from step to step
+  function automatic real cycle_phase(input int step);
+    real span;
+    span = ring_period_ns - 0.1;
+    return 0.05 + (step * 0.37 - $floor(step * 0.37 / span) * span);
+  endfunction
+
+  // Ring reset of the minimum length. The chain must read as cleared before the capture that is
+  // raised from the first cycle after it.
+  task automatic ring_reset_and_capture(input string what);
+    pins_down(0, 1);
+    #(reset_hold_ns());
+    pins_up(0, 1);
+    ring_shift = 1'b0;
+    if (ring_so !== 1'b0)
+      fail($sformatf("%s: ring_so %b, the chain is not cleared", what, ring_so));
+    ring_capture = 1'b1;
+    ring_start_and_finish(0);
   endtask
 
   task automatic test_cand_stall();
@@ -1874,7 +1973,7 @@ module ubedal_cse_tb;
       "short":
         test_plain("short", 1, 120000);
       "extreme":
-        test_plain("extreme", 0, 100000);
+        test_extreme();
       "cfg2":
         test_plain("cfg2", 0, 100000);
       "fft_reset":
