@@ -1258,6 +1258,8 @@ module ubedal_cse_tb;
     frozen_seen = 0;
     read_ring(RING_BITS, '0, chain);
     status = decode_status(chain);
+    if (probes_bound)
+      check_status_timing(status);
     dropped = beats_since_release - live_beats_since_release - (flush_beats_since_release > 0 ? 1 : 0);
     if (trace)
       $display("%t status: closed %0d dropped %0d (ports %0d) transform %0d passes %0d span %0d idle %b flushed %b",
@@ -1281,8 +1283,6 @@ module ubedal_cse_tb;
                      status.pass_count - 1, PASS_CYCLES));
     if (applied_image != OTHER_IMAGE && !readback_matches(chain, current_image()))
       fail($sformatf("configuration read back %h, expected %h", chain[396:96], current_image() >> 96));
-    if (probes_bound)
-      check_status_timing(status);
   endtask
 
   function automatic int lanes_for_passes(input int passes);
