@@ -631,7 +631,7 @@ Size and lane count
 ``LANES`` is set to the value that brings the placed cell count of the routed
 design nearest 85,000, because that is the count that the layout is judged by.
 Each lane costs about 3,300 synthesized and 3,600 routed cells, nearly all in
-the correlator. The tree, hold repair and the repair after routing add about 10%
+the correlator. The tree, hold repair and the ECO stage's repair after routing add about 10%
 to the synthesized count, most of it hold buffers on the scan links between
 neighbouring flip-flops.
 
@@ -843,8 +843,14 @@ setup and hold at every mode and corner, and its failures were all in the
 layout and the configuration, so no run called for a further RTL change. From
 here on a change of function is made as an ECO on the frozen design.
 
-The outline proposed for the frozen design is the die of s01: 199.26 x
-132.84 um, 26,470 um2, 3:2 and wider than tall, derived at 10 lanes in
-"Floorplan" above. The macros' halos and channels lie inside its core. Routed,
+The outline of the frozen design is the die of s01, and the limits hold it as
+a goal on the die area: 199.26 x 132.84 um, 26,470 um2, 3:2 and wider than
+tall, derived at 10 lanes in "Floorplan" above. The macros' halos and channels lie inside its core. Routed,
 the cells and macros fill 76.5% of the core, after the tree, hold repair, taps
 and the repair after routing.
+
+Once routed, the design goes through an ECO stage (``make eco``). It reads the
+routed database, applies any fix written as a script in ``eco/``, repairs setup
+and hold on extracted wires with 20 ps and 10 ps of margin, and routes again
+only what it changed. A change after the freeze is made there, never by
+placing again.

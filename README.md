@@ -16,62 +16,65 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and chip-level use is in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: signed off.** The whole sign-off run s04 gave `SIGNOFF PASS` (28
-checks) on the layout that the committed flow builds, and every check of the
-project's own passed on it. `signoff/pending` is empty.
+**Status: signed off.** One `make signoff` from a clean checkout of commit
+2c4e60d (run s05) built the layout through the ECO stage, GDS and views, passed
+every check of the project's own and gave `SIGNOFF PASS` (28 checks) inside
+the frozen outline. `signoff/pending` is empty.
 
 ## Targets and results
 
-Layout figures come from the whole sign-off run s04 on the layout built with
-the flow of commit 1e00447 (RTL frozen at 19f0207), and from the project's own
-checks on the same layout. CI builds the same routed layout from a clean
-checkout. Bench figures come from the bench at the current commit. Runs are
-recorded in [runs/](runs/), and the figures of the last whole run in
-[runs/signoff.csv](runs/signoff.csv).
+Layout figures come from run s05 (commit 2c4e60d, RTL frozen at 19f0207) and
+the project's own checks on the same layout. CI builds the same ECO database
+from a clean checkout. Bench figures come from the bench at the current
+commit. Runs are recorded in [runs/](runs/), and the figures of the last whole
+run in [runs/signoff.csv](runs/signoff.csv).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS (func) | 741 ps, slack >= 0 | +15.4 ps | s04 |
-| hold at FF (func) | slack >= 0 | +6.7 ps | s04 |
-| shift mode, both clocks at 10 ns | slack >= 0 | setup +278.7 ps, hold +6.7 ps | s04 |
-| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s04 |
-| ring clock, asynchronous | 10 ns | crossings passed | s04 |
-| outline | 3:2, wider than tall, 62% at start | 199.26 x 132.84 um, 61.9% at start | s04 |
-| signal layers | M2 to M7 | no signal shape on M8 or M9 | s04 |
-| static IR drop | 3% per rail | 1.63% VDD, 1.36% VSS (SRAM power as configured, an estimate) | s04 |
-| SLVT share | at most 35% | 2.9% of cells | s04 own checks |
-| placed cells | about 85,000 | 85,924 | s04 own checks |
-| pass-through | exactly two stages | 257 bits through 2 registers each | s04 own checks |
+| core clock, setup at SS (func) | 741 ps, slack >= 0 | +24.1 ps | s05 |
+| hold at FF (func) | slack >= 0 | +8.4 ps | s05 |
+| shift mode, both clocks at 10 ns | slack >= 0 | setup +278.6 ps, hold +8.4 ps | s05 |
+| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s05 |
+| ring clock, asynchronous | 10 ns | crossings passed | s05 |
+| outline | 3:2, wider than tall, 62% at start; die area 26,469 to 26,470 um2 | 199.26 x 132.84 um (26,470 um2), 61.9% at start | s05 |
+| signal layers | M2 to M7 | no signal shape on M8 or M9 | s05 |
+| static IR drop | 3% per rail | 1.50% VDD, 1.36% VSS (SRAM power as configured, an estimate) | s05 |
+| SLVT share | at most 35% | 2.9% of cells | s05 own checks |
+| placed cells | about 85,000 | 86,351 | s05 own checks |
+| pass-through | exactly two stages | 257 bits through 2 registers each | s05 own checks |
 | lane offset cycles | at most 32.0 | 32.000 (also at one beat every 2.5 cycles) | bench `workload`, `rate25` |
 | candidate latency | at most 1,000 cycles | 863 | bench `workload` |
 | transform cycles | at most 240 | 225 | bench `workload` |
-| register file read, write-back | slack at SS and FF | read +166.8 ps setup SS, +34.4 ps hold FF; write-back +74.0 / +58.5 ps | s04 own checks |
-| coverage | 90% lines and branches | 99.7%, 99.3% | s04 |
-| mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s04 |
-| scan | 16 chains, shift through each | 16 passed | s04 own checks |
-| DRC, LVS | no marker beyond a stock block's | passed (the deck ran on 56 of 280 windows) | s04 |
-| electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s04 |
-| clock slew | 60 ps at registers (SDC) | 45.5 ps at TT; own check at every corner and mode, 96.3 ps worst at a buffer input | s04 |
-| port skew, clk_core | 5% of the period | 27.3 ps at SS | s04 |
-| clock skew, clk_core | every register within 37 ps of the mean (own check) | 231.8 to 286.6 ps around 250.4 ps at SS, 139.6 to 178.5 ps around 152.5 ps at FF | s04 own checks |
-| power on the workload | recorded | 106.2 mW at TT (SRAM power as configured, an estimate) | s04 |
-| sign-off | SIGNOFF PASS | PASS, 28 checks | s04 |
+| register file read, write-back | slack at SS and FF | read +166.8 ps setup SS, +34.4 ps hold FF; write-back +74.0 / +58.5 ps | s05 own checks |
+| coverage | 90% lines and branches | 99.7%, 99.3% | s05 |
+| mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s05 |
+| scan | 16 chains, shift through each | 16 passed | s05 own checks |
+| DRC, LVS | no marker beyond a stock block's | passed (the deck ran on 56 of 280 windows) | s05 |
+| electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s05 |
+| clock slew | 60 ps at registers (SDC) | 45.5 ps at TT; own check at every corner and mode, 96.3 ps worst at a buffer input | s05 |
+| port skew, clk_core | 5% of the period | 27.3 ps at SS | s05 |
+| clock skew, clk_core | every register within 37 ps of the mean (own check) | 231.8 to 286.6 ps around 250.4 ps at SS, 139.6 to 178.5 ps around 152.5 ps at FF | s05 own checks |
+| power on the workload | recorded | 106.3 mW at TT (SRAM power as configured, an estimate) | s05 |
+| sign-off | SIGNOFF PASS from a clean checkout | PASS, 28 checks | s05 |
 
 ## Closed and open
 
 Closed: the specification, reference model, full RTL at 10 lanes, the
-self-checking bench (twelve runs, bit-exact against the model), constraints for
-both modes, the flow from synthesis through scan, clock trees, routing, fill
-and GDS, the hand-off views (LEF, Liberty at SS, TT and FF, SPEF, SDC, netlist
-and GDS), and sign-off of the block with its own checks. The design review's
-findings are each covered by a run. The RTL is frozen at commit 19f0207, and
-the outline proposed for the frozen design is 199.26 x 132.84 um.
+self-checking bench (bit-exact against the model), constraints for both modes,
+the flow from synthesis through scan, clock trees, routing, the ECO stage on
+the routed database, fill and GDS, the hand-off views (LEF, Liberty at SS, TT
+and FF, SPEF, SDC, netlist and GDS), and sign-off of the block inside the
+frozen outline with its own checks, from one `make signoff` on a clean
+checkout (s05). The design review's findings are each covered by a run. The
+RTL is frozen at commit 19f0207, and the outline (199.26 x 132.84 um) is a goal
+of the limits.
 
-Open: nothing is pending. The thinnest margins are hold at FF (+6.7 ps) and
-the own skew bound (the latest register 36.2 ps after the mean, against 37 ps).
-SRAM timing, power and drop rest on typical views and configured power, so
-those figures are estimates, and the DRC deck ran on a sample of windows as the
-command draws them.
+Open: nothing is pending. The thinnest margins are hold at FF (+8.4 ps, scan
+paths inside the register file) and the own skew bound (the latest register
+36.2 ps after the mean, against 37 ps); run s05 says what limits each and what
+would change. SRAM timing, power and drop rest on typical views and configured
+power, so those figures are estimates, and the DRC deck ran on a sample of
+windows as the command draws them. Release 1.0 has not been run.
 
 ## Use
 
@@ -80,18 +83,21 @@ command draws them.
 | `make synth` | synthesis at the slow corner, with a cell count per unit |
 | `make place` | floorplan, power grid, scan swap and stitching, placement |
 | `make route` | clock trees, timing repair, global and detailed routing |
+| `make eco` | the ECO stage on the routed database: fixes in `eco/*.tcl`, repair on extracted wires, routing of what changed |
 | `make final gds` | fill, final DEF and netlist, GDS |
 | `make views` | abstract, Liberty at SS, TT and FF, SPEF, SDC, netlist and GDS in `build/views` |
 | `make picture` | the placed and routed layout pictures in `doc/` |
 | `make signoff` | the layout through GDS and views, the project's own checks and the whole sign-off run, whose figures go to `runs/signoff.csv` |
+| `make release` | the same with the release bars, under which nothing may be open |
 | `make ci` | what CI runs (see below) |
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model's self-check, the sign-off command's lock, design, bench,
-mutation and coverage checks, the flow at full size through detailed routing,
+mutation and coverage checks, the flow at full size through detailed routing
+and the ECO stage,
 the early sign-off run on the placed design, the equivalence check of the
 routed netlist against the RTL, the layout checks and the floorplan check, and
-ends with a line `ci: N passed, M failed`. It takes about 15 to 18 minutes on
+ends with a line `ci: N passed, M failed`. It takes about 13 to 18 minutes on
 15 cores.
 
 The bench alone runs with `tb/run_bench.sh`, and the reference model with
