@@ -1,5 +1,5 @@
 s05: closure in the frozen outline, one make signoff from a clean checkout
-=========================================================================
+==========================================================================
 
 The limits now hold the frozen outline as a goal on the die area (26,469 to
 26,470 um2), and the routed repair rounds left the routing step for an ECO
