@@ -139,7 +139,7 @@ INPUTS_views_tt = $(INPUTS_views_abstract)
 INPUTS_views_ff = $(INPUTS_views_abstract)
 $(SUMS)/views_abstract.sum $(VIEW_CORNERS:%=$(SUMS)/views_%.sum): $(INPUTS_views_abstract)
 
-views: $(VIEWS_DIR)/check.txt
+views: $(VIEWS_DIR)/check.txt $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc &: $(SUMS)/views_abstract.sum
 	@mkdir -p $(VIEWS_DIR)
@@ -153,6 +153,9 @@ $(VIEWS_DIR)/$(DESIGN).v: $(BUILD_DIR)/final/$(DESIGN).def
 $(VIEWS_DIR)/$(DESIGN).gds: $(BUILD_DIR)/final/$(DESIGN).gds
 	@mkdir -p $(VIEWS_DIR)
 	cp $< $@
+$(VIEWS_DIR)/$(DESIGN)_scan_chains.txt: $(BUILD_DIR)/final/$(DESIGN).def
+	@mkdir -p $(VIEWS_DIR)
+	cp $(BUILD_DIR)/scan/chains.txt $@
 $(VIEWS_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.tcl
 	$(ROUTER) scripts/check_views.tcl 2>&1 | tee $@
 

@@ -4,8 +4,8 @@ Integration notes
 ``ubedal_cse`` is delivered as a flat ASAP7 hard macro of 199.26 x 132.84 um
 with 10 correlator lanes. Ten is the default of ``LANES`` in the RTL frozen at
 commit 19f0207, and synthesis takes it as it is. The macro holds nine SRAMs and
-85,924 placed cells, runs its core clock at 741 ps and was signed off in run
-s04. This page covers what the chip level receives and what it must provide.
+86,351 placed cells, runs its core clock at 741 ps and was signed off in run
+s05. This page covers what the chip level receives and what it must provide.
 Port behaviour and the register ring are specified in ``doc/interface.rst``,
 and the floorplan, grid and clock tree are derived in ``doc/plan.rst``.
 
@@ -73,7 +73,7 @@ outside M2 to M7, when the supply pins are not ``VDD`` and ``VSS`` on M8 and
 M9, when the clock-to-output of ``res_valid`` does not fall from SS to TT to
 FF, when the setup of ``res_ready`` is the same at every corner, when the three
 SPEF files hold different numbers of nets, and when a driver with a load has no
-parasitics. The layout of run s04 gives these first table entries (least slew
+parasitics. The layout of run s05 gives these first table entries (least slew
 and load, in ps):
 
 .. list-table::
@@ -83,13 +83,13 @@ and load, in ps):
      - ``res_valid`` clock-to-output
      - ``res_ready`` setup
    * - SS
-     - 459.5
+     - 459.7
      - 115.9
    * - TT
-     - 338.9
+     - 339.1
      - 67.9
    * - FF
-     - 271.2
+     - 271.3
      - 43.5
 
 Limits of the models
@@ -130,7 +130,7 @@ sits 1.08 um inside the die edge on each side. There are 899 signal pins, each
 and pins on the east and west edges are on M4. Signals inside the block use M2
 to M7, and M8 and M9 carry only the supply straps.
 
-The positions below are those of the s04 layout, measured along the edge from
+The positions below are those of the s05 layout, measured along the edge from
 the south-west corner. The LEF gives the exact position of each pin.
 
 .. list-table::
@@ -208,12 +208,12 @@ chip grid connects to the M9 straps from above.
 
 The block's static drop was analysed with each rail fed along the whole length
 of all its M9 straps, since the sign-off configuration gives no feed points.
-With 4 mW per 256x128, 3 mW per 256x64 and 1 mW per smaller SRAM, run s04 gave
-1.63% on VDD and 1.36% on VSS, against 3% per rail. The chip's drop down to the
+With 4 mW per 256x128, 3 mW per 256x64 and 1 mW per smaller SRAM, run s05 gave
+1.50% on VDD and 1.36% on VSS, against 3% per rail. The chip's drop down to the
 M9 straps adds to these figures, and feed points spaced wider than the straps
 also raise the block's own drop. If the 3% is to hold from the chip's supply,
-the chip level has about 1.4% left on VDD and 1.6% on VSS. The block drew
-106.2 mW at TT on the sustained workload in the same run. Both figures rest on
+the chip level has about 1.5% left on VDD and 1.6% on VSS. The block drew
+106.3 mW at TT on the sustained workload in the same run. Both figures rest on
 the configured SRAM power and are estimates.
 
 Clocks and resets
@@ -263,7 +263,7 @@ were. The pass-through has no reset. ``pt_out_*`` follows ``pt_in_*`` two
 the resets do, so the demodulator loses no word when the engine alone is reset.
 
 ``clk_core`` enters at the west edge and drives a root buffer near the middle
-of the correlator lanes. In s04 its registers see the clock 231.8 to 286.6 ps
+of the correlator lanes. In s05 its registers see the clock 231.8 to 286.6 ps
 after the pin at SS (mean 250.4 ps) and 139.6 to 178.5 ps after it at FF
 (mean 152.5 ps). The models include this insertion delay in their arcs. The
 SRAM clock pins hang on the register tree, so the macros are clocked with the
@@ -275,7 +275,7 @@ Port budgets
 The block leaves the budgets of ``doc/interface.rst`` ("Port timing") to the
 outside, counted from the mean clock arrival at the block's registers. A
 neighbour that times its side against the ``clk_core`` pin must therefore add
-the mean insertion delay above. In s04 the clock skew at the port registers was
+the mean insertion delay above. In s05 the clock skew at the port registers was
 27.3 ps at SS, against a limit of 5% of the period (37.05 ps). Each switching
 port has a buffer at its pin. The block assumes that a neighbour meets it through a register and a small
 buffer a few tens of microns away, which its constraints model as a BUFx2
@@ -315,12 +315,13 @@ only, and no capture mode.
 Chains do not mix clocks, and all their flip-flops take the rising edge, so no
 lockup latches are needed. The scan flip-flops give only an inverted output, so
 a chain of n flip-flops inverts a pattern n times. The flow writes the order
-and inversion count of each chain to ``build/scan/chains.txt``, which
-``make views`` does not copy into ``build/views/``. A synchronizer's first stage is
+and inversion count of each chain to ``build/scan/chains.txt``, and ``make
+views`` copies it to ``build/views/ubedal_cse_scan_chains.txt`` for the chip's
+test program. A synchronizer's first stage is
 never the last flip-flop of a chain, so ``scan_out`` does not show a register
 that may be metastable.
 
-In s04, shift mode met setup by 278.7 ps and hold by 6.7 ps, and a shift
+In s05, shift mode met setup by 278.6 ps and hold by 8.4 ps, and a shift
 simulation through each of the 16 chains passed on the routed netlist.
 
 Neighbours
