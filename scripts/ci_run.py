@@ -24,13 +24,17 @@ def signoff_partial(log):
 
 # Steps in three lanes. A lane runs its steps in order, and a step that needs
 # the flow waits for it. The function lane takes 6 cores and each of the
-# others 4, which keeps the run within 14 of the machine's 15.
+# others 4, which keeps the run within 14 of the machine's 15. The bench
+# script's own build carries the probes that time passes and transforms, which
+# sign-off's bench may not have, so it runs here too, first, while the flow is
+# still in synthesis.
 STEPS = {
     "model": {"command": ["python3", "model/check_model.py"], "env": {"OMP_NUM_THREADS": "4"}},
     "signoff_function": {
         "command": SIGNOFF + ["--only", "lock,design,bench,mutants,coverage", "--out", f"{LOG_DIR}/signoff_function", "-j", "6"],
         "judge": signoff_partial,
     },
+    "bench": {"command": ["tb/run_bench.sh", "-j", "6"]},
     "flow": {"command": [MAKE, "synth", "floorplan", "pdn", "place", "cts", "route", "eco", "final"]},
     "early": {
         "command": SIGNOFF + ["--early", "build/place_detail.def", "--out", f"{LOG_DIR}/early", "-j", "4"],
@@ -41,7 +45,7 @@ STEPS = {
     "layout": {"command": [MAKE, "ci-layout"], "needs": "flow"},
     "floorplan": {"command": [MAKE, "check"], "needs": "flow"},
 }
-LANES = [["model", "signoff_function"], ["flow", "equivalence", "layout", "floorplan"], ["early"]]
+LANES = [["model", "bench", "signoff_function"], ["flow", "equivalence", "layout", "floorplan"], ["early"]]
 
 results = {}
 finished = {name: threading.Event() for name in STEPS}
