@@ -196,6 +196,11 @@ def check_truth(check, case, bursts, strict):
     found = 0
     for b, (case_burst, burst) in enumerate(zip(case.bursts, bursts)):
         for cell in case_burst.cells:
+            if cell.offset >= burst.metric.shape[0]:
+                reported = [r for r in burst.results if r[1] == cell.offset]
+                check.expect(not reported, f"burst {b}: cell at {cell.offset}, past the last kept "
+                                           f"offset {burst.metric.shape[0] - 1}, is reported")
+                continue
             h = hypothesis_of(memory, burst.ref_set, cell.nid2)
             if h is None or burst.cap_shift == 31:
                 continue
