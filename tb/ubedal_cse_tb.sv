@@ -1719,7 +1719,7 @@ module ubedal_cse_tb;
 
     // The burst leaves bursts_closed at 1, so bit 0 of every capture is set and a chain that was
     // not loaded shows at once. The ring runs faster than the core here, because the sweep below
-    // shifts about 14,000 bits.
+    // shifts about 79,000 bits.
     ring_period_ns = SHIFT_SWEEP_RING_NS;
     ring_wait(2);
     read_ring(RING_BITS, '0, reference);
@@ -1753,11 +1753,10 @@ module ubedal_cse_tb;
                        chain, reference));
     end
 
-    // Ring reset during a shift-out: in each ring cycle of the first 96 shifts, which read the status
-    // fields, then every 8th and the last. Every cycle of the whole chain would add about 3 s to the
-    // bench for 65,000 more shifts. Each capture after a reset is read by the next step as far as that
-    // step shifts, and the last one in full.
-    for (int j = 0; j < RING_BITS; j = next_sweep_bit(j)) begin
+    // Ring reset in each ring cycle of a shift-out, from the first shift to the last. Each capture
+    // after a reset is read by the next step as far as that step shifts, and the last one in full.
+    // The steps shift about 79,000 bits together, which is why the ring runs fast here.
+    for (int j = 0; j < RING_BITS; j++) begin
       ring_transfer('0, j, chain);
       mask = (j == 0) ? '0 : ({RING_BITS{1'b1}} >> (RING_BITS - j));
       if (((chain ^ reference) & mask) != '0)
@@ -1772,12 +1771,6 @@ module ubedal_cse_tb;
       fail($sformatf("capture after the last ring reset of the sweep: read %h, expected %h", chain, reference));
     check_status(status);
   endtask
-
-  function automatic int next_sweep_bit(input int bit_index);
-    if (bit_index < 96 || bit_index == RING_BITS - 1)
-      return bit_index + 1;
-    return (bit_index + 8 < RING_BITS - 1) ? bit_index + 8 : RING_BITS - 1;
-  endfunction
 
   // A point inside one ring cycle, at least 0.05 ns from either end, that moves from step to step
   function automatic real cycle_phase(input int step);
