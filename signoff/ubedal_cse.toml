@@ -132,3 +132,20 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+
+# Faults that the bench catches without the RTL probes
+[[fault]]
+patch = "tests/faults/pass_33_cycles.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/long_burst_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_reset_while_shifting.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pass_count_high.patch"
+fails = "bench"
