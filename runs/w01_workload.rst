@@ -203,6 +203,71 @@ other new tests. ``long_burst_kept`` (beats past the 32,768th are kept) fails th
 shifts) fails the ``ring_reset`` run with ``ring reset at bit 1 of a shift-out:
 ring_so 1, the chain is not cleared``.
 
+Six more patches make each of the remaining new checks fail once. They were
+run on ``workload`` and ``rate25`` as above, and both runs stopped at the
+same line. Four of them break the probes or the bench itself, because these
+checks guard the bench's own timing and no design fault reaches them while
+the probes and the status fields agree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - fault
+     - build
+     - first failure
+   * - ``pass_31_cycles``
+     - each pass takes 31 cycles
+     - probes
+     - ``pass started 31 cycles after the previous one``
+   * - ``transform_read_kept``
+     - the bench times each transform from the first read of the first one
+     - probes
+     - ``transform of 449 cycles, first read to last write``
+   * - ``first_read_unconnected``
+     - the first-read probe is left unconnected
+     - probes
+     - ``transform wrote its last outputs without a first read``
+   * - ``status_freeze_unconnected``
+     - the status freeze probe is left unconnected
+     - probes
+     - ``the probes saw no status freeze during the capture``
+   * - ``pass_count_stops``
+     - ``pass_count`` and ``pass_span`` stop after the first pass
+     - ``-p``
+     - ``1 passes are too few for a rate``
+   * - ``first_request_unrecorded``
+     - the bench never records a burst's first candidate request
+     - probes
+     - ``no first beat or no request of the last burst to time the passes at the ports``
+
+``pass_count_stops`` was run with ``-p`` because the probe build stops one
+check earlier, where ``pass_count`` differs from the probes' count.
+
+Four of the patches are also listed as faults in the sign-off configuration,
+since the sign-off bench catches them without the probes. Run with
+``signoff run signoff/ubedal_cse.toml --only faults``, all four were caught
+(4 of 4 items, 266 s):
+
+.. list-table::
+   :header-rows: 1
+
+   * - patch
+     - run
+     - first failure
+   * - ``pass_33_cycles``
+     - ``workload``
+     - ``lane_offset_cycles 33.000 above 32.0``
+   * - ``long_burst_kept``
+     - ``extreme``
+     - ``candidate request 0: got 070c7fbc, expected 070ca328 (bits 27:0)``
+   * - ``ring_reset_while_shifting``
+     - ``ring_reset``
+     - ``ring reset at bit 1 of a shift-out: ring_so 1, the chain is not cleared``
+   * - ``pass_count_high``
+     - ``workload``
+     - ``status pass_span 184288 is shorter than 5760 passes of 32 cycles``
+
 Other changes to the bench
 --------------------------
 
@@ -211,10 +276,43 @@ The ``extreme`` run now also plays the ``long`` case. Its first burst has
 offset 32,511 needs beat 32,767, and the cell at 32,700 lies in the discarded
 tail and must not be found. Two shorter bursts follow and decode bit-exact.
 The ``ring_reset`` run ends with a ring reset in each ring cycle of a capture
-handshake and of the first 96 shifts of the shift-out that follows, then at
-every 8th shift and the last, each followed by a capture from the first cycle
-after the reset. All twelve runs pass in 30.4 s in a row (``-j 1``) and 32.5 s
-with ``-j 8``, against the 40 s budget.
+handshake and in each of the 397 shifts of the shift-out that follows, each
+followed by a capture from the first cycle after the reset. Before, the sweep
+took every 8th shift past the first 96 (135 resets). The full sweep shifts
+about 79,000 bits with the ring at 0.5 ns and holds each reset for its
+80 ns minimum.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sweep
+     - resets in the shift-out
+     - ``ring_reset`` run
+     - all twelve runs, ``-j 8``
+     - all twelve runs, ``-j 1``
+   * - strided
+     - 135
+     - 3.1 s
+     - 36.2 s
+     - not rerun (30.4 s at a91fb74)
+   * - every shift
+     - 397
+     - 6.9 s
+     - 39.4 s
+     - 36.4 s
+
+The budget is 40 s, so the full sweep leaves little margin with ``-j 8`` on a
+busy machine. Sign-off's own build runs slower. Its bench check passed all 16
+items with the full sweep, but noted ``the runs took 80 s in all; over 40 s
+makes gatesim and mutants slow``, where the same check gave 58 s before the
+change. Its ``ring_reset`` run went from 6.5 s to 13.6 s of wall time.
+Sign-off's figure was over 40 s before the change as well, and the full sweep
+adds about 7 s to it, which gate simulation and mutants will repeat.
+
+A faster ring clock for the sweep (0.25 ns) was tried and failed the first
+capture of the sweep, so the ring stays at 0.5 ns there. The sweep cannot be
+shortened otherwise, because a reset at shift j needs a capture and j shifts
+before it, and every reset is held for its 80 ns minimum.
 
 Not checked
 -----------
@@ -222,9 +320,13 @@ Not checked
 * Sign-off's bench, gate simulation, coverage and mutants run without the
   probes. There the rate figures come from the status fields, and only the port
   check guards them.
-* The ring reset sweep over the shift-out is strided past the first 96 shifts.
-  Every shift would add about 3 s of runs.
-* These checks were not seen to fail: a pass closer than 32 cycles to the
-  previous one, a transform over 240 cycles timed by the probes, a last write
-  without a first read, a capture with no status freeze, fewer than two passes,
-  and a last burst without a request.
+* Gate simulation, coverage and mutants were not rerun after the full sweep,
+  so its cost in their repeated runs is not measured. Sign-off's bench
+  figure (80 s) stays over the 40 s that it asks for.
+* The six new patches were run with the bench script only. Three of them
+  need the probes, which sign-off's bench leaves out, and
+  ``first_request_unrecorded`` breaks the bench rather than the design.
+  ``pass_31_cycles`` and
+  ``pass_count_stops`` change the RTL and could be sign-off faults, but were
+  left out to keep the faults check at four quick items.
+* ``transform_max_low`` still passes in the ``-p`` build, as before.
