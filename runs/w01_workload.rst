@@ -301,8 +301,13 @@ about 79,000 bits with the ring at 0.5 ns and holds each reset for its
      - 39.4 s
      - 36.4 s
 
-The budget is 40 s, so the full sweep leaves little margin with ``-j 8`` on a
-busy machine. Sign-off's own build runs slower. Its bench check passed all 16
+Later runs of the same build on a slower machine state did not fit. They
+gave 51.4 s with ``-j 8``, 41.5 s with ``-j 2`` and 44.3 s with ``-j 1``
+(``ring_reset`` 8.2 to 8.9 s), and the script failed on its budget. In that
+state the strided build's ``workload`` run took 8.2 s against 6.1 s before,
+and its ``ring_reset`` 3.5 s. The full sweep adds about 4 to 5 s, so the bench
+fits the 40 s budget only when the machine is quiet, and the sweep was kept
+whole in ``ring_reset``, the one run that already holds the ring resets. Sign-off's own build runs slower. Its bench check passed all 16
 items with the full sweep, but noted ``the runs took 80 s in all; over 40 s
 makes gatesim and mutants slow``, where the same check gave 58 s before the
 change. Its ``ring_reset`` run went from 6.5 s to 13.6 s of wall time.
@@ -322,7 +327,8 @@ Not checked
   check guards them.
 * Gate simulation, coverage and mutants were not rerun after the full sweep,
   so its cost in their repeated runs is not measured. Sign-off's bench
-  figure (80 s) stays over the 40 s that it asks for.
+  figure (80 s) stays over the 40 s that it asks for, and the bench script's
+  total is over its budget whenever the machine is slow.
 * The six new patches were run with the bench script only. Three of them
   need the probes, which sign-off's bench leaves out, and
   ``first_request_unrecorded`` breaks the bench rather than the design.
