@@ -307,8 +307,9 @@ gave 51.4 s with ``-j 8``, 41.5 s with ``-j 2`` and 44.3 s with ``-j 1``
 state the strided build's ``workload`` run took 8.2 s against 6.1 s before,
 and its ``ring_reset`` 3.5 s. The full sweep adds about 4 to 5 s, so the bench
 fits the 40 s budget only when the machine is quiet, and the sweep was kept
-whole in ``ring_reset``, the one run that already holds the ring resets. Sign-off's own build runs slower. Its bench check passed all 16
-items with the full sweep, but noted ``the runs took 80 s in all; over 40 s
+whole in ``ring_reset``, the one run that already holds the ring resets.
+
+Sign-off's own build runs slower. Its bench check passed all 16 items with the full sweep, but noted ``the runs took 80 s in all; over 40 s
 makes gatesim and mutants slow``, where the same check gave 58 s before the
 change. Its ``ring_reset`` run went from 6.5 s to 13.6 s of wall time.
 Sign-off's figure was over 40 s before the change as well, and the full sweep
