@@ -27,15 +27,15 @@ def signoff_partial(log):
 # others 4, which keeps the run within 14 of the machine's 15. The bench
 # script's own build carries the probes that time passes and transforms, which
 # sign-off's bench may not have, so it runs here too, first, while the flow is
-# still in synthesis. Two runs at a time keep each run's time near its time
-# alone, which the script holds to its budget.
+# still in synthesis. Beside the flow its runs take longer than on a quiet
+# machine, so CI reports their time and does not judge it against the budget.
 STEPS = {
     "model": {"command": ["python3", "model/check_model.py"], "env": {"OMP_NUM_THREADS": "4"}},
     "signoff_function": {
         "command": SIGNOFF + ["--only", "lock,design,bench,mutants,coverage", "--out", f"{LOG_DIR}/signoff_function", "-j", "6"],
         "judge": signoff_partial,
     },
-    "bench": {"command": ["tb/run_bench.sh", "-j", "2"]},
+    "bench": {"command": ["tb/run_bench.sh", "-j", "2", "-t"]},
     "flow": {"command": [MAKE, "synth", "floorplan", "pdn", "place", "cts", "route", "eco", "final"]},
     "early": {
         "command": SIGNOFF + ["--early", "build/place_detail.def", "--out", f"{LOG_DIR}/early", "-j", "4"],

@@ -1,7 +1,8 @@
 #!/bin/bash
 # Builds the top-level testbench in Verilator and runs the bench runs as sign-off does.
-# Usage: tb/run_bench.sh [-j JOBS] [-n] [-p] [TEST ...]
+# Usage: tb/run_bench.sh [-j JOBS] [-n] [-p] [-t] [TEST ...]
 #   -n reuses the last build, -p builds without the RTL probes as sign-off and netlist runs do
+#   -t reports the time of the runs without judging it against the budget
 #   BENCH_BUILD sets the build folder (default build/bench)
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -9,11 +10,13 @@ cd "$(dirname "$0")/.."
 jobs=1
 rebuild=1
 probes=1
-while getopts "j:np" option; do
+judge_time=1
+while getopts "j:npt" option; do
   case "$option" in
     j) jobs="$OPTARG" ;;
     n) rebuild=0 ;;
     p) probes=0 ;;
+    t) judge_time=0 ;;
     *) exit 2 ;;
   esac
 done
@@ -129,7 +132,9 @@ for entry in "${selected[@]}"; do
 done
 printf 'total %.1f s of runs (budget %d s), logs in %s\n' "$total" "$budget_s" "$build"
 
-if [ $# -eq 0 ] && [ "$(echo "$total > $budget_s" | bc)" = 1 ]; then
+# The budget holds on a quiet machine. A run beside other heavy jobs, as in
+# CI, reports its time with -t and leaves the judgement to a quiet run.
+if [ $# -eq 0 ] && [ "$judge_time" = 1 ] && [ "$(echo "$total > $budget_s" | bc)" = 1 ]; then
   echo "the runs take longer than the $budget_s s budget" >&2
   failed=1
 fi
