@@ -181,9 +181,10 @@ signoff: gds views
 	exit $$status
 
 # Release
-# The same run with the release bars, under which nothing may be open.
+# The same run with the release bars, under which nothing may be open. A
+# release compares its figures with runs/signoff.csv and may not rewrite it.
 release: SIGNOFF_OUT = $(BUILD_DIR)/signoff_release
-release: SIGNOFF_FLAGS = --record --release
+release: SIGNOFF_FLAGS = --release
 release: signoff
 
 own-checks: $(BUILD_DIR)/final/$(DESIGN).def
