@@ -42,10 +42,10 @@ run in [runs/signoff.csv](runs/signoff.csv).
 | SLVT share | at most 35% | 2.9% of cells | s05 own checks |
 | placed cells | about 85,000 | 86,351 | s05 own checks |
 | pass-through | exactly two stages | 257 bits through 2 registers each | s05 own checks |
-| lane offset cycles | at most 32.0 | 32.000 (also at one beat every 2.5 cycles) | bench `workload`, `rate25` |
-| candidate latency | at most 1,000 cycles | 863 | bench `workload` |
-| transform cycles | at most 240 | 225 | bench `workload` |
-| register file read, write-back | slack at SS and FF | read +166.8 ps setup SS, +34.4 ps hold FF; write-back +74.0 / +58.5 ps | s05 own checks |
+| lane offset cycles | at most 32.0 | 32.000, timed by the bench at each pass start and equal to the status fields (also at one beat every 2.5 cycles) | bench `workload`, `rate25`; w01 |
+| candidate latency | at most 1,000 cycles | 863, worst of 25 candidates, from the last response beat in to the result word out | bench `workload`; w01 |
+| transform cycles | at most 240 | 225, timed by the bench from first read to last write and equal to the status field | bench `workload`; w01 |
+| register file read, write-back | slack at SS and FF | read +166.8 ps setup SS, +34.4 ps hold FF; write-back +74.0 / +58.5 ps | s05 own checks; p01 |
 | coverage | 90% lines and branches | 99.7%, 99.3% | s05 |
 | mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s05 |
 | scan | 16 chains, shift through each | 16 passed | s05 own checks |
@@ -92,15 +92,17 @@ windows as the command draws them. Release 1.0 has not been run.
 | `make ci` | what CI runs (see below) |
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
-reference model's self-check, the sign-off command's lock, design, bench,
+reference model's self-check, the bench script's own runs (with the probes
+that time passes and transforms), the sign-off command's lock, design, bench,
 mutation and coverage checks, the flow at full size through detailed routing
-and the ECO stage,
-the early sign-off run on the placed design, the equivalence check of the
+and the ECO stage, the early sign-off run on the placed design, the equivalence check of the
 routed netlist against the RTL, the layout checks and the floorplan check, and
 ends with a line `ci: N passed, M failed`. It takes about 13 to 18 minutes on
 15 cores.
 
-The bench alone runs with `tb/run_bench.sh`, and the reference model with
+The bench alone runs with `tb/run_bench.sh` (its runs must take at most 40 s
+together on a quiet machine; `-t` only reports the time), and the reference
+model with
 `python3 model/check_model.py`. The test cases in `tests/cases/` are generated
 by `model/gen_pss_ref.py` and `model/gen_cases.py`.
 
