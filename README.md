@@ -16,10 +16,22 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and chip-level use is in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: signed off.** One `make signoff` from a clean checkout of commit
-2c4e60d (run s05) built the layout through the ECO stage, GDS and views, passed
+**Status: signed off and released as 1.0 (run v01).** One `make signoff` from
+a clean checkout of commit 2c4e60d (run s05) built the layout through the ECO stage, GDS and views, passed
 every check of the project's own and gave `SIGNOFF PASS` (28 checks) inside
 the frozen outline. `signoff/pending` is empty.
+
+## Release 1.0
+
+Release 1.0 is commit 62f531e, judged by run v01: one `make release` from a
+clean checkout gave `SIGNOFF PASS` (30 checks, with the release bars, the
+project's faults and the record) and every own check passed, with the same
+layout figures as s05 in the table below. [doc/release.rst](doc/release.rst)
+lists the views, the lane count (10) and the limitations. Closed for the
+release: the three exit criteria (the workload's rate and latency timed by the
+bench itself in run w01, the register-file paths in run p01, sign-off), the
+hand-off views and their notes in [doc/integration.rst](doc/integration.rst).
+Open: the items under "Closed and open" below.
 
 ## Targets and results
 
@@ -63,18 +75,23 @@ Closed: the specification, reference model, full RTL at 10 lanes, the
 self-checking bench (bit-exact against the model), constraints for both modes,
 the flow from synthesis through scan, clock trees, routing, the ECO stage on
 the routed database, fill and GDS, the hand-off views (LEF, Liberty at SS, TT
-and FF, SPEF, SDC, netlist and GDS), and sign-off of the block inside the
+and FF, SPEF, SDC, netlist, GDS and the scan chain order), and sign-off of the block inside the
 frozen outline with its own checks, from one `make signoff` on a clean
-checkout (s05). The design review's findings are each covered by a run. The
-RTL is frozen at commit 19f0207, and the outline (199.26 x 132.84 um) is a goal
-of the limits.
+checkout (s05), and release 1.0 (v01). The design review's findings are each
+covered by a run. The RTL is frozen at commit 19f0207, and the outline (199.26
+x 132.84 um) is a goal of the limits.
 
 Open: nothing is pending. The thinnest margins are hold at FF (+8.4 ps, scan
 paths inside the register file) and the own skew bound (the latest register
 36.2 ps after the mean, against 37 ps); run s05 says what limits each and what
 would change. SRAM timing, power and drop rest on typical views and configured
 power, so those figures are estimates, and the DRC deck ran on a sample of
-windows as the command draws them. Release 1.0 has not been run.
+windows as the command draws them. The bench times passes and transforms itself
+only in its own script's build, since the sign-off command's bench may not
+reach inside the design; there the figures come from the status fields. The
+bench's runs take about 34 s on a quiet machine against a 40 s budget, and the
+sign-off command's slower build notes 69 s. The mutant survivor is argued
+equivalent, not proved.
 
 ## Use
 
