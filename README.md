@@ -102,7 +102,7 @@ equivalent, not proved.
 | `make route` | clock trees, timing repair, global and detailed routing |
 | `make eco` | the ECO stage on the routed database: fixes in `eco/*.tcl`, repair on extracted wires, routing of what changed |
 | `make final gds` | fill, final DEF and netlist, GDS |
-| `make views` | abstract, Liberty at SS, TT and FF, SPEF, SDC, netlist and GDS in `build/views` |
+| `make views` | abstract, Liberty at SS, TT and FF, SPEF, SDC, netlist, GDS and scan chain order in `build/views` |
 | `make picture` | the placed and routed layout pictures in `doc/` |
 | `make signoff` | the layout through GDS and views, the project's own checks and the whole sign-off run, whose figures go to `runs/signoff.csv` |
 | `make release` | the same with the release bars, under which nothing may be open |
