@@ -194,6 +194,7 @@ own-checks: $(BUILD_DIR)/final/$(DESIGN).def
 	$(ROUTER) scripts/check_targets.tcl || status=1; \
 	$(ROUTER) scripts/regfile_paths.tcl || status=1; \
 	$(ROUTER) scripts/clock_slew.tcl || status=1; \
+	scripts/hold_buffers.py $(BUILD_DIR)/final/$(DESIGN).v --output $(BUILD_DIR)/reports/hold_buffers.txt || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -1,0 +1,577 @@
+#!/usr/bin/env python3
+"""Hold-repair buffers of a flat netlist, by end load and by unit."""
+
+import argparse
+import json
+import re
+import sys
+from collections import Counter, defaultdict
+
+CLASSES = ["scan", "sram", "port_register", "functional", "other"]
+PRIORITY = " > ".join(CLASSES)
+
+HELP = """\
+Every buffer is traced forward through further hold buffers to its end loads,
+and takes the first of these classes that one of its end loads has:
+
+  scan           SI pin of a scan flip-flop (SDFH*, SDFL*)
+  sram           any pin of an SRAM macro (fakeram*)
+  port_register  D pin of a flip-flop in u_passthrough, or of one whose hold
+                 buffers start at an input port or a port_buffer* cell,
+                 directly or through buffers and inverters
+  functional     any other non-clock pin of a flip-flop, or ENA/SE of a clock gate
+  other          everything else (logic, port buffers, output ports, clock pins)
+
+The unit of a buffer is the top-level instance (u_name) of the end loads that
+gave its class, or top where they have none.
+"""
+
+# ASAP7 standard cells name their outputs with these pins, every other pin is an input
+CELL_OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
+STANDARD_CELL = re.compile(r"(\w+?)_ASAP7_75t_(?:R|L|SL)")
+HOLD_NAME = re.compile(r"hold\d+")
+
+# Comments are matched so that they cannot end early and leave their tail as tokens
+BLANK = r"(?:\s|//[^\n]*(?![^\n])|/\*(?:[^*]|\*(?!/))*\*/)*"
+SKIP = re.compile(BLANK)
+TOKEN = re.compile(BLANK + r"(\\\S+|[A-Za-z_][\w$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|[()\[\]{};,.:=#])")
+DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
+
+
+class NetlistError(Exception):
+    pass
+
+
+def tokenize(text):
+    tokens = []
+    starts = []
+    position = 0
+    for match in TOKEN.finditer(text):
+        if match.start() != position:
+            break
+        tokens.append(match.group(1))
+        starts.append(match.start(1))
+        position = match.end()
+    rest = SKIP.match(text, position).end()
+    if rest != len(text):
+        line = text.count("\n", 0, rest) + 1
+        raise NetlistError(f"line {line}: cannot read {text[rest:rest + 40]!r}")
+    return tokens, starts
+
+
+def is_name(token):
+    return token[0] == "\\" or token[0].isalpha() or token[0] == "_"
+
+
+def plain(token):
+    return token[1:] if token[0] == "\\" else token
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ranges = {}
+        self.inputs = set()
+        self.outputs = set()
+        self.instances = []
+        self.aliases = []
+
+
+class Parser:
+    def __init__(self, text):
+        self.text = text
+        self.tokens, self.starts = tokenize(text)
+        self.position = 0
+
+    def line(self, index):
+        index = min(index, len(self.starts) - 1)
+        return self.text.count("\n", 0, self.starts[index]) + 1 if self.starts else 1
+
+    def error(self, message, start):
+        end = start
+        while end < len(self.tokens) and self.tokens[end] != ";" and end - start < 12:
+            end += 1
+        statement = " ".join(self.tokens[start:end + 1])
+        raise NetlistError(f"line {self.line(start)}: unparsed statement, {message}: {statement}")
+
+    def peek(self):
+        if self.position >= len(self.tokens):
+            raise NetlistError(f"line {self.line(self.position)}: file ends inside a module")
+        return self.tokens[self.position]
+
+    def take(self, expected=None, start=None):
+        token = self.peek()
+        if expected is not None and token != expected:
+            self.error(f"expected '{expected}', found '{token}'", self.position if start is None else start)
+        self.position += 1
+        return token
+
+    def name(self, start):
+        token = self.take()
+        if not is_name(token):
+            self.error(f"expected a name, found '{token}'", start)
+        return plain(token)
+
+    def number(self, start):
+        token = self.take()
+        if not token.isdigit():
+            self.error(f"expected a number, found '{token}'", start)
+        return int(token)
+
+    def modules(self):
+        found = []
+        while self.position < len(self.tokens):
+            start = self.position
+            self.take("module", start)
+            found.append(self.module(start))
+        return found
+
+    def module(self, start):
+        module = Module(self.name(start))
+        if self.peek() == "(":
+            self.take()
+            while self.peek() != ")":
+                self.name(start)
+                if self.peek() == ",":
+                    self.take()
+            self.take()
+        self.take(";", start)
+
+        while self.peek() != "endmodule":
+            start = self.position
+            keyword = self.peek()
+            if keyword in DECLARATIONS:
+                self.declaration(module, start)
+            elif keyword == "assign":
+                self.assign(module, start)
+            elif is_name(keyword) and keyword not in ("module", "endmodule"):
+                self.instance(module, start)
+            else:
+                self.error(f"'{keyword}' starts no declaration or instance", start)
+        self.take()
+        return module
+
+    def range(self, start):
+        self.take("[", start)
+        high = self.number(start)
+        self.take(":", start)
+        low = self.number(start)
+        self.take("]", start)
+        return high, low
+
+    def declaration(self, module, start):
+        keyword = self.take()
+        if keyword in ("input", "output", "inout") and self.peek() == "wire":
+            self.take()
+        span = self.range(start) if self.peek() == "[" else None
+        while True:
+            name = self.name(start)
+            if span is not None:
+                module.ranges[name] = span
+            if keyword == "input":
+                module.inputs.add(name)
+            elif keyword == "output":
+                module.outputs.add(name)
+            elif keyword == "inout":
+                self.error("inout ports are not handled", start)
+            if self.peek() != ",":
+                break
+            self.take()
+        self.take(";", start)
+
+    def bits(self, module, start):
+        """Net bits of one expression, most significant first; None stands for a constant bit."""
+        token = self.peek()
+        if token == "{":
+            self.take()
+            bits = []
+            while True:
+                if self.peek() == "{" or self.peek().isdigit():
+                    self.error("replication is not handled", start)
+                bits.extend(self.bits(module, start))
+                if self.peek() == "}":
+                    self.take()
+                    return bits
+                self.take(",", start)
+        if "'" in token:
+            self.take()
+            width = token.split("'")[0]
+            return [None] * (int(width) if width else 1)
+        name = self.name(start)
+        if self.peek() == "[":
+            self.take()
+            high = self.number(start)
+            low = high
+            if self.peek() == ":":
+                self.take()
+                low = self.number(start)
+            self.take("]", start)
+        elif name in module.ranges:
+            high, low = module.ranges[name]
+        else:
+            return [name]
+        step = -1 if high >= low else 1
+        return [f"{name}[{index}]" for index in range(high, low + step, step)]
+
+    def assign(self, module, start):
+        self.take()
+        left = self.bits(module, start)
+        self.take("=", start)
+        right = self.bits(module, start)
+        self.take(";", start)
+        if len(left) != len(right) or None in left:
+            self.error("assignment of unequal widths or to a constant", start)
+        module.aliases.extend((target, source) for target, source in zip(left, right))
+
+    def instance(self, module, start):
+        master = plain(self.take())
+        if self.peek() == "#":
+            self.error("parameter overrides are not handled", start)
+        name = self.name(start)
+        self.take("(", start)
+        pins = {}
+        while self.peek() != ")":
+            if self.peek() != ".":
+                self.error("connection by position", start)
+            self.take()
+            pin = self.name(start)
+            self.take("(", start)
+            pins[pin] = [] if self.peek() == ")" else self.bits(module, start)
+            self.take(")", start)
+            if self.peek() == ",":
+                self.take()
+        self.take()
+        self.take(";", start)
+        module.instances.append((master, name, pins))
+
+
+PORT_BUFFER = "port_buffer"
+PASS_THROUGH_UNITS = {"u_passthrough"}
+FAMILIES = [
+    (("SDFH", "SDFL"), "scan_flop"),
+    (("DFF", "ASYNC_DFF", "DHL", "DLL"), "flop"),
+    (("ICG",), "clock_gate"),
+    (("BUF", "HB"), "buffer"),
+    (("INV", "CKINV"), "inverter"),
+]
+
+
+def cell_kind(master):
+    if master.startswith("fakeram"):
+        return "sram"
+    match = STANDARD_CELL.fullmatch(master)
+    if not match:
+        return None
+    for prefixes, kind in FAMILIES:
+        if match.group(1).startswith(prefixes):
+            return kind
+    return "logic"
+
+
+def is_output(kind, pin):
+    return pin.endswith("_out") if kind == "sram" else pin in CELL_OUTPUTS
+
+
+def unit_of(name):
+    return name.split(".", 1)[0] if "." in name else "top"
+
+
+class Netlist:
+    def __init__(self, module):
+        self.module = module
+        self.masters = [master for master, _, _ in module.instances]
+        self.names = [name for _, name, _ in module.instances]
+        self.pins = [pins for _, _, pins in module.instances]
+        self.parent = {}
+        for target, source in module.aliases:
+            if source is not None:
+                self.parent[self.find(target)] = self.find(source)
+
+        kinds = {}
+        self.kinds = []
+        self.drivers = defaultdict(list)
+        self.loads = defaultdict(list)
+        self.unknown = defaultdict(list)
+        for index, (master, _, pins) in enumerate(module.instances):
+            if master not in kinds:
+                kinds[master] = cell_kind(master)
+            kind = kinds[master]
+            self.kinds.append(kind)
+            for pin, bits in pins.items():
+                if kind is None:
+                    table = self.unknown
+                else:
+                    table = self.drivers if is_output(kind, pin) else self.loads
+                for bit in bits:
+                    if bit is not None:
+                        table[self.find(bit)].append((index, pin))
+
+        for port in module.inputs:
+            for bit in self.port_bits(port):
+                self.drivers[self.find(bit)].append((-1, port))
+        self.output_ports = {self.find(bit): port for port in module.outputs for bit in self.port_bits(port)}
+
+    def find(self, net):
+        root = net
+        while root in self.parent:
+            root = self.parent[root]
+        return root
+
+    def port_bits(self, port):
+        if port not in self.module.ranges:
+            return [port]
+        high, low = self.module.ranges[port]
+        return [f"{port}[{index}]" for index in range(min(high, low), max(high, low) + 1)]
+
+    def net(self, index, pin):
+        bits = self.pins[index].get(pin, [])
+        if len(bits) != 1 or bits[0] is None:
+            return None
+        return self.find(bits[0])
+
+    def checked(self, net):
+        if self.unknown.get(net):
+            index, pin = self.unknown[net][0]
+            raise NetlistError(f"net {net} meets {self.names[index]}/{pin}, whose master {self.masters[index]} is of no known kind")
+        return net
+
+    def driver(self, net):
+        drivers = self.drivers.get(self.checked(net), [])
+        if len(drivers) > 1:
+            raise NetlistError(f"net {net} has {len(drivers)} drivers")
+        return drivers[0] if drivers else None
+
+
+# Input ports reach their registers through a port_buffer* cell, at times followed
+# by a pair of repair inverters, so a group counts as port-driven when its driver
+# traces back through buffers and inverters alone to an input port or a port
+# buffer. Both pass-through stages lie between ports, so all their registers count.
+def from_port(netlist, net):
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        driver = netlist.driver(net)
+        if driver is None:
+            return False
+        index = driver[0]
+        if index < 0 or netlist.names[index].startswith(PORT_BUFFER):
+            return True
+        if netlist.kinds[index] not in ("buffer", "inverter"):
+            return False
+        net = netlist.net(index, "A")
+        if net is None:
+            return False
+    return False
+
+
+def load_class(netlist, index, pin, port_driven):
+    kind = netlist.kinds[index]
+    unit = unit_of(netlist.names[index])
+    if kind == "scan_flop" and pin == "SI":
+        return "scan", unit
+    if kind == "sram":
+        return "sram", unit
+    if kind in ("scan_flop", "flop") and pin != "CLK":
+        if pin == "D" and (port_driven or unit in PASS_THROUGH_UNITS):
+            return "port_register", unit
+        return "functional", unit
+    if kind == "clock_gate" and pin in ("ENA", "SE"):
+        return "functional", unit
+    return "other", unit
+
+
+def count(netlist):
+    hold = [index for index, name in enumerate(netlist.names) if HOLD_NAME.fullmatch(name)]
+    hold_set = set(hold)
+    inputs = {}
+    outputs = {}
+    for index in hold:
+        name = netlist.names[index]
+        if netlist.kinds[index] != "buffer":
+            raise NetlistError(f"{name} is {netlist.masters[index]}, not a buffer or delay cell")
+        inputs[index] = netlist.net(index, "A")
+        outputs[index] = netlist.net(index, "Y")
+        if inputs[index] is None:
+            raise NetlistError(f"{name} has no input net")
+        if outputs[index] is None:
+            raise NetlistError(f"{name} has no output net")
+        if netlist.driver(outputs[index]) != (index, "Y"):
+            raise NetlistError(f"{name} drives {outputs[index]}, which has another driver")
+        if not netlist.loads.get(netlist.checked(outputs[index])) and outputs[index] not in netlist.output_ports:
+            raise NetlistError(f"{name} drives {outputs[index]}, which has no load")
+
+    # Chain groups
+    children = defaultdict(list)
+    roots = []
+    for index in hold:
+        driver = netlist.driver(inputs[index])
+        if driver is None:
+            raise NetlistError(f"{netlist.names[index]} is fed by {inputs[index]}, which has no driver")
+        if driver[0] in hold_set:
+            children[driver[0]].append(index)
+        else:
+            roots.append(index)
+    groups = defaultdict(list)
+    for index in roots:
+        groups[inputs[index]].append(index)
+
+    depth = {}
+    ends = {}
+    classes = {}
+    group_sizes = []
+    for net, first in groups.items():
+        port_driven = from_port(netlist, net)
+        order = []
+        stack = [(index, 1) for index in first]
+        while stack:
+            index, level = stack.pop()
+            depth[index] = level
+            order.append(index)
+            stack.extend((child, level + 1) for child in children[index])
+        group_sizes.append(len(order))
+
+        for index in reversed(order):
+            found = Counter()
+            net_out = outputs[index]
+            if net_out in netlist.output_ports:
+                found[("other", "top")] += 1
+            for load, pin in netlist.loads.get(net_out, []):
+                if load in hold_set:
+                    if pin != "A":
+                        raise NetlistError(f"{netlist.names[index]} drives pin {pin} of {netlist.names[load]}")
+                    found.update(ends[load])
+                else:
+                    found[load_class(netlist, load, pin, port_driven)] += 1
+            ends[index] = found
+
+            best = min(CLASSES.index(kind) for kind, _ in found)
+            units = Counter({unit: number for (kind, unit), number in found.items() if CLASSES.index(kind) == best})
+            unit = sorted(units.items(), key=lambda item: (-item[1], item[0]))[0][0]
+            classes[index] = (CLASSES[best], unit)
+
+    if len(depth) != len(hold):
+        raise NetlistError(f"hold buffers in a loop with no driver outside it: {len(hold) - len(depth)}")
+
+    # Scan links
+    scan_links = 0
+    scan_links_held = 0
+    for index, kind in enumerate(netlist.kinds):
+        if kind == "scan_flop":
+            net = netlist.net(index, "SI")
+            if net is None:
+                continue
+            scan_links += 1
+            driver = netlist.driver(net)
+            if driver is not None and driver[0] in hold_set:
+                scan_links_held += 1
+
+    by_class = Counter(kind for kind, _ in classes.values())
+    by_unit = Counter(unit for _, unit in classes.values())
+    by_unit_class = Counter(classes.values())
+    return {
+        "module": netlist.module.name,
+        "instances": len(netlist.names),
+        "buffers": len(hold),
+        "groups": len(groups),
+        "largest_group": max(group_sizes, default=0),
+        "longest_chain": max(depth.values(), default=0),
+        "position": dict(sorted(Counter(depth.values()).items())),
+        "scan_links": scan_links,
+        "scan_links_with_hold": scan_links_held,
+        "class": {kind: by_class[kind] for kind in CLASSES},
+        "unit": dict(sorted(by_unit.items())),
+        "unit_class": {unit: {kind: by_unit_class[(kind, unit)] for kind in CLASSES} for unit in sorted(by_unit)},
+    }
+
+
+def read(path):
+    with open(path) as source:
+        text = source.read()
+    modules = Parser(text).modules()
+    if not modules:
+        raise NetlistError("no module")
+    if len(modules) > 1:
+        raise NetlistError(f"{len(modules)} modules; only a flat netlist of one module is read")
+    if not modules[0].instances:
+        raise NetlistError(f"module {modules[0].name} has no instances")
+    return Netlist(modules[0])
+
+
+def table(counts, netlist_path):
+    lines = [f"hold buffers in {counts['module']} ({netlist_path}), classed by end load: {PRIORITY}", ""]
+    lines.append(f"{'class':<16}{'buffers':>8}")
+    for kind in CLASSES:
+        lines.append(f"{kind:<16}{counts['class'][kind]:>8}")
+    lines.append(f"{'total':<16}{counts['buffers']:>8}")
+    lines.append("")
+
+    widths = [len(kind) + 2 for kind in CLASSES]
+    lines.append(f"{'unit':<16}" + "".join(f"{kind:>{width}}" for kind, width in zip(CLASSES, widths)) + f"{'total':>8}")
+    for unit, row in counts["unit_class"].items():
+        cells = "".join(f"{row[kind]:>{width}}" for kind, width in zip(CLASSES, widths))
+        lines.append(f"{unit:<16}{cells}{counts['unit'][unit]:>8}")
+    cells = "".join(f"{counts['class'][kind]:>{width}}" for kind, width in zip(CLASSES, widths))
+    lines.append(f"{'total':<16}{cells}{counts['buffers']:>8}")
+    lines.append("")
+
+    lines.append(f"chain groups {counts['groups']}, largest {counts['largest_group']} buffers, "
+                 f"longest chain {counts['longest_chain']} in series")
+    positions = ", ".join(f"{position}: {number}" for position, number in counts["position"].items())
+    lines.append(f"buffers by position in their chain: {positions}")
+    lines.append(f"scan links with hold buffers {counts['scan_links_with_hold']} of {counts['scan_links']}")
+    return "\n".join(lines) + "\n"
+
+
+def report(counts, netlist_path):
+    lines = [f"# hold buffers of {netlist_path}, classed by end load: {PRIORITY}"]
+    for key in ("module", "instances", "buffers", "groups", "largest_group", "longest_chain",
+                "scan_links", "scan_links_with_hold"):
+        lines.append(f"{key} {counts[key]}")
+    lines.extend(f"position {position} {number}" for position, number in counts["position"].items())
+    lines.extend(f"class {kind} {number}" for kind, number in counts["class"].items())
+    lines.extend(f"unit {unit} {number}" for unit, number in counts["unit"].items())
+    for unit, row in counts["unit_class"].items():
+        lines.extend(f"unit_class {unit} {kind} {number}" for kind, number in row.items())
+    return "\n".join(lines) + "\n"
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__, epilog=HELP, formatter_class=argparse.RawDescriptionHelpFormatter)
+    parser.add_argument("netlist", help="flat Verilog netlist")
+    parser.add_argument("--output", metavar="FILE", help="write the counts as 'key value' lines")
+    parser.add_argument("--json", metavar="FILE", help="write the counts as JSON")
+    parser.add_argument("--max-all", type=int, metavar="N", help="fail if there are more than N hold buffers")
+    parser.add_argument("--max-scan", type=int, metavar="N", help="fail if more than N hold buffers are of class scan")
+    args = parser.parse_args()
+
+    try:
+        counts = count(read(args.netlist))
+    except (OSError, UnicodeDecodeError, NetlistError) as error:
+        print(f"hold_buffers: {args.netlist}: {error}", file=sys.stderr)
+        return 1
+
+    print(table(counts, args.netlist), end="")
+    try:
+        if args.output:
+            with open(args.output, "w") as target:
+                target.write(report(counts, args.netlist))
+        if args.json:
+            with open(args.json, "w") as target:
+                json.dump(counts, target, indent=2)
+                target.write("\n")
+    except OSError as error:
+        print(f"hold_buffers: {error}", file=sys.stderr)
+        return 1
+
+    status = 0
+    if args.max_all is not None and counts["buffers"] > args.max_all:
+        print(f"hold_buffers: {counts['buffers']} hold buffers, more than {args.max_all}", file=sys.stderr)
+        status = 1
+    if args.max_scan is not None and counts["class"]["scan"] > args.max_scan:
+        print(f"hold_buffers: {counts['class']['scan']} hold buffers of class scan, more than {args.max_scan}", file=sys.stderr)
+        status = 1
+    return status
+
+
+if __name__ == "__main__":
+    sys.exit(main())
