@@ -14,3 +14,4 @@ s03_signoff,2026-12-25,sign-off (GDS),11.7,0.0,4.0,0,0,13693
 s04_signoff,2026-12-25,sign-off (GDS),15.4,0.0,6.7,0,0,13800
 s05_signoff,2026-12-25,sign-off (GDS),24.1,0.0,8.4,0,0,13832
 v01_release,2026-12-25,release (GDS),24.1,0.0,8.4,0,0,13832
+b01_hold_buffers,2026-12-26,final netlist (v01),,,,,,
