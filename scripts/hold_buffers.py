@@ -9,18 +9,25 @@ from collections import Counter, defaultdict
 
 CLASSES = ["scan", "sram", "port_register", "functional", "other"]
 PRIORITY = " > ".join(CLASSES)
+HEADER = f"classed by end load through buffers and inverters: {PRIORITY}, where other is a logic gate, output port or clock pin"
 
 HELP = """\
-Every buffer is traced forward through further hold buffers to its end loads,
-and takes the first of these classes that one of its end loads has:
+Every buffer is traced forward through further hold buffers and through plain
+buffers and inverters (BUF*, HB*, INV*, CKINV*, among them rebuffer* and
+port_buffer* cells) to its end loads, and takes the first of these classes
+that one of its end loads has:
 
   scan           SI pin of a scan flip-flop (SDFH*, SDFL*)
   sram           any pin of an SRAM macro (fakeram*)
-  port_register  D pin of a flip-flop in u_passthrough, or of one whose hold
-                 buffers start at an input port or a port_buffer* cell,
-                 directly or through buffers and inverters
+  port_register  D pin of a flip-flop whose D net traces back through buffers
+                 and inverters alone to an input port or a port_buffer* cell
   functional     any other non-clock pin of a flip-flop, or ENA/SE of a clock gate
-  other          everything else (logic, port buffers, output ports, clock pins)
+  other          logic gate inputs, output ports and clock pins
+
+A buffer between an input port and its port_buffer* cell thus counts as
+port_register when the port path goes on to a register D pin. The u_passthrough
+registers follow the same rule, so a stage 1 D pin is port_register and a
+stage 2 D pin, fed from stage 1, is functional.
 
 The unit of a buffer is the top-level instance (u_name) of the end loads that
 gave its class, or top where they have none.
@@ -246,7 +253,6 @@ class Parser:
 
 
 PORT_BUFFER = "port_buffer"
-PASS_THROUGH_UNITS = {"u_passthrough"}
 FAMILIES = [
     (("SDFH", "SDFL"), "scan_flop"),
     (("DFF", "ASYNC_DFF", "DHL", "DLL"), "flop"),
@@ -342,42 +348,107 @@ class Netlist:
         return drivers[0] if drivers else None
 
 
-# Input ports reach their registers through a port_buffer* cell, at times followed
-# by a pair of repair inverters, so a group counts as port-driven when its driver
-# traces back through buffers and inverters alone to an input port or a port
-# buffer. Both pass-through stages lie between ports, so all their registers count.
-def from_port(netlist, net):
-    seen = set()
-    while net not in seen:
-        seen.add(net)
-        driver = netlist.driver(net)
-        if driver is None:
-            return False
-        index = driver[0]
-        if index < 0 or netlist.names[index].startswith(PORT_BUFFER):
-            return True
-        if netlist.kinds[index] not in ("buffer", "inverter"):
-            return False
-        net = netlist.net(index, "A")
+TRANSPARENT = ("buffer", "inverter")
+
+
+# Input ports reach their registers through a port_buffer* cell, at times with
+# hold buffers in front of it and a pair of repair inverters behind it, so a D
+# pin counts as port-fed when its net traces back through buffers and inverters
+# alone to an input port or a port buffer.
+class Tracer:
+    def __init__(self, netlist):
+        self.netlist = netlist
+        self.port_fed = {}
+        self.ends = {}
+
+    def from_port(self, net):
         if net is None:
             return False
-    return False
+        if net in self.port_fed:
+            return self.port_fed[net]
+        netlist = self.netlist
+        path = []
+        result = False
+        while net not in path:
+            if net in self.port_fed:
+                result = self.port_fed[net]
+                break
+            path.append(net)
+            driver = netlist.driver(net)
+            if driver is None:
+                break
+            index = driver[0]
+            if index < 0 or netlist.names[index].startswith(PORT_BUFFER):
+                result = True
+                break
+            if netlist.kinds[index] not in TRANSPARENT:
+                break
+            net = netlist.net(index, "A")
+            if net is None:
+                break
+        for seen in path:
+            self.port_fed[seen] = result
+        return result
 
+    def load_class(self, index, pin):
+        netlist = self.netlist
+        kind = netlist.kinds[index]
+        unit = unit_of(netlist.names[index])
+        if kind == "scan_flop" and pin == "SI":
+            return "scan", unit
+        if kind == "sram":
+            return "sram", unit
+        if kind in ("scan_flop", "flop") and pin != "CLK":
+            if pin == "D" and self.from_port(netlist.net(index, "D")):
+                return "port_register", unit
+            return "functional", unit
+        if kind == "clock_gate" and pin in ("ENA", "SE"):
+            return "functional", unit
+        return "other", unit
 
-def load_class(netlist, index, pin, port_driven):
-    kind = netlist.kinds[index]
-    unit = unit_of(netlist.names[index])
-    if kind == "scan_flop" and pin == "SI":
-        return "scan", unit
-    if kind == "sram":
-        return "sram", unit
-    if kind in ("scan_flop", "flop") and pin != "CLK":
-        if pin == "D" and (port_driven or unit in PASS_THROUGH_UNITS):
-            return "port_register", unit
-        return "functional", unit
-    if kind == "clock_gate" and pin in ("ENA", "SE"):
-        return "functional", unit
-    return "other", unit
+    def output(self, index):
+        netlist = self.netlist
+        net = netlist.net(index, "Y")
+        if net is None:
+            raise NetlistError(f"{netlist.names[index]} has no output net")
+        return netlist.checked(net)
+
+    def end_loads(self, net):
+        """Classes of the loads of a net, looking through buffers and inverters."""
+        netlist = self.netlist
+        active = set()
+        stack = [(net, False)]
+        while stack:
+            current, expanded = stack.pop()
+            if current in self.ends:
+                continue
+            loads = netlist.loads.get(current, [])
+
+            if expanded:
+                found = Counter()
+                if current in netlist.output_ports:
+                    found[("other", "top")] += 1
+                for load, pin in loads:
+                    if netlist.kinds[load] in TRANSPARENT:
+                        found.update(self.ends[self.output(load)])
+                    else:
+                        found[self.load_class(load, pin)] += 1
+                self.ends[current] = found
+                active.discard(current)
+                continue
+
+            if current in active:
+                raise NetlistError(f"net {current} feeds itself through buffers and inverters")
+            active.add(current)
+            stack.append((current, True))
+            for load, pin in loads:
+                if netlist.kinds[load] in TRANSPARENT:
+                    if pin != "A":
+                        raise NetlistError(f"{current} drives pin {pin} of {netlist.names[load]}")
+                    following = self.output(load)
+                    if following not in self.ends:
+                        stack.append((following, False))
+        return self.ends[net]
 
 
 def count(netlist):
@@ -416,41 +487,31 @@ def count(netlist):
         groups[inputs[index]].append(index)
 
     depth = {}
-    ends = {}
-    classes = {}
     group_sizes = []
-    for net, first in groups.items():
-        port_driven = from_port(netlist, net)
-        order = []
+    for first in groups.values():
+        size = 0
         stack = [(index, 1) for index in first]
         while stack:
             index, level = stack.pop()
             depth[index] = level
-            order.append(index)
+            size += 1
             stack.extend((child, level + 1) for child in children[index])
-        group_sizes.append(len(order))
-
-        for index in reversed(order):
-            found = Counter()
-            net_out = outputs[index]
-            if net_out in netlist.output_ports:
-                found[("other", "top")] += 1
-            for load, pin in netlist.loads.get(net_out, []):
-                if load in hold_set:
-                    if pin != "A":
-                        raise NetlistError(f"{netlist.names[index]} drives pin {pin} of {netlist.names[load]}")
-                    found.update(ends[load])
-                else:
-                    found[load_class(netlist, load, pin, port_driven)] += 1
-            ends[index] = found
-
-            best = min(CLASSES.index(kind) for kind, _ in found)
-            units = Counter({unit: number for (kind, unit), number in found.items() if CLASSES.index(kind) == best})
-            unit = sorted(units.items(), key=lambda item: (-item[1], item[0]))[0][0]
-            classes[index] = (CLASSES[best], unit)
+        group_sizes.append(size)
 
     if len(depth) != len(hold):
         raise NetlistError(f"hold buffers in a loop with no driver outside it: {len(hold) - len(depth)}")
+
+    # End loads
+    tracer = Tracer(netlist)
+    classes = {}
+    for index in hold:
+        found = tracer.end_loads(outputs[index])
+        if not found:
+            raise NetlistError(f"{netlist.names[index]} reaches no load through buffers and inverters")
+        best = min(CLASSES.index(kind) for kind, _ in found)
+        units = Counter({unit: number for (kind, unit), number in found.items() if CLASSES.index(kind) == best})
+        unit = sorted(units.items(), key=lambda item: (-item[1], item[0]))[0][0]
+        classes[index] = (CLASSES[best], unit)
 
     # Scan links
     scan_links = 0
@@ -498,7 +559,7 @@ def read(path):
 
 
 def table(counts, netlist_path):
-    lines = [f"hold buffers in {counts['module']} ({netlist_path}), classed by end load: {PRIORITY}", ""]
+    lines = [f"hold buffers in {counts['module']} ({netlist_path}), {HEADER}", ""]
     lines.append(f"{'class':<16}{'buffers':>8}")
     for kind in CLASSES:
         lines.append(f"{kind:<16}{counts['class'][kind]:>8}")
@@ -523,7 +584,7 @@ def table(counts, netlist_path):
 
 
 def report(counts, netlist_path):
-    lines = [f"# hold buffers of {netlist_path}, classed by end load: {PRIORITY}"]
+    lines = [f"# hold buffers of {netlist_path}, {HEADER}"]
     for key in ("module", "instances", "buffers", "groups", "largest_group", "longest_chain",
                 "scan_links", "scan_links_with_hold"):
         lines.append(f"{key} {counts[key]}")
