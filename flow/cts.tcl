@@ -1,5 +1,6 @@
 # Clock trees of ubedal_cse
 
+set timing_scenes 1
 source [file join [file dirname [info script]] setup.tcl]
 read_def $build_dir/place_detail.def
 read_sdc constraints/func.sdc

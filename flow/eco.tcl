@@ -1,5 +1,6 @@
 # ECO stage of ubedal_cse on the routed database
 
+set timing_scenes 1
 source [file join [file dirname [info script]] setup.tcl]
 read_def $build_dir/route.def
 source scripts/scenes.tcl

@@ -1,5 +1,6 @@
 # Routing of ubedal_cse
 
+set timing_scenes 1
 source [file join [file dirname [info script]] setup.tcl]
 read_def $build_dir/cts.def
 source scripts/scenes.tcl

@@ -14,6 +14,18 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_128x64} {
   read_lef $platform/lef/$macro.lef
 }
 
+# Fast XOR arcs
+# The fast SIMPLE RVT library gives XOR2 and XNOR2 an A-to-Y arc that the slow
+# one lacks, and a scene times only the arcs of the cell that the design links
+# to. A stage that times FF therefore reads that fast library first, so that
+# the fast scenes see every arc, as sign-off does with one corner a session.
+# The slow scenes map onto it and time the same arcs as alone.
+set fast_first {}
+if {[info exists timing_scenes] && $timing_scenes} {
+  set fast_first [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_SIMPLE_RVT_FF_nldm_*.lib*]] 0]
+  read_liberty $fast_first
+}
+
 # Slow corner, every threshold flavour, macros last
 foreach vt {LVT RVT SLVT} {
   foreach family {SEQ INVBUF SIMPLE AO OA} {

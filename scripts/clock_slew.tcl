@@ -1,5 +1,6 @@
 # Slew at every pin of the clock trees, at every corner and mode, on the final layout
 
+set timing_scenes 1
 source flow/setup.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
 read_def $layout

@@ -1,5 +1,6 @@
 # Worst read and write-back paths of the transform's register file at SS and FF
 
+set timing_scenes 1
 source flow/setup.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
 read_def $layout

@@ -22,7 +22,9 @@ if {![info exists scene_corners]} { set scene_corners {SS FF} }
 foreach corner $scene_corners {
   set libraries($corner) [corner_libraries $corner]
   if {$corner ne "SS"} {
-    foreach file [lrange $libraries($corner) 0 end-4] { read_liberty $file }
+    foreach file [lrange $libraries($corner) 0 end-4] {
+      if {$file ne $fast_first} { read_liberty $file }
+    }
   }
 }
 
