@@ -105,4 +105,16 @@ foreach {kind entries} [list added $added resized $resized] {
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 slack_table after
 
+# Power estimate
+# Every net switches 10% of the cycles at SS, so that layouts compare at a
+# glance. The workload's figure at TT comes from sign-off.
+set_power_activity -global -activity 0.1
+set_power_activity -input -activity 0.1
+with_output_to_variable power_text { report_power -scene func_ss -digits 4 }
+if {![regexp -line {^Total\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $power_text -> internal switching leakage total]} {
+  error "eco: no total in the power report"
+}
+puts [format "eco: power estimate %.1f mW at SS, 10%% activity (internal %.1f, switching %.1f, leakage %.1f)" \
+  [expr {$total * 1e3}] [expr {$internal * 1e3}] [expr {$switching * 1e3}] [expr {$leakage * 1e3}]]
+
 write_def $build_dir/eco.def
