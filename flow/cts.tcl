@@ -86,8 +86,12 @@ clock_tree_synthesis -max_skew $max_skew
 
 # SRAMs onto the register tree
 # A macro clock pin loads a leaf as much as twenty registers, so each SRAM gets
-# a copy of the leaf buffer nearest to its pin, on the same parent net. Its
-# clock then arrives with the registers around it.
+# a copy of the leaf buffer nearest to its pin. The SRAM inputs need 50 ps of
+# hold at every corner and keep over 280 ps of setup at SS, so the copy hangs
+# two levels above the registers' leaf and clocks the macro one buffer stage
+# or more before the registers that feed it, in place of hold buffers at every
+# input.
+set sram_lead_levels 2
 set index 0
 foreach entry $sram_clocks sinks $sram_neighbours {
   lassign $entry inst iterm net
@@ -107,6 +111,14 @@ foreach entry $sram_clocks sinks $sram_neighbours {
   set leaf_buffer [[[$nearest findITerm CLK] getNet] getFirstOutput]
   set parent [[$leaf_buffer getInst] findITerm A]
   if {$parent eq "NULL"} { error "cts: the leaf next to [$inst getName] is not driven by a buffer" }
+  for {set level 1} {$level < $sram_lead_levels} {incr level} {
+    set driver [[$parent getNet] getFirstOutput]
+    if {$driver eq "NULL"} break
+    set above [[$driver getInst] findITerm A]
+    if {$above eq "NULL"} { set above [[$driver getInst] findITerm CLK] }
+    if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+    set parent $above
+  }
   set buffer [odb::dbInst_create $block [[$leaf_buffer getInst] getMaster] clk_sram_buffer_$index]
   set net [odb::dbNet_create $block clk_sram_leaf_$index]
   [$buffer findITerm A] connect [$parent getNet]
