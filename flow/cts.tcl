@@ -207,6 +207,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
 # share already. Repairs from here on use LVT and RVT cells only.
 set_dont_use {*_ASAP7_75t_SL}
 
+# Delay cells
+# Hold repair may use the kit's delay cells, barred above with the other weak
+# cells. One HB4 holds a path at FF about as long as three BUFx2, so the
+# chains of buffers in front of port registers and SRAM inputs shrink.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+
 # Repair
 # SRAM inputs need 50 ps of hold at every corner, which the fast corner's
 # short paths into the macros do not give by themselves.

@@ -19,6 +19,12 @@ set_wire_rc -clock -layer M5
 # share already. Repairs from here on use LVT and RVT cells only.
 set_dont_use {*_ASAP7_75t_SL}
 
+# Delay cells
+# Hold repair may use the kit's delay cells, barred above with the other weak
+# cells. One HB4 holds a path at FF about as long as three BUFx2, so the
+# chains of buffers in front of port registers and SRAM inputs shrink.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
+
 # Capacity
 # M2 and M3 take most of the pin access, and the register-file cluster crowds
 # them, so they give up more of their tracks to the global router than the
