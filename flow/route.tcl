@@ -20,9 +20,9 @@ set_wire_rc -clock -layer M5
 set_dont_use {*_ASAP7_75t_SL}
 
 # Delay cells
-# Hold repair may use the kit's delay cells, barred above with the other weak
-# cells. One HB4 holds a path at FF about as long as three BUFx2, so the
-# chains of buffers in front of port registers and SRAM inputs shrink.
+# Hold repair may use the kit's delay cells, which setup.tcl bars with the
+# other weak cells. One HB4 holds a path at FF about as long as three BUFx2,
+# so the chains of buffers in front of port registers and SRAM inputs shrink.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
 # Capacity
