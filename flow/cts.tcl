@@ -202,15 +202,19 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Scan order from the tree
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
 # Threshold flavours
 # At most 35% of the cells may be SLVT, and the placed design has taken its
 # share already. Repairs from here on use LVT and RVT cells only.
 set_dont_use {*_ASAP7_75t_SL}
 
 # Delay cells
-# Hold repair may use the kit's delay cells, barred above with the other weak
-# cells. One HB4 holds a path at FF about as long as three BUFx2, so the
-# chains of buffers in front of port registers and SRAM inputs shrink.
+# Hold repair may use the kit's delay cells, which setup.tcl bars with the
+# other weak cells. One HB4 holds a path at FF about as long as three BUFx2,
+# so the chains of buffers in front of port registers and SRAM inputs shrink.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
 # Repair
