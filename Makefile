@@ -84,7 +84,7 @@ $(BUILD_DIR)/place_%.def: $(SUMS)/place_%.sum
 	PLACE_STEP=$* $(ROUTER) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place_$*.log
 
 # Clock trees, routing, the ECO stage on the routed database and the final views
-INPUTS_cts = $(BUILD_DIR)/place_detail.def $(PLACE_COMMON) flow/cts.tcl flow/scan_order.tcl scripts/scenes.tcl scripts/clock_tree_report.tcl
+INPUTS_cts = $(BUILD_DIR)/place_detail.def $(PLACE_COMMON) flow/cts.tcl flow/port_leaves.tcl flow/scan_order.tcl scripts/scenes.tcl scripts/clock_tree_report.tcl
 INPUTS_route = $(BUILD_DIR)/cts.def $(PLACE_COMMON) flow/route.tcl scripts/scenes.tcl
 INPUTS_eco = $(BUILD_DIR)/route.def $(PLACE_COMMON) flow/eco.tcl scripts/scenes.tcl $(ROUTED_REPAIR) $(wildcard eco/*.tcl)
 INPUTS_final = $(BUILD_DIR)/eco.def $(FLOW_COMMON) flow/finish.tcl

@@ -202,6 +202,9 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Port register leaves
+source [file join [file dirname [info script]] port_leaves.tcl]
+
 # Scan order from the tree
 source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
