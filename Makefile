@@ -187,6 +187,10 @@ release: SIGNOFF_OUT = $(BUILD_DIR)/signoff_release
 release: SIGNOFF_FLAGS = --release
 release: signoff
 
+# Hold-repair buffers of release 1.1: at most 3,500, of them at most 500 on
+# scan links
+HOLD_BUFFER_LIMITS = --max-all 3500 --max-scan 500
+
 own-checks: $(BUILD_DIR)/final/$(DESIGN).def
 	@status=0; \
 	scripts/scan_shift.py $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/scan/chains.txt --work $(BUILD_DIR)/scan_sim --threads $(THREADS) || status=1; \
@@ -194,7 +198,7 @@ own-checks: $(BUILD_DIR)/final/$(DESIGN).def
 	$(ROUTER) scripts/check_targets.tcl || status=1; \
 	$(ROUTER) scripts/regfile_paths.tcl || status=1; \
 	$(ROUTER) scripts/clock_slew.tcl || status=1; \
-	scripts/hold_buffers.py $(BUILD_DIR)/final/$(DESIGN).v --output $(BUILD_DIR)/reports/hold_buffers.txt || status=1; \
+	scripts/hold_buffers.py $(BUILD_DIR)/final/$(DESIGN).v --output $(BUILD_DIR)/reports/hold_buffers.txt $(HOLD_BUFFER_LIMITS) || status=1; \
 	exit $$status
 
 # Continuous integration
