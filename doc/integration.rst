@@ -317,7 +317,10 @@ lockup latches are needed. The scan flip-flops give only an inverted output, so
 a chain of n flip-flops inverts a pattern n times. The flow writes the order
 and inversion count of each chain to ``build/scan/chains.txt``, and ``make
 views`` copies it to ``build/views/ubedal_cse_scan_chains.txt`` for the chip's
-test program. A synchronizer's first stage is
+test program. The order follows the clock tree, leaf by leaf, so that few links
+need hold buffers (see the plan's "Scan order"). It changes with every
+layout, so the test program must take it from the views of the layout it
+tests. A synchronizer's first stage is
 never the last flip-flop of a chain, so ``scan_out`` does not show a register
 that may be metastable.
 

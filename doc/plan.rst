@@ -614,8 +614,8 @@ and setup.
 * An SRAM read gives data about 218 ps after the clock at the typical corner,
   240 ps with the 10% derate of a typical-only view, so read data go into
   flip-flops placed at the macro's pin edge. SRAM inputs need 50 ps of setup
-  and 50 ps of hold, so they come from flip-flops near the pins, with room for
-  hold buffers.
+  and 50 ps of hold, so they come from flip-flops near the pins, and the
+  macros are clocked ahead of those flip-flops (see "Clock tree").
 * A capture input has 741 - 333 = 408 ps before the first register, less
   uncertainty and derate: about 330 ps for the input buffer, the wire from the
   south edge and the flop's setup. Results have 445 ps after the clock, and the
@@ -631,9 +631,10 @@ Size and lane count
 ``LANES`` is set to the value that brings the placed cell count of the routed
 design nearest 85,000, because that is the count that the layout is judged by.
 Each lane costs about 3,300 synthesized and 3,600 routed cells, nearly all in
-the correlator. The tree, hold repair and the ECO stage's repair after routing add about 10%
-to the synthesized count, most of it hold buffers on the scan links between
-neighbouring flip-flops.
+the correlator. Placement, the trees and repair add about 14% to the
+synthesized count: hold buffers (2,708 in run s06), the scan enable's buffer
+tree (1,092), a buffer at every switching port, the clock trees and repair
+buffers.
 
 .. list-table::
    :header-rows: 1
@@ -663,8 +664,12 @@ So the design is built with 10 lanes (runs r02 and r04), and 10 is the
 default of ``LANES`` in the frozen RTL, which synthesis takes unless a lane
 count is given on the make command line. Buffers at every switching port and
 the hold buffers behind them later added about 2,000 cells, which took the
-routed count to 86,092 (run r05). The signed-off layout has 85,924 placed cells
-(run s04). Ten lanes still score one offset per lane per 32 cycles at both
+routed count to 86,092 (run r05), and the layout of release 1.0 had 86,351
+placed cells (run s05), 7,751 of them hold buffers. Release 1.1 orders the scan
+chains from the clock tree and clocks the SRAMs and port registers earlier, so
+the same RTL and placement come to 81,909 placed cells with 2,708 hold buffers
+(run s06). The 85,000 was an estimate for choosing the lane count, and no
+cells are added to reach it. Ten lanes still score one offset per lane per 32 cycles at both
 input rates, and the bench gives 32.000 cycles per offset for each.
 
 .. list-table:: Synthesized cells by unit at 10 lanes
@@ -821,9 +826,12 @@ Clock tree
 ``clk_core`` enters at the west and is balanced to a root near the middle of
 the lanes, with buffers of the strongest class and the tree's wires estimated on
 M5. The SRAM clock pins are taken off before the tree is built and hung on the
-register tree afterwards, each on its own copy of the nearest leaf buffer, so
-that the macros are clocked with their flip-flops. ``clk_ring`` gets its own
-small tree.
+register tree afterwards, each on its own copy of the nearest leaf buffer. The
+copy hangs two levels above that leaf, so the macros are clocked 8 to 32 ps
+before the register mean at FF. Their inputs need 50 ps of hold at every corner
+and have over 280 ps of setup to spare at SS, so this earlier clock saves the
+hold buffers that a macro clocked with its flip-flops needs at every input.
+``clk_ring`` gets its own small tree.
 
 The tree builder hangs the registers of a large clock gate two buffer levels
 below it, where a lane's gate drives its registers through one. The soft-value
@@ -832,8 +840,37 @@ up to 41.7 ps after the mean of 250.2 ps at SS. After the tree is built, a gate
 whose registers arrive more than 25 ps after the mean is therefore moved one
 level up the tree, onto the input of the buffer that drives it, unless that
 would put its earliest register more than 25 ps before the mean. On the current
-layout this moves one gate, and the registers lie 231.8 to 286.6 ps around a
-mean of 250.4 ps.
+layout this moves one gate.
+
+The input-port registers get earlier leaves too. An input has a minimum delay
+of 0 against the register nearest the mean arrival, and the derates alone put
+about 15 ps between that register's early edge and the late edge of a register
+at the same mean, so a port register at the mean needs 20 to 55 ps of hold
+buffering behind its port buffer. Groups of up to 24 such registers, and the
+pass-through's second stage behind them, are therefore hung on new leaf
+buffers one or two levels up the tree, where that gains more hold at their own
+inputs than it costs on the paths they launch, and never more than 33 ps
+before the mean at SS. The port skew limit of 37 ps keeps them from closing
+the whole gap.
+
+Scan order
+----------
+
+The chains are stitched by location after global placement, and ordered again
+once the tree stands. A link from one scan flip-flop's output to the next one's
+scan input holds at FF without a buffer when the launch flip-flop is slow
+enough and the capture flip-flop is clocked no later than the launch one, after
+the common part of their clock paths is taken out. Inside one leaf that leaves
+about 23 ps in the median, so the chains run leaf by leaf: each leaf by its
+shortest path, and the next leaf chosen by distance and by an estimate of the
+link's hold from the tree's arrivals and the launch flip-flop's
+clock-to-output. A fast launch flip-flop (LVT or SLVT, or a strong one on a
+light load) still leaves only 9 to 15 ps, so a link estimated short of hold
+takes in a flip-flop from a nearby leaf that is clocked earlier. The chain
+count, the ports, the balance (1,042 or 1,043 flip-flops on each core chain)
+and the rule that no synchronizer's first stage ends a chain stay as stitched.
+Run e01 compares the orders tried. By location, 3,895 of the 16,042 links of
+release 1.0 needed hold buffers; ordered from the tree, about 330 do.
 
 RTL freeze and outline
 ----------------------
@@ -851,6 +888,8 @@ and the repair after routing.
 
 Once routed, the design goes through an ECO stage (``make eco``). It reads the
 routed database, applies any fix written as a script in ``eco/``, repairs setup
-and hold on extracted wires with 20 ps and 10 ps of margin, and routes again
-only what it changed. A change after the freeze is made there, never by
+and hold on extracted wires with 20 ps and 11 ps of margin, and routes again
+only what it changed. The hold margin keeps 10 ps at FF for chip-level timing
+and 1 ps for the difference between the router's extraction and sign-off's,
+which run e01 measured on the scan links (0.4 ps in the median). A change after the freeze is made there, never by
 placing again.
