@@ -15,3 +15,12 @@ s04_signoff,2026-12-25,sign-off (GDS),15.4,0.0,6.7,0,0,13800
 s05_signoff,2026-12-25,sign-off (GDS),24.1,0.0,8.4,0,0,13832
 v01_release,2026-12-25,release (GDS),24.1,0.0,8.4,0,0,13832
 b01_hold_buffers,2026-12-26,final netlist (v01),,,,,,
+e01_b12,2026-12-26,ECO stage,13.6,,12.4,,0,
+e01_b14,2026-12-26,ECO stage,6.2,,12.0,,0,
+e01_b15,2026-12-26,ECO stage,20.6,,10.0,,0,
+e01_b16,2026-12-26,ECO stage,14.1,,12.5,,0,
+e01_b17,2026-12-26,ECO stage,12.0,,12.4,,0,
+e01_b18,2026-12-26,ECO stage,12.4,,12.4,,0,
+e01_b20,2026-12-26,ECO stage,14.0,,11.2,,0,
+e01_b21,2026-12-26,ECO stage,21.9,,11.1,,0,
+s06_signoff,2026-12-26,sign-off (GDS),26.2,0.0,10.5,0,0,13368
