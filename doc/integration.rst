@@ -4,8 +4,8 @@ Integration notes
 ``ubedal_cse`` is delivered as a flat ASAP7 hard macro of 199.26 x 132.84 um
 with 10 correlator lanes. Ten is the default of ``LANES`` in the RTL frozen at
 commit 19f0207, and synthesis takes it as it is. The macro holds nine SRAMs and
-86,351 placed cells, runs its core clock at 741 ps and was signed off in run
-s05. This page covers what the chip level receives and what it must provide.
+81,909 placed cells, runs its core clock at 741 ps and was signed off in run
+s06 (release 1.1). This page covers what the chip level receives and what it must provide.
 Port behaviour and the register ring are specified in ``doc/interface.rst``,
 and the floorplan, grid and clock tree are derived in ``doc/plan.rst``.
 
@@ -73,8 +73,9 @@ outside M2 to M7, when the supply pins are not ``VDD`` and ``VSS`` on M8 and
 M9, when the clock-to-output of ``res_valid`` does not fall from SS to TT to
 FF, when the setup of ``res_ready`` is the same at every corner, when the three
 SPEF files hold different numbers of nets, and when a driver with a load has no
-parasitics. The layout of run s05 gives these first table entries (least slew
-and load, in ps):
+parasitics. The views of run s06 passed the same check. The layout of run
+s05 (release 1.0) gave these first table entries (least slew and load, in
+ps):
 
 .. list-table::
    :header-rows: 1
@@ -131,7 +132,7 @@ and pins on the east and west edges are on M4. Signals inside the block use M2
 to M7, and M8 and M9 carry only the supply straps.
 
 The positions below are those of the s05 layout, measured along the edge from
-the south-west corner. The LEF gives the exact position of each pin.
+the south-west corner. Release 1.1 keeps the floorplan and the pins. The LEF gives the exact position of each pin.
 
 .. list-table::
    :header-rows: 1
@@ -208,12 +209,12 @@ chip grid connects to the M9 straps from above.
 
 The block's static drop was analysed with each rail fed along the whole length
 of all its M9 straps, since the sign-off configuration gives no feed points.
-With 4 mW per 256x128, 3 mW per 256x64 and 1 mW per smaller SRAM, run s05 gave
-1.50% on VDD and 1.36% on VSS, against 3% per rail. The chip's drop down to the
+With 4 mW per 256x128, 3 mW per 256x64 and 1 mW per smaller SRAM, run s06 gave
+1.43% on VDD and 1.37% on VSS, against 3% per rail. The chip's drop down to the
 M9 straps adds to these figures, and feed points spaced wider than the straps
 also raise the block's own drop. If the 3% is to hold from the chip's supply,
 the chip level has about 1.5% left on VDD and 1.6% on VSS. The block drew
-106.3 mW at TT on the sustained workload in the same run. Both figures rest on
+105.2 mW at TT on the sustained workload in the same run. Both figures rest on
 the configured SRAM power and are estimates.
 
 Clocks and resets
@@ -263,11 +264,11 @@ were. The pass-through has no reset. ``pt_out_*`` follows ``pt_in_*`` two
 the resets do, so the demodulator loses no word when the engine alone is reset.
 
 ``clk_core`` enters at the west edge and drives a root buffer near the middle
-of the correlator lanes. In s05 its registers see the clock 231.8 to 286.6 ps
-after the pin at SS (mean 250.4 ps) and 139.6 to 178.5 ps after it at FF
-(mean 152.5 ps). The models include this insertion delay in their arcs. The
-SRAM clock pins hang on the register tree, so the macros are clocked with the
-flip-flops around them. ``clk_ring`` gets a separate small tree.
+of the correlator lanes. In s06 its registers see the clock 220.9 to 281.4 ps
+after the pin at SS (mean 250.3 ps) and 134.8 to 176.8 ps after it at FF
+(mean 152.3 ps). The models include this insertion delay in their arcs. The
+SRAM clock pins hang on the register tree two levels above their neighbours'
+leaf, so the macros are clocked before the flip-flops that feed them. ``clk_ring`` gets a separate small tree.
 
 Port budgets
 ------------
@@ -275,8 +276,10 @@ Port budgets
 The block leaves the budgets of ``doc/interface.rst`` ("Port timing") to the
 outside, counted from the mean clock arrival at the block's registers. A
 neighbour that times its side against the ``clk_core`` pin must therefore add
-the mean insertion delay above. In s05 the clock skew at the port registers was
-27.3 ps at SS, against a limit of 5% of the period (37.05 ps). Each switching
+the mean insertion delay above. In s06 the clock skew at the port registers was
+28.2 ps at SS, against a limit of 5% of the period (37.05 ps). The input-port
+registers are clocked up to that much before the mean, which saves hold
+buffers behind the port buffers. Each switching
 port has a buffer at its pin. The block assumes that a neighbour meets it through a register and a small
 buffer a few tens of microns away, which its constraints model as a BUFx2
 driving each input and 4 fF on each output.
@@ -324,7 +327,7 @@ tests. A synchronizer's first stage is
 never the last flip-flop of a chain, so ``scan_out`` does not show a register
 that may be metastable.
 
-In s05, shift mode met setup by 278.6 ps and hold by 8.4 ps, and a shift
+In s06, shift mode met setup by 300.6 ps and hold by 10.5 ps, and a shift
 simulation through each of the 16 chains passed on the routed netlist.
 
 Neighbours
