@@ -1,5 +1,122 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 of ``ubedal_cse`` is the layout of release 1.0 with most of its
+hold-repair buffers taken out, built from commit 0ccb946. The RTL (frozen at
+19f0207, 10 lanes), the outline, the constraints, the bench and the port
+budgets are those of 1.0, and the final netlist is proved equal to the RTL as
+before. One ``make release`` from a clean checkout built and judged it (run
+v02 in ``runs/``)::
+
+    SIGNOFF PASS ubedal_cse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+What changed
+~~~~~~~~~~~~
+
+* The scan chains are ordered again once the clock tree stands: leaf by leaf,
+  with a nearby, earlier-clocked flip-flop moved in behind a fast launch
+  flip-flop. Release 1.0 stitched them by location across leaves.
+* Each SRAM's clock buffer hangs two levels above its neighbours' leaf, so the
+  macros are clocked before the flip-flops that feed them.
+* The input-port registers and the pass-through stage behind them hang on
+  earlier leaves, within the port skew limit.
+* Hold repair may use the kit's delay cells (HB1 to HB4).
+* The flow's fast-corner timing links the fast SIMPLE RVT library, so that it
+  times every arc of XOR2 and XNOR2 as sign-off does; its hold margin after
+  routing is 11 ps, set from the measured difference to sign-off.
+* ``make own-checks`` counts the hold-repair buffers by what they protect and
+  by unit (``scripts/hold_buffers.py``), and fails above 3,500 of them or
+  above 500 on scan links.
+
+Figures against 1.0
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or target
+     - release 1.0
+     - release 1.1
+   * - hold-repair buffers, all / on scan links
+     - at most 3,500 / 500
+     - 7,751 / 4,973
+     - 2,708 / 341
+   * - hold at FF, func and shift
+     - at least +10.0 ps
+     - +8.4 ps
+     - +10.5 ps
+   * - setup at SS, func / shift
+     - at least +24.1 ps
+     - +24.1 / +278.6 ps
+     - +26.2 / +300.6 ps
+   * - latest ``clk_core`` register after the mean, SS
+     - at most 36.2 ps
+     - 36.2 ps
+     - 31.1 ps
+   * - power on the workload, TT
+     - below 106.3 mW
+     - 106.3 mW (estimate)
+     - 105.2 mW (estimate)
+   * - placed cells
+     - about 85,000
+     - 86,351 (SLVT 2.9%)
+     - 81,909 (SLVT 3.2%)
+   * - static drop, VDD / VSS
+     - 3% per rail
+     - 1.50% / 1.36%
+     - 1.43% / 1.37% (estimate)
+   * - port skew, clock slew
+     - 37.05 ps, 60 ps
+     - 27.3 ps at SS, 45.5 ps at TT
+     - 28.2 ps at SS, 45.5 ps at TT
+   * - coverage, mutants
+     - 90%; 85% / 70%
+     - 99.7 / 99.3%; 96.7 / 95%
+     - 99.7 / 99.3%; 96.7 / 95%
+   * - scan wire between linked registers
+     - none
+     - 30.7 mm
+     - 35.3 mm
+
+The layout figures of 1.1 come from run s06 and equal the release run's. Of
+the 2,708 hold buffers, 796 protect input-port registers, 317 SRAM inputs and
+1,177 functional data pins (``build/reports/hold_buffers.txt`` lists them by
+unit).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* Hold at FF has 0.5 ps over the target, on scan links. The flow's hold
+  margin rests on the difference to sign-off measured on one layout.
+* The input-port registers still need 796 hold buffers: the port skew limit
+  keeps their clocks from closing the derate's 15 ps and the margin.
+* The hold buffers at functional data pins rose from 527 to 1,177, and their
+  causes were not split.
+* The scan chain order now follows the clock tree, so it changes with each
+  layout, and the chip's test program must take it from the views.
+* The limitations of release 1.0 below still hold, except the two thin margins
+  it names.
+
+Rebuilding 1.0
+~~~~~~~~~~~~~~
+
+Release 1.0 stays buildable from its commit::
+
+    git checkout 62f531e
+    ln -s /path/to/an/empty/folder build
+    make release
+
+The flow of that commit, rebuilt from a clean checkout through the ECO stage
+alongside release 1.1, wrote an ECO database with the checksum of run v01
+(d76329f732d0353f48720c5c67125bf9), so it gives 1.0's layout. The whole
+``make release`` of 1.0 was not run again.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 of ``ubedal_cse`` is the flat ASAP7 hard macro built from commit
 62f531e, with the RTL frozen at commit 19f0207 and 10 correlator lanes. It was
@@ -11,7 +128,7 @@ with the release bars (run v01 in ``runs/``)::
     SIGNOFF PASS ubedal_cse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
 Views
------
+~~~~~
 
 ``make views`` writes every view into ``build/views``. None of them is
 committed, since each is rebuilt from the committed flow.
@@ -42,7 +159,7 @@ committed, since each is rebuilt from the committed flow.
 what the chip must provide.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -85,7 +202,7 @@ The register file's worst read and write-back paths are in run p01, and the
 workload's figures, timed by the bench itself, in run w01.
 
 Limitations
------------
+~~~~~~~~~~~
 
 * SRAM timing, power and drop rest on the kit's typical-only SRAM views and on
   the SRAM power that the specification gives, so those figures are

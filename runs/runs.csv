@@ -24,3 +24,4 @@ e01_b18,2026-12-26,ECO stage,12.4,,12.4,,0,
 e01_b20,2026-12-26,ECO stage,14.0,,11.2,,0,
 e01_b21,2026-12-26,ECO stage,21.9,,11.1,,0,
 s06_signoff,2026-12-26,sign-off (GDS),26.2,0.0,10.5,0,0,13368
+v02_release,2026-12-26,release (GDS),26.2,0.0,10.5,0,0,13368
