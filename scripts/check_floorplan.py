@@ -6,6 +6,8 @@ import os
 import re
 import sys
 
+import spare_islands
+
 EDGES = {
     "south": ("cap_", "pt_in_"),
     "north": ("pt_out_",),
@@ -27,49 +29,78 @@ UTILIZATION_TOLERANCE = 0.01
 HALO_TOLERANCE = 0.01
 
 
-def read_settings(paths):
-    settings = {}
-    for line in (line for path in paths for line in open(path)):
-        found = re.match(r"\s*set\s+(\w+)\s+(\{[^}]*\}|\S+)", line)
-        if found:
-            settings[found.group(1)] = found.group(2).strip("{}")
-    return settings
-
-
 def read_lef_sizes(lef_dir):
+    """Size, class and signal pin directions of every macro, the last two under ("class", name) and ("pins", name)."""
     sizes = {}
-    for path in glob.glob(os.path.join(lef_dir, "*.lef")):
+    paths = glob.glob(os.path.join(lef_dir, "*.lef"))
+    if not paths:
+        raise OSError(f"no LEF files in {lef_dir}")
+    for path in paths:
         macro = None
+        pin = None
         for line in open(path):
             words = line.split()
             if len(words) >= 2 and words[0] == "MACRO":
                 macro = words[1]
-            elif macro and len(words) >= 4 and words[0] == "SIZE":
+                sizes[("pins", macro)] = {}
+            elif macro and pin is None and len(words) >= 4 and words[0] == "SIZE":
                 sizes[macro] = (float(words[1]), float(words[3]))
-            elif macro and len(words) >= 2 and words[0] == "CLASS":
+            elif macro and pin is None and len(words) >= 2 and words[0] == "CLASS":
                 sizes.setdefault(("class", macro), words[1])
+            elif macro and len(words) >= 2 and words[0] == "PIN":
+                pin = [words[1], None, "SIGNAL"]
+            elif pin and len(words) >= 2 and words[0] in ("DIRECTION", "USE"):
+                pin[1 if words[0] == "DIRECTION" else 2] = words[1]
+            elif pin and len(words) >= 2 and words[0] == "END" and words[1] == pin[0]:
+                if pin[2] not in ("POWER", "GROUND"):
+                    sizes[("pins", macro)][pin[0]] = pin[1]
+                pin = None
+            elif macro and len(words) >= 2 and words[0] == "END" and words[1] == macro:
+                macro = None
     return sizes
 
 
 def read_def(path):
     design = {"components": [], "pins": {}, "rows": [], "die": None, "units": 1000}
     text = open(path).read()
-    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+
+    def find(pattern, what, flags=0):
+        found = re.search(pattern, text, flags)
+        if not found:
+            raise ValueError(f"{path}: no {what}")
+        return found
+
+    design["units"] = int(find(r"UNITS DISTANCE MICRONS (\d+)", "UNITS DISTANCE").group(1))
     scale = design["units"]
-    die = re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text)
+    die = find(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", "DIEAREA")
     design["die"] = tuple(int(value) / scale for value in die.groups())
     for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
         x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups())
         design["rows"].append((x / scale, y / scale, (x + count_x * step_x) / scale))
-    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
-    for entry in section.split(";"):
-        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry, re.S)
+    section = find(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", "COMPONENTS section", re.M | re.S)
+    for entry in section.group(2).split(";"):
+        if not entry.strip():
+            continue
+        found = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\w+)", entry, re.S)
         if found:
             name, master, status, x, y, orientation = found.groups()
-            design["components"].append((name.replace("\\", ""), master, int(x) / scale, int(y) / scale, orientation))
-        elif re.search(r"-\s+\S+\s+\S+", entry):
-            design["components"].append((entry.split()[1].replace("\\", ""), entry.split()[2], None, None, None))
-    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+            design["components"].append((name.replace("\\", ""), master, int(x) / scale, int(y) / scale, orientation, status))
+        elif re.match(r"\s*-\s+\S+\s+\S+", entry):
+            design["components"].append((entry.split()[1].replace("\\", ""), entry.split()[2], None, None, None, "UNPLACED"))
+        else:
+            raise ValueError(f"{path}: cannot read the component entry {entry.strip()[:80]!r}")
+    if len(design["components"]) != int(section.group(1)):
+        raise ValueError(f"{path}: {len(design['components'])} components, {section.group(1)} declared")
+    design["regions"] = {}
+    section = re.search(r"^REGIONS \d+ ;(.*?)^END REGIONS", text, re.M | re.S)
+    for entry in section.group(1).split(";") if section else []:
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        rectangles = re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
+        if entry.strip() and not (name and rectangles):
+            raise ValueError(f"{path}: cannot read the region entry {entry.strip()[:80]!r}")
+        if name:
+            design["regions"][name.group(1)] = [tuple(int(value) / scale for value in box) for box in rectangles]
+    section = find(r"^PINS \d+ ;(.*?)^END PINS", "PINS section", re.M | re.S).group(1)
     for entry in section.split(";"):
         name = re.search(r"-\s+(\S+)", entry)
         place = re.search(r"\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)
@@ -103,7 +134,7 @@ def main():
     def check(condition, text):
         (passes if condition else failures).append(text)
 
-    settings = read_settings(args.settings)
+    settings = spare_islands.read_settings(args.settings)
     sizes = read_lef_sizes(args.lef_dir)
     floorplan = read_def(args.floorplan)
     placed = read_def(args.placed)
@@ -145,7 +176,7 @@ def main():
         members = sorted((entry for entry in macros if entry[0].startswith(unit + ".")),
                          key=lambda entry: (entry[2], -entry[3]))
         check(len(members) == len(facing), f"{unit}: {len(members)} macros, {len(facing)} expected")
-        for (name, master, x, y, orientation), side in zip(members, facing):
+        for (name, master, x, y, orientation, _), side in zip(members, facing):
             check(PIN_SIDE.get(orientation) == side,
                   f"{name} ({orientation}) pins face {PIN_SIDE.get(orientation, 'no side')}, {side} expected")
             size_x, size_y = sizes[master]
@@ -153,7 +184,7 @@ def main():
             pin_x = x if PIN_SIDE.get(orientation) == "west" else x + size_x
             check(abs(pin_x - left) > halo and abs(right - pin_x) > halo, f"{name} pin edge clear of the die edge")
     intruders = 0
-    for name, master, x, y, orientation in placed["components"]:
+    for name, master, x, y, orientation, _ in placed["components"]:
         if x is None or sizes.get(("class", master)) == "BLOCK" or master not in sizes:
             continue
         size_x, size_y = sizes[master]
@@ -195,6 +226,19 @@ def main():
         elif placed["pins"][source][1] != placed["pins"][sink][1]:
             misaligned.append(f"{source} at x {placed['pins'][source][1]}, {sink} at x {placed['pins'][sink][1]}")
     check(not misaligned, f"pass-through column ({len(misaligned)} misaligned{': ' + ', '.join(misaligned[:3]) if misaligned else ''})")
+
+    # Spare islands
+    try:
+        rule = spare_islands.Rule(settings)
+        found = spare_islands.layout_islands(placed, sizes, rule)
+        expected, _, findings = spare_islands.check_cells(placed["components"], found, sizes)
+    except spare_islands.SpareError as error:
+        failures.append(f"spare islands: {error}")
+    else:
+        check(found, f"{len(found)} spare islands, {sum(island.cluster for island in found)} of them in the cluster, "
+                     f"{len(expected)} spare cells expected")
+        for kind, names in findings.items():
+            check(not names, f"spare cells {kind} ({len(names)}{': ' + ', '.join(names[:5]) if names else ''})")
 
     for text in passes:
         print(f"pass  {text}")
