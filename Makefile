@@ -76,9 +76,11 @@ $(BUILD_DIR)/pdn.def: $(SUMS)/pdn.sum
 PLACE_COMMON = $(FLOW_COMMON) flow/settings/place.tcl flow/place.tcl flow/unit_report.tcl $(CONSTRAINTS)
 INPUTS_place_global = $(BUILD_DIR)/pdn.def $(PLACE_COMMON) flow/scan_stitch.tcl
 INPUTS_place_repair = $(BUILD_DIR)/place_global.def $(PLACE_COMMON)
-INPUTS_place_detail = $(BUILD_DIR)/place_repair.def $(PLACE_COMMON)
+INPUTS_place_spares = $(BUILD_DIR)/place_repair.def $(PLACE_COMMON) flow/settings/spares.tcl flow/spares.tcl
+INPUTS_place_detail = $(BUILD_DIR)/place_spares.def $(PLACE_COMMON)
 $(SUMS)/place_global.sum: $(INPUTS_place_global)
 $(SUMS)/place_repair.sum: $(INPUTS_place_repair)
+$(SUMS)/place_spares.sum: $(INPUTS_place_spares)
 $(SUMS)/place_detail.sum: $(INPUTS_place_detail)
 $(BUILD_DIR)/place_%.def: $(SUMS)/place_%.sum
 	PLACE_STEP=$* $(ROUTER) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place_$*.log

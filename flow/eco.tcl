@@ -6,7 +6,7 @@ read_def $build_dir/route.def
 source scripts/scenes.tcl
 
 # Held cells and routing settings, as in the routing step
-set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
+hold_cells
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 set_dont_use {*_ASAP7_75t_SL}

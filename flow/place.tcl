@@ -2,16 +2,16 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 set step $::env(PLACE_STEP)
-set previous [dict get {global pdn repair place_global detail place_repair} $step]
+set previous [dict get {global pdn repair place_global spares place_repair detail place_spares} $step]
 read_def $build_dir/$previous.def
 read_sdc constraints/func.sdc
 set_routing_layers -signal [join $signal_layers -]
 
-# The scan_en tree and the port buffers are held again by name, because
-# dont_touch does not travel in DEF. Setup repair would take the tree's buffers
-# for idle ones under the constant scan_en, and fold a port buffer into the
-# logic behind it.
-set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
+# The scan_en tree, the port buffers and the spares are held again by name,
+# because dont_touch does not travel in DEF. Setup repair would take the tree's
+# buffers for idle ones under the constant scan_en, and fold a port buffer into
+# the logic behind it.
+hold_cells
 source [file join [file dirname [info script]] unit_report.tcl]
 
 # Cells that repair adds inside the cluster's fence join its group, so that
@@ -83,6 +83,9 @@ switch $step {
     # from a placement that meets the clock.
     if {$place_repair_timing} { repair_timing -setup }
     adopt_into_cluster
+  }
+  spares {
+    source [file join [file dirname [info script]] spares.tcl]
   }
   detail {
     detailed_placement

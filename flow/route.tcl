@@ -6,7 +6,7 @@ read_def $build_dir/cts.def
 source scripts/scenes.tcl
 
 # Held cells, as in the clock-tree step
-set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
+hold_cells
 
 # Layers
 # Signals stay on M2 to M7, since M8 and M9 carry the supply pins. Clock trunks

@@ -44,3 +44,13 @@ source $platform/setRC.tcl
 
 # Extraction options of the router, named by the make include
 set extract_args $::env(EXTRACT_ARGS)
+
+# Held cells
+# dont_touch does not travel in DEF, so each stage sets it again after reading
+# the design. The spare flip-flops stay free of it, because the tree builder
+# stops at a dont_touch register, and their tie nets hold them instead.
+proc hold_cells {} {
+  set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
+  set_dont_touch [get_cells -quiet spare_* -filter "ref_name !~ SDF*"]
+  set_dont_touch [get_nets -quiet spare_*]
+}
