@@ -9,7 +9,7 @@ read_sdc constraints/func.sdc
 # The scan_en tree and the port buffers lose dont_touch in the DEF. Without it
 # the repairs below rebuild the tree under its constant enable (leaf nets of
 # 90 um and 0.34 ns of slew at the flip-flops) and fold port buffers into logic.
-set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
+hold_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -92,6 +92,7 @@ clock_tree_synthesis -max_skew $max_skew
 # or more before the registers that feed it, in place of hold buffers at every
 # input.
 set sram_lead_levels 2
+set sram_copies {}
 set index 0
 foreach entry $sram_clocks sinks $sram_neighbours {
   lassign $entry inst iterm net
@@ -128,6 +129,7 @@ foreach entry $sram_clocks sinks $sram_neighbours {
   $buffer setLocation $pin_x $pin_y
   $buffer setPlacementStatus PLACED
   puts [format "cts: %s clocked from %s" [$inst getName] [[$parent getNet] getName]]
+  lappend sram_copies [list $inst $buffer]
   incr index
 }
 
@@ -204,6 +206,38 @@ for {set pass 0} {$pass < 3} {incr pass} {
 
 # Port register leaves
 source [file join [file dirname [info script]] port_leaves.tcl]
+
+# SRAM clock lead
+# Two levels are not always enough, since the tree's depth varies over the
+# die: one capture SRAM hung so came 12 ps after the registers that feed it at
+# FF. A copy whose SRAM leads those registers by less than sram_lead at FF
+# moves one level up the tree at a time.
+set sram_lead 20.0
+set sram_levels_max 3
+foreach copy $sram_copies {
+  lassign $copy inst buffer
+  set clock_pin [sta::find_pin [$inst getName]/clk]
+  set launch_pins {}
+  foreach pin [get_fanin -to [get_pins -of_objects [sta::find_instance [$inst getName]] -filter "direction == input"] -startpoints_only] {
+    if {[string match */CLK [get_full_name $pin]] && ![get_property [$pin instance] is_macro]} { lappend launch_pins $pin }
+  }
+  if {![llength $launch_pins]} { error "cts: no register feeds [$inst getName]" }
+  for {set level 0} {$level <= $sram_levels_max} {incr level} {
+    set arrivals [lmap pin $launch_pins { clock_arrival func_ff $pin }]
+    set lead [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - [clock_arrival func_ff $clock_pin]}]
+    if {$lead >= $sram_lead || $level == $sram_levels_max} break
+    set input [$buffer findITerm A]
+    set driver [[$input getNet] getFirstOutput]
+    if {$driver eq "NULL" || [is_gate [$driver getInst]]} break
+    set above [[$driver getInst] findITerm A]
+    if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+    $input disconnect
+    $input connect [$above getNet]
+    estimate_parasitics -placement
+  }
+  puts [format "cts: %s leads its %d input registers by %.1f ps at FF, levels moved up: %d" \
+    [$inst getName] [llength $launch_pins] $lead $level]
+}
 
 # Scan order from the tree
 source [file join [file dirname [info script]] scan_order.tcl]
