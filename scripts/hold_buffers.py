@@ -8,8 +8,11 @@ import sys
 from collections import Counter, defaultdict
 
 CLASSES = ["scan", "sram", "port_register", "functional", "other"]
+CLASSES_BY_CAUSE = ["scan", "sram", "port_register", "functional_skew", "functional_short", "other"]
+CAUSES = ("skew", "short")
 PRIORITY = " > ".join(CLASSES)
 HEADER = f"classed by end load through buffers and inverters: {PRIORITY}, where other is a logic gate, output port or clock pin"
+CAUSE_HEADER = "functional split by the causes of its endpoints, short where one endpoint is short"
 
 HELP = """\
 Every buffer is traced forward through further hold buffers and through plain
@@ -31,6 +34,20 @@ stage 2 D pin, fed from stage 1, is functional.
 
 The unit of a buffer is the top-level instance (u_name) of the end loads that
 gave its class, or top where they have none.
+
+The functional end loads of a functional buffer are the endpoints that it
+protects. --endpoints writes each of them with the buffers that protect it, for
+the timing script that finds their causes (scripts/hold_causes.tcl). --causes
+reads that script's table back and splits functional by cause:
+
+  functional_skew   every endpoint that the buffer protects would meet hold
+                    without hold buffers if its clock arrived with the launch
+                    clock
+  functional_short  at least one of them would miss hold even then
+
+A buffer that protects a short endpoint is needed at any skew, which is why one
+short endpoint decides. The table must list exactly the endpoints of the
+netlist, each once, and end with its count line.
 """
 
 # ASAP7 standard cells name their outputs with these pins, every other pin is an input
@@ -46,6 +63,10 @@ DECLARATIONS = {"input", "output", "inout", "wire", "tri", "supply0", "supply1"}
 
 
 class NetlistError(Exception):
+    pass
+
+
+class CausesError(Exception):
     pass
 
 
@@ -360,6 +381,7 @@ class Tracer:
         self.netlist = netlist
         self.port_fed = {}
         self.ends = {}
+        self.functional_pins = {}
 
     def from_port(self, net):
         if net is None:
@@ -426,14 +448,21 @@ class Tracer:
 
             if expanded:
                 found = Counter()
+                functional = set()
                 if current in netlist.output_ports:
                     found[("other", "top")] += 1
                 for load, pin in loads:
                     if netlist.kinds[load] in TRANSPARENT:
-                        found.update(self.ends[self.output(load)])
+                        following = self.output(load)
+                        found.update(self.ends[following])
+                        functional.update(self.functional_pins[following])
                     else:
-                        found[self.load_class(load, pin)] += 1
+                        kind, unit = self.load_class(load, pin)
+                        found[(kind, unit)] += 1
+                        if kind == "functional":
+                            functional.add((load, pin))
                 self.ends[current] = found
+                self.functional_pins[current] = frozenset(functional)
                 active.discard(current)
                 continue
 
@@ -451,7 +480,7 @@ class Tracer:
         return self.ends[net]
 
 
-def count(netlist):
+def count(netlist, causes=None):
     hold = [index for index, name in enumerate(netlist.names) if HOLD_NAME.fullmatch(name)]
     hold_set = set(hold)
     inputs = {}
@@ -504,6 +533,7 @@ def count(netlist):
     # End loads
     tracer = Tracer(netlist)
     classes = {}
+    endpoints = defaultdict(list)
     for index in hold:
         found = tracer.end_loads(outputs[index])
         if not found:
@@ -512,6 +542,24 @@ def count(netlist):
         units = Counter({unit: number for (kind, unit), number in found.items() if CLASSES.index(kind) == best})
         unit = sorted(units.items(), key=lambda item: (-item[1], item[0]))[0][0]
         classes[index] = (CLASSES[best], unit)
+        if CLASSES[best] == "functional":
+            for load, pin in tracer.functional_pins[outputs[index]]:
+                endpoints[f"{netlist.names[load]}/{pin}"].append(netlist.names[index])
+
+    # Causes
+    kinds = CLASSES
+    if causes is not None:
+        kinds = CLASSES_BY_CAUSE
+        missing = sorted(set(endpoints) - set(causes))
+        if missing:
+            raise CausesError(f"{len(missing)} of {len(endpoints)} endpoints of functional hold buffers are not listed, first {missing[0]}")
+        extra = sorted(set(causes) - set(endpoints))
+        if extra:
+            raise CausesError(f"{len(extra)} listed endpoints are protected by no functional hold buffer, first {extra[0]}")
+        short = {name for endpoint, buffers in endpoints.items() if causes[endpoint] == "short" for name in buffers}
+        for index, (kind, unit) in classes.items():
+            if kind == "functional":
+                classes[index] = ("functional_short" if netlist.names[index] in short else "functional_skew", unit)
 
     # Scan links
     scan_links = 0
@@ -529,7 +577,7 @@ def count(netlist):
     by_class = Counter(kind for kind, _ in classes.values())
     by_unit = Counter(unit for _, unit in classes.values())
     by_unit_class = Counter(classes.values())
-    return {
+    counts = {
         "module": netlist.module.name,
         "instances": len(netlist.names),
         "buffers": len(hold),
@@ -539,10 +587,59 @@ def count(netlist):
         "position": dict(sorted(Counter(depth.values()).items())),
         "scan_links": scan_links,
         "scan_links_with_hold": scan_links_held,
-        "class": {kind: by_class[kind] for kind in CLASSES},
+        "class": {kind: by_class[kind] for kind in kinds},
         "unit": dict(sorted(by_unit.items())),
-        "unit_class": {unit: {kind: by_unit_class[(kind, unit)] for kind in CLASSES} for unit in sorted(by_unit)},
+        "unit_class": {unit: {kind: by_unit_class[(kind, unit)] for kind in kinds} for unit in sorted(by_unit)},
     }
+    return counts, {endpoint: sorted(buffers) for endpoint, buffers in sorted(endpoints.items())}
+
+
+def read_causes(path):
+    """Cause of each endpoint from the table of scripts/hold_causes.tcl."""
+    with open(path) as source:
+        lines = source.read().split("\n")
+    columns = None
+    causes = {}
+    total = None
+    for number, line in enumerate(lines, 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if total is not None:
+            raise CausesError(f"line {number}: text after the count line: {line.strip()[:80]}")
+        if columns is None:
+            if "endpoint" not in fields or "cause" not in fields:
+                raise CausesError(f"line {number}: expected the column names, with endpoint and cause: {line.strip()[:80]}")
+            columns = fields
+            continue
+        if fields[0] == "endpoints":
+            if len(fields) != 6 or fields[2::2] != list(CAUSES) or not all(field.isdigit() for field in fields[1::2]):
+                raise CausesError(f"line {number}: unparsed count line: {line.strip()[:80]}")
+            total = [int(field) for field in fields[1::2]]
+            continue
+        if len(fields) != len(columns):
+            raise CausesError(f"line {number}: {len(fields)} fields for {len(columns)} columns: {line.strip()[:80]}")
+        row = dict(zip(columns, fields))
+        if row["cause"] not in CAUSES:
+            raise CausesError(f"line {number}: cause {row['cause']!r} is neither skew nor short")
+        if row["endpoint"] in causes:
+            raise CausesError(f"line {number}: {row['endpoint']} is listed twice")
+        causes[row["endpoint"]] = row["cause"]
+    if columns is None:
+        raise CausesError("no table")
+    if total is None:
+        raise CausesError(f"no count line after {len(causes)} rows; the table is cut short or its run failed")
+    found = [len(causes)] + [list(causes.values()).count(cause) for cause in CAUSES]
+    if found != total:
+        raise CausesError(f"count line gives {total[0]} endpoints, skew {total[1]}, short {total[2]}, the rows {found[0]}, {found[1]}, {found[2]}")
+    return causes
+
+
+def write_endpoints(endpoints, netlist_path, path):
+    with open(path, "w") as target:
+        target.write(f"# endpoints of functional hold buffers in {netlist_path}, each with the buffers that protect it\n")
+        for endpoint, buffers in endpoints.items():
+            target.write(f"{endpoint} {' '.join(buffers)}\n")
 
 
 def read(path):
@@ -558,20 +655,25 @@ def read(path):
     return Netlist(modules[0])
 
 
-def table(counts, netlist_path):
-    lines = [f"hold buffers in {counts['module']} ({netlist_path}), {HEADER}", ""]
+def header(causes_path):
+    return HEADER + (f"; {CAUSE_HEADER} ({causes_path})" if causes_path else "")
+
+
+def table(counts, netlist_path, causes_path=None):
+    kinds = list(counts["class"])
+    lines = [f"hold buffers in {counts['module']} ({netlist_path}), {header(causes_path)}", ""]
     lines.append(f"{'class':<16}{'buffers':>8}")
-    for kind in CLASSES:
+    for kind in kinds:
         lines.append(f"{kind:<16}{counts['class'][kind]:>8}")
     lines.append(f"{'total':<16}{counts['buffers']:>8}")
     lines.append("")
 
-    widths = [len(kind) + 2 for kind in CLASSES]
-    lines.append(f"{'unit':<16}" + "".join(f"{kind:>{width}}" for kind, width in zip(CLASSES, widths)) + f"{'total':>8}")
+    widths = [len(kind) + 2 for kind in kinds]
+    lines.append(f"{'unit':<16}" + "".join(f"{kind:>{width}}" for kind, width in zip(kinds, widths)) + f"{'total':>8}")
     for unit, row in counts["unit_class"].items():
-        cells = "".join(f"{row[kind]:>{width}}" for kind, width in zip(CLASSES, widths))
+        cells = "".join(f"{row[kind]:>{width}}" for kind, width in zip(kinds, widths))
         lines.append(f"{unit:<16}{cells}{counts['unit'][unit]:>8}")
-    cells = "".join(f"{counts['class'][kind]:>{width}}" for kind, width in zip(CLASSES, widths))
+    cells = "".join(f"{counts['class'][kind]:>{width}}" for kind, width in zip(kinds, widths))
     lines.append(f"{'total':<16}{cells}{counts['buffers']:>8}")
     lines.append("")
 
@@ -583,8 +685,8 @@ def table(counts, netlist_path):
     return "\n".join(lines) + "\n"
 
 
-def report(counts, netlist_path):
-    lines = [f"# hold buffers of {netlist_path}, {HEADER}"]
+def report(counts, netlist_path, causes_path=None):
+    lines = [f"# hold buffers of {netlist_path}, {header(causes_path)}"]
     for key in ("module", "instances", "buffers", "groups", "largest_group", "longest_chain",
                 "scan_links", "scan_links_with_hold"):
         lines.append(f"{key} {counts[key]}")
@@ -601,21 +703,36 @@ def main():
     parser.add_argument("netlist", help="flat Verilog netlist")
     parser.add_argument("--output", metavar="FILE", help="write the counts as 'key value' lines")
     parser.add_argument("--json", metavar="FILE", help="write the counts as JSON")
+    parser.add_argument("--endpoints", metavar="FILE", help="write the endpoints of functional buffers with the buffers that protect them")
+    parser.add_argument("--causes", metavar="FILE", help="split functional by the causes in this table of scripts/hold_causes.tcl")
     parser.add_argument("--max-all", type=int, metavar="N", help="fail if there are more than N hold buffers")
     parser.add_argument("--max-scan", type=int, metavar="N", help="fail if more than N hold buffers are of class scan")
     args = parser.parse_args()
 
+    causes = None
+    if args.causes:
+        try:
+            causes = read_causes(args.causes)
+        except (OSError, UnicodeDecodeError, CausesError) as error:
+            print(f"hold_buffers: {args.causes}: {error}", file=sys.stderr)
+            return 1
+
     try:
-        counts = count(read(args.netlist))
+        counts, endpoints = count(read(args.netlist), causes)
     except (OSError, UnicodeDecodeError, NetlistError) as error:
         print(f"hold_buffers: {args.netlist}: {error}", file=sys.stderr)
         return 1
+    except CausesError as error:
+        print(f"hold_buffers: {args.causes}: {error}", file=sys.stderr)
+        return 1
 
-    print(table(counts, args.netlist), end="")
+    print(table(counts, args.netlist, args.causes), end="")
     try:
+        if args.endpoints:
+            write_endpoints(endpoints, args.netlist, args.endpoints)
         if args.output:
             with open(args.output, "w") as target:
-                target.write(report(counts, args.netlist))
+                target.write(report(counts, args.netlist, args.causes))
         if args.json:
             with open(args.json, "w") as target:
                 json.dump(counts, target, indent=2)
