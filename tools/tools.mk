@@ -3,4 +3,5 @@
 SYNTHESIZE = gatesyn tools/synth.tcl
 ROUTER = laypnr -exit
 export ROUTED_REPAIR := tools/routed_repair.tcl
+export HOLD_REPAIR := tools/hold_repair.tcl
 export EXTRACT_ARGS := -for_timing
