@@ -86,8 +86,8 @@ $(BUILD_DIR)/place_%.def: $(SUMS)/place_%.sum
 	PLACE_STEP=$* $(ROUTER) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place_$*.log
 
 # Clock trees, routing, the ECO stage on the routed database and the final views
-INPUTS_cts = $(BUILD_DIR)/place_detail.def $(PLACE_COMMON) flow/cts.tcl flow/port_leaves.tcl flow/scan_order.tcl scripts/scenes.tcl scripts/clock_tree_report.tcl
-INPUTS_route = $(BUILD_DIR)/cts.def $(PLACE_COMMON) flow/route.tcl scripts/scenes.tcl
+INPUTS_cts = $(BUILD_DIR)/place_detail.def $(PLACE_COMMON) $(HOLD_REPAIR) flow/cts.tcl flow/port_leaves.tcl flow/scan_order.tcl scripts/scenes.tcl scripts/clock_tree_report.tcl
+INPUTS_route = $(BUILD_DIR)/cts.def $(PLACE_COMMON) $(HOLD_REPAIR) flow/route.tcl scripts/scenes.tcl
 INPUTS_eco = $(BUILD_DIR)/route.def $(PLACE_COMMON) flow/eco.tcl scripts/scenes.tcl $(ROUTED_REPAIR) $(wildcard eco/*.tcl)
 INPUTS_final = $(BUILD_DIR)/eco.def $(FLOW_COMMON) flow/finish.tcl
 INPUTS_gds = $(BUILD_DIR)/final/$(DESIGN).def flow/gds.py
@@ -141,7 +141,7 @@ INPUTS_views_tt = $(INPUTS_views_abstract)
 INPUTS_views_ff = $(INPUTS_views_abstract)
 $(SUMS)/views_abstract.sum $(VIEW_CORNERS:%=$(SUMS)/views_%.sum): $(INPUTS_views_abstract)
 
-views: $(VIEWS_DIR)/check.txt $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt
+views: $(VIEWS_DIR)/check.txt $(VIEWS_DIR)/$(DESIGN)_scan_chains.txt $(VIEWS_DIR)/$(DESIGN)_spares.txt
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).sdc $(VIEWS_DIR)/$(DESIGN)_shift.sdc &: $(SUMS)/views_abstract.sum
 	@mkdir -p $(VIEWS_DIR)
@@ -162,10 +162,20 @@ $(VIEWS_DIR)/check.txt: $(VIEW_FILES) scripts/check_views.tcl
 	$(ROUTER) scripts/check_views.tcl 2>&1 | tee $@
 
 # Floorplan targets
-CHECK_SETTINGS = flow/settings/design.tcl flow/settings/floorplan.tcl
+CHECK_SETTINGS = flow/settings/design.tcl flow/settings/floorplan.tcl flow/settings/spares.tcl
 $(BUILD_DIR)/check_floorplan.txt: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place_detail.def scripts/check_floorplan.py $(CHECK_SETTINGS)
 	scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/place_detail.def \
 	  $(addprefix --settings ,$(CHECK_SETTINGS)) --lef-dir $(PLATFORM_DIR)/lef | tee $@
+
+# Spare cells in the views
+# The list of islands and spares, written by the same check that own-checks
+# runs, so that the views never carry a list of a layout that fails it.
+SPARE_CHECK = scripts/check_spares.py --netlist $(BUILD_DIR)/final/$(DESIGN).v --def $(BUILD_DIR)/final/$(DESIGN).def \
+  $(addprefix --settings ,$(CHECK_SETTINGS)) --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+  --chains $(BUILD_DIR)/scan/chains.txt
+$(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/final/$(DESIGN).def scripts/check_spares.py scripts/spare_islands.py $(CHECK_SETTINGS)
+	@mkdir -p $(VIEWS_DIR)
+	$(SPARE_CHECK) --report $@
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SUMS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.log $(BUILD_DIR)/place $(BUILD_DIR)/check_floorplan.txt
@@ -200,7 +210,12 @@ own-checks: $(BUILD_DIR)/final/$(DESIGN).def
 	$(ROUTER) scripts/check_targets.tcl || status=1; \
 	$(ROUTER) scripts/regfile_paths.tcl || status=1; \
 	$(ROUTER) scripts/clock_slew.tcl || status=1; \
-	scripts/hold_buffers.py $(BUILD_DIR)/final/$(DESIGN).v --output $(BUILD_DIR)/reports/hold_buffers.txt $(HOLD_BUFFER_LIMITS) || status=1; \
+	mkdir -p $(BUILD_DIR)/reports; \
+	{ scripts/hold_buffers.py $(BUILD_DIR)/final/$(DESIGN).v --endpoints $(BUILD_DIR)/reports/hold_endpoints.txt > /dev/null && \
+	  $(ROUTER) scripts/hold_causes.tcl; } || status=1; \
+	scripts/hold_buffers.py $(BUILD_DIR)/final/$(DESIGN).v --causes $(BUILD_DIR)/reports/hold_causes.txt \
+	  --output $(BUILD_DIR)/reports/hold_buffers.txt $(HOLD_BUFFER_LIMITS) || status=1; \
+	$(SPARE_CHECK) --report $(BUILD_DIR)/reports/spares.txt || status=1; \
 	exit $$status
 
 # Continuous integration

@@ -259,7 +259,7 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 # short paths into the macros do not give by themselves.
 detailed_placement
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+source $::env(HOLD_REPAIR)
 detailed_placement
 check_placement
 

@@ -41,7 +41,7 @@ global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+source $::env(HOLD_REPAIR)
 detailed_placement
 global_route -end_incremental
 

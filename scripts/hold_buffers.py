@@ -54,6 +54,8 @@ netlist, each once, and end with its count line.
 CELL_OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 STANDARD_CELL = re.compile(r"(\w+?)_ASAP7_75t_(?:R|L|SL)")
 HOLD_NAME = re.compile(r"hold\d+")
+# Spare flip-flops are in no chain until a fix uses them
+SPARE = "spare_"
 
 # Comments are matched so that they cannot end early and leave their tail as tokens
 BLANK = r"(?:\s|//[^\n]*(?![^\n])|/\*(?:[^*]|\*(?!/))*\*/)*"
@@ -565,7 +567,7 @@ def count(netlist, causes=None):
     scan_links = 0
     scan_links_held = 0
     for index, kind in enumerate(netlist.kinds):
-        if kind == "scan_flop":
+        if kind == "scan_flop" and not netlist.names[index].startswith(SPARE):
             net = netlist.net(index, "SI")
             if net is None:
                 continue
