@@ -68,7 +68,49 @@ foreach fix [lsort [glob -nocomplain eco/*.tcl]] {
 # here, about 2% off sign-off's own extraction, hence the margins in the hook.
 set drc_report $reports/eco_drc.rpt
 file delete -force $drc_report
+
+# Input-port registers
+# The router prices the wires from the input pins to their registers with
+# more capacitance than sign-off does. With no hold kept in hand before this
+# stage, the port registers left it at 11.2 ps by the router and 7.1 ps at
+# sign-off (run e02). Their hold is therefore repaired against 5 ps more
+# uncertainty than the clock's 10 ps, and the extra is taken off again after
+# the repair.
+set port_hold_uncertainty 15
+set port_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![string match port_buffer* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  if {$input eq "NULL" || [$input getBTermCount] == 0} continue
+  if {[[lindex [$input getBTerms] 0] getIoType] ne "INPUT"} continue
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set load [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$load getMaster] getName]]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[[$iterm getMTerm] getName] in {D SI} && [$load findITerm CLK] ne "NULL"} {
+        lappend port_clock_pins [get_full_name [sta::find_pin [$load getName]/CLK]]
+      }
+    }
+  }
+}
+set port_clock_pins [lsort -unique $port_clock_pins]
+foreach {file command} [list port_hold.sdc "set_clock_uncertainty -hold $port_hold_uncertainty" \
+                          port_hold_off.sdc "unset_clock_uncertainty -hold"] {
+  set channel [open $reports/$file w]
+  puts $channel "$command \[get_pins [list $port_clock_pins]\]"
+  close $channel
+}
+read_sdc -mode func $reports/port_hold.sdc
+read_sdc -mode shift $reports/port_hold.sdc
+puts "eco: [llength $port_clock_pins] input-port registers repaired for hold against $port_hold_uncertainty ps of uncertainty"
+
 source $::env(ROUTED_REPAIR)
+read_sdc -mode func $reports/port_hold_off.sdc
+read_sdc -mode shift $reports/port_hold_off.sdc
 
 # Router violations left
 # A repair that keeps no round routes nothing, and the routing step's markers

@@ -16,4 +16,8 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
   }
 }
 
+# Spare islands
+# The spare cells are highlighted, so the islands show as small bright patches.
+select -type Inst -name spare_* -highlight 0
+
 save_image -width 1000 $::env(PICTURE_PNG)

@@ -53,4 +53,25 @@ proc hold_cells {} {
   set_dont_touch [get_cells -quiet {scan_en_buffer_* port_buffer*}]
   set_dont_touch [get_cells -quiet spare_* -filter "ref_name !~ SDF*"]
   set_dont_touch [get_nets -quiet spare_*]
+
+  # Buffers that placement repair adds to the scan_en tree are held too.
+  # Under the constant enable a later hold repair once sized one of them down
+  # to a delay cell, which left 56 clock-gate test enables at 0.5 ns of slew.
+  set block [ord::get_db_block]
+  set scan_enable [$block findBTerm scan_en]
+  if {$scan_enable eq "NULL"} return
+  set nets [list [$scan_enable getNet]]
+  set held {}
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+      lappend held [sta::find_instance [$inst getName]]
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} { lappend nets $output }
+    }
+  }
+  if {[llength $held]} { set_dont_touch $held }
 }
