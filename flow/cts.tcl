@@ -256,9 +256,12 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
 # Repair
 # SRAM inputs need 50 ps of hold at every corner, which the fast corner's
-# short paths into the macros do not give by themselves.
+# short paths into the macros do not give by themselves. Setup aims 15 ps
+# over zero here and after global routing, since the ECO stage, which aims
+# 24 ps, recovered no more than 8 ps on extracted wires when it started at
+# 6.6 ps (run e02).
 detailed_placement
-repair_timing -setup
+repair_timing -setup -setup_margin 15
 source $::env(HOLD_REPAIR)
 detailed_placement
 check_placement

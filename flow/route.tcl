@@ -38,9 +38,10 @@ file mkdir $reports
 global_route -congestion_report_file $reports/congestion.rpt
 
 # Repair on global routes
+# Setup aims 15 ps, as in the clock-tree step.
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup
+repair_timing -setup -setup_margin 15
 source $::env(HOLD_REPAIR)
 detailed_placement
 global_route -end_incremental
