@@ -25,3 +25,17 @@ e01_b20,2026-12-26,ECO stage,14.0,,11.2,,0,
 e01_b21,2026-12-26,ECO stage,21.9,,11.1,,0,
 s06_signoff,2026-12-26,sign-off (GDS),26.2,0.0,10.5,0,0,13368
 v02_release,2026-12-26,release (GDS),26.2,0.0,10.5,0,0,13368
+e02_a,2026-12-26,ECO stage,21.6,,11.1,,0,
+e02_b,2026-12-26,ECO stage,21.4,,11.0,,0,
+e02_c,2026-12-26,ECO stage,20.6,,11.1,,0,
+e02_d,2026-12-26,ECO stage,22.0,,11.0,,0,
+e02_e,2026-12-26,ECO stage,21.5,,11.1,,0,
+e02_f,2026-12-26,ECO stage,21.7,,11.2,,0,
+e02_g,2026-12-26,ECO stage,26.8,,14.0,,0,
+e02_h,2026-12-26,ECO stage,24.2,,15.0,,0,
+e02_i,2026-12-26,ECO stage,26.2,,11.2,,0,
+e02_j,2026-12-26,ECO stage,14.9,,11.0,,0,
+e02_l,2026-12-26,ECO stage,24.7,,11.0,,0,
+e02_m,2026-12-26,ECO stage,25.1,,11.5,,0,
+e02_n,2026-12-26,ECO stage,25.6,,11.0,,0,
+e02_o,2026-12-26,ECO stage,24.8,,11.0,,0,
