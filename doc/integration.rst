@@ -330,6 +330,45 @@ that may be metastable.
 In s06, shift mode met setup by 300.6 ps and hold by 10.5 ps, and a shift
 simulation through each of the 16 chains passed on the routed netlist.
 
+Spare cells
+-----------
+
+The block carries 43 islands of spare cells for metal-only fixes, spread over
+its standard-cell area so that every flip-flop lies within 25 um (Manhattan) of
+an island that holds every kind. The plan's "Spare cells" gives the kinds, the
+grid and how a fix uses them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - object
+     - name
+     - example
+   * - island
+     - ``spare_NN``, numbered row by row from the south-west
+     - ``spare_07``
+   * - spare cell
+     - ``spare_NN_KIND_K``, with KIND one of ``dff``, ``inv``, ``buf``,
+       ``nand2``, ``nor2``, ``ao21``, ``oa21``, ``ao22``, ``oa22``, ``xor2``,
+       ``xnor2``
+     - ``spare_07_nand2_3``
+   * - tie cells
+     - ``spare_NN_tielo_0``, ``spare_NN_tiehi_0``
+     - ``spare_07_tielo_0``
+   * - tie net
+     - ``spare_NN_tie_low``
+     - ``spare_07_tie_low``
+
+Every input of a spare is on its island's tie net, and every output, the
+``TIEHIx1``'s included, is open. The spares are fixed cells in the netlist, the
+DEF, the SPEF (their tie nets) and the GDS of the views, and the abstract and
+the timing models do not show them, since they have no path to a port.
+``make views`` writes ``build/views/ubedal_cse_spares.txt``, the list of the
+islands with their centres and cells, which the project's spare check writes
+from the final netlist and DEF and which fails on a layout whose spares are
+missing, moved or connected. An unused spare flip-flop is in no scan chain and
+has no clock, so the chip's clock and scan checks see neither.
+
 Neighbours
 ----------
 
