@@ -668,7 +668,9 @@ routed count to 86,092 (run r05), and the layout of release 1.0 had 86,351
 placed cells (run s05), 7,751 of them hold buffers. Release 1.1 orders the scan
 chains from the clock tree and clocks the SRAMs and port registers earlier, so
 the same RTL and placement come to 81,909 placed cells with 2,708 hold buffers
-(run s06). The 85,000 was an estimate for choosing the lane count, and no
+(run s06). Release 1.2 adds 1,278 spare cells, and its layout has 84,038
+placed cells, 82,760 of them the design's own with 3,300 hold
+buffers (run s07). The 85,000 was an estimate for choosing the lane count, and no
 cells are added to reach it. Ten lanes still score one offset per lane per 32 cycles at both
 input rates, and the bench gives 32.000 cycles per offset for each.
 
@@ -827,10 +829,13 @@ Clock tree
 the lanes, with buffers of the strongest class and the tree's wires estimated on
 M5. The SRAM clock pins are taken off before the tree is built and hung on the
 register tree afterwards, each on its own copy of the nearest leaf buffer. The
-copy hangs two levels above that leaf, so the macros are clocked 8 to 32 ps
-before the register mean at FF. Their inputs need 50 ps of hold at every corner
-and have over 280 ps of setup to spare at SS, so this earlier clock saves the
-hold buffers that a macro clocked with its flip-flops needs at every input.
+copy hangs two levels above that leaf and then moves up one level at a time,
+at most three more, until its SRAM leads the registers that feed it by 20 ps
+at FF, since the depth of the tree varies over the die and two levels once
+left a capture SRAM 12 ps after its registers. Their inputs need 50 ps of hold
+at every corner and have over 280 ps of setup to spare at SS, so this earlier
+clock saves the hold buffers that a macro clocked with its flip-flops needs at
+every input.
 ``clk_ring`` gets its own small tree.
 
 The tree builder hangs the registers of a large clock gate two buffer levels
@@ -872,6 +877,134 @@ and the rule that no synchronizer's first stage ends a chain stay as stitched.
 Run e01 compares the orders tried. By location, 3,895 of the 16,042 links of
 release 1.0 needed hold buffers; ordered from the tree, about 330 do.
 
+Spare cells
+-----------
+
+Once the chip's base layers are fixed, a late fix of the block's logic can
+only be made in metal, from cells that are already placed. The block therefore
+carries islands of spare cells spread over its standard-cell area, so that a
+fix can be built from gates near the logic it changes.
+
+The kinds follow the design's own cell mix. Nearly all of its flip-flops are
+``SDFHx1`` scan flip-flops, and its logic is mostly two-input gates, AND-OR and
+OR-AND gates and XOR2 and XNOR2 in the x1 and x2 sizes. The spares are RVT, the
+flavour of most of the design's flip-flops, because they leak least and a
+metal fix cannot change a cell's flavour. We sized an island for the changes
+that a block like this one usually needs late:
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - cells
+   * - a new status bit
+     - a flip-flop, a set or clear term (NAND2, NOR2 or AO21) and an AO22
+       into the read multiplexer
+   * - a changed comparison
+     - an XOR2 or XNOR2 for each changed bit and a NAND2 or NOR2 tree
+   * - a state-machine term
+     - an AO21 or OA21, with inverters for the polarity
+   * - an extra register stage on one control signal
+     - a flip-flop and a buffer to drive its loads
+
+An island holds these cells, all RVT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - in an island
+     - in a cluster island
+   * - ``dff``
+     - ``SDFHx1``
+     - 5
+     - 4
+   * - ``inv``
+     - ``INVx1``
+     - 4
+     - 4
+   * - ``buf``
+     - ``BUFx2``
+     - 2
+     - 2
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1``, ``NOR2x1``
+     - 4 each
+     - 2 each
+   * - ``ao21``, ``oa21``
+     - ``AO21x1``, ``OA21x2``
+     - 2 each
+     - 2 each
+   * - ``ao22``, ``oa22``
+     - ``AO22x1``, ``OA22x2``
+     - 1 each
+     - 1 each
+   * - ``xor2``, ``xnor2``
+     - ``XOR2x2``, ``XNOR2x2``
+     - 2 each
+     - 2 each
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1``, ``TIEHIx1``
+     - 1 each
+     - 1 each
+
+One island can build, for example, a four-bit equality (four XOR2 or XNOR2
+and three NAND2 or NOR2), a status bit with its set term and read path, and
+three more register stages, all at once. A larger fix takes cells from the
+neighbouring islands.
+
+Islands stand on a staggered grid, 34 um apart along a row of islands and
+20 um between rows, with every other row shifted by 17 um. The first row is
+5 um above the core's bottom edge. A grid point that falls on a macro's
+keep-out (the macro with its 2 um halo, grown by half an island) moves to the
+nearest free point just outside it, so that the channels between the SRAMs
+keep an island, and a point that comes within 8 um of an island already placed
+is dropped. On this floorplan that gives 43 islands, and the flip-flop farthest
+from an island's centre lies 22.3 um (Manhattan) from it (run s07). A fix
+should not wait on long wires, so every flip-flop of the design must lie
+within 25 um of an island that holds every kind, which leaves about 3 um for
+the distance from an island's centre to the cell that is used.
+
+The register-file and transform cluster has the densest wiring, since its
+read multiplexers fill M2 and M3. Its 11 islands are as far apart as the reach
+allows and hold one flip-flop and two NAND2 and two NOR2 fewer, so the
+cluster gets 26 spare cells an island against 31 elsewhere.
+
+An island is 8 um wide and four rows tall. Its cells are spread over the four
+rows to even widths, one site apart and clear of the tap cells, which leaves
+about half of the island's area to the design's own cells. Altogether the
+spares are 1,278 cells and 174.0 um2, 1.27% of the placed standard-cell area
+(run s07).
+
+Every input of a spare, the flip-flop's clock, data, scan input and scan
+enable included, is tied low through its island's own ``TIELOx1``. Outputs
+stay open. The ``TIEHIx1`` stays open too, and gives a fix a constant one
+without a new cell. The spares are created after placement repair, before
+legalization, and are placed as fixed cells, so that no later legalization
+moves them off their island. Every stage holds the spare gates and the tie
+nets with ``dont_touch``, so that no repair, resize or buffer removal touches
+them. The spare flip-flops are not held so, because the tree builder stops at
+a held register, and their tie nets hold them in place of that. Unused, the
+spares are in no scan chain.
+
+A fix that uses a spare flip-flop cuts its clock from the tie net and connects
+it to the nearest leaf net of ``clk_core`` (or ``clk_ring``). The leaf gains one
+pin, about 0.6 fF, which moves that leaf's arrival by a fraction of a
+picosecond, so the tree is not rebuilt, but the fix is timed again at both
+corners. The flip-flop has no reset pin, like every register of the design,
+whose resets are synchronous, so a reset comes in through an AO21 or a NOR2
+in front of its data pin. A used flip-flop can stay out of the scan chains,
+with its scan enable and scan input left tied low: it then still captures in
+scan mode, but it is neither loaded nor observed, and the faults in its cone
+are not tested. To put it in a chain, the fix cuts the link between two
+flip-flops of the same leaf nearby and routes the first one's QN to the
+spare's SI and the spare's QN to the second one's SI, and connects its scan
+enable to the nearest buffer of the ``scan_en`` tree. The chain then grows by
+one flip-flop and inverts once more, so the chain file in the views and the
+test program change with it, and the scan shift check is run on the new
+chains.
+
 RTL freeze and outline
 ----------------------
 
@@ -888,8 +1021,13 @@ and the repair after routing.
 
 Once routed, the design goes through an ECO stage (``make eco``). It reads the
 routed database, applies any fix written as a script in ``eco/``, repairs setup
-and hold on extracted wires with 20 ps and 11 ps of margin, and routes again
+and hold on extracted wires with 24 ps and 11 ps of margin, and routes again
 only what it changed. The hold margin keeps 10 ps at FF for chip-level timing
 and 1 ps for the difference between the router's extraction and sign-off's,
-which run e01 measured on the scan links (0.4 ps in the median). A change after the freeze is made there, never by
+which run e01 measured on the scan links (0.4 ps in the median). The input-port
+registers are repaired against 5 ps more, because the router prices their
+long wires from the pins with more capacitance than sign-off and read their
+hold up to 4.1 ps better (run e02). The clock-tree and routing steps repair
+hold to 5 ps and keep nothing in hand above that, so that the ECO stage sets
+the final margin (run b02). A change after the freeze is made there, never by
 placing again.
