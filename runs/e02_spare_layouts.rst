@@ -219,3 +219,19 @@ chain 0: the chain file in that build had been written by another clock-tree
 run than the routed database, as the layouts f to i reused e's and f's
 databases. With the chain file of its own clock-tree run all 16 chains
 passed. Builds from a clean checkout write both in the same run.
+
+After run s07
+-------------
+
+Run s07 rebuilt layout o from a clean checkout and failed sign-off's port
+skew by 0.25 ps: ``u_passthrough.stage1_data[157]`` at 37.3 ps after the mean
+at SS. Two scripted moves of late port registers in ``eco/``, ahead of the ECO
+repair, were tried on s07's routed database and stopped before sign-off. The
+first (p) took every port register over 30 ps late onto the net of a nearby
+register at the mean, and picked the gated leaves of ``u_peak.held_acc``,
+which would have changed the function; it would also have taken 34 ps of
+setup from ``pt_in_data[213]``, the worst setup path (+27.1 ps, 33.7 ps after
+the mean). The second (q) moved only ungated registers over 35 ps late, to
+nets 25 to 34 ps late, and found ``stage1_data[241]`` at +35.5 ps but not
+``stage1_data[157]``, which the router's timing ahead of the repair put under
+35 ps. Neither was committed; the item stands in ``signoff/pending``.
