@@ -1,6 +1,136 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``ubedal_cse`` is the layout of release 1.1 with 43 islands of
+spare cells for metal-only fixes. It is built but not yet released. The RTL
+(frozen at 19f0207, 10 lanes), the outline, the constraints, the bench and the
+port budgets are those of 1.1, and the final netlist, spares included, was
+proved equal to the RTL. One ``make signoff`` from a clean checkout of commit
+42c04c2 (run s07) passed every own check, and sign-off failed one item::
+
+    fail port_skew/func/SS/clk_core: 0.037299 ns (at most 0.03705), u_passthrough.stage1_data[157]$_DFF_P_/CLK at 0.2928, mean 0.2555; 1 of 1032 port registers over
+    SIGNOFF FAIL ubedal_cse (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, record
+
+What changed
+~~~~~~~~~~~~
+
+* A placement step after repair (``flow/spares.tcl``) places 43 islands of
+  spare cells on a staggered grid, 1,278 cells and 174.0 um2 in all, each
+  island with scan flip-flops, inverters, buffers, NAND2, NOR2, AO21, OA21,
+  AO22, OA22, XOR2 and XNOR2, every input tied low through its own TIELO and
+  every output open. The plan's "Spare cells" gives the kinds, the grid and how
+  a fix uses them, and the integration notes give the names.
+* ``make own-checks`` runs ``scripts/check_spares.py`` on the final netlist and
+  DEF, the CI floorplan check holds the islands' places, and ``make views``
+  writes the list of islands and spares.
+* The hold-buffer count splits the functional class by cause
+  (``scripts/hold_causes.tcl``, run b02).
+* The hold repair of the clock-tree and routing steps keeps nothing in hand,
+  and their setup repair aims 15 ps. The ECO stage aims 24 ps of setup and
+  repairs the input-port registers' hold against 15 ps of uncertainty.
+* Each SRAM clock copy moves up the tree until the SRAM leads its input
+  registers by 20 ps at FF.
+* Every buffer of the scan_en tree is held from placement on.
+* ``eco/hold_fht_bank_slot.tcl`` puts one delay cell in front of
+  ``u_fht.b_bank_slot[3]``.
+
+The spares themselves call for the first two items only. The others came from
+the layouts with spares (run e02): each new layout moved the clock tree and
+the hold repair enough to miss a target that 1.1 had met, and the record gives
+the miss and the fix for each.
+
+Figures against 1.1
+~~~~~~~~~~~~~~~~~~~
+
+The figures of 1.2 are those of run s07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - limit or target
+     - release 1.1
+     - release 1.2
+   * - spare cells
+     - every kind in every island; 1% to 2% of the placed standard-cell area;
+       every flip-flop within 25 um of an island
+     - none
+     - 43 islands, 1,278 cells, 1.27% of the placed standard-cell area; worst flip-flop 22.3 um
+   * - hold-repair buffers, all / on scan links
+     - at most 3,500 / 500
+     - 2,708 / 341
+     - 3,300 / 450 (on 440 links)
+   * - hold at FF, func and shift
+     - at least +10.0 ps
+     - +10.5 ps
+     - +10.1 ps
+   * - setup at SS, func / shift
+     - at least +24.1 ps
+     - +26.2 / +300.6 ps
+     - +27.1 / +283.1 ps
+   * - latest ``clk_core`` register after the mean, SS
+     - at most 36.2 ps
+     - 31.1 ps
+     - 36.1 ps
+   * - power on the workload, TT
+     - below 106.3 mW
+     - 105.2 mW (estimate)
+     - 105.5 mW (estimate); the spares' own leakage 0.18 uW
+   * - placed cells
+     - about 85,000
+     - 81,909 (SLVT 3.2%)
+     - 84,038 with 1,278 spares (SLVT 3.2%)
+   * - static drop, VDD / VSS
+     - 3% per rail
+     - 1.43% / 1.37% (estimate)
+     - 1.41% (worst rail) (estimate)
+   * - port skew, clock slew
+     - 37.05 ps, 60 ps
+     - 28.2 ps at SS, 45.5 ps at TT
+     - 37.3 ps (over the limit) at SS, 49.4 ps at TT
+   * - coverage, mutants
+     - 90%; 85% / 70%
+     - 99.7 / 99.3%; 96.7 / 95%
+     - 99.7 / 99.3%; 96.7 / 95%
+
+The hold-repair buffers are the router's ``hold<N>`` cells. The delay cell
+from ``eco/`` (``eco_hold_bank_slot1``) comes on top. Of the 3,300, 1,908
+protect functional data pins, all of them because the capture register is
+clocked later than the launch register (run b02 splits 1.0 and 1.1 the same
+way).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* The port skew: one pass-through stage 1 register arrives 37.3 ps after the
+  mean at SS, 0.25 ps past the limit (``signoff/pending``). The stage 1
+  registers sit late on purpose, since the pass-through inputs need the setup
+  (+27.1 ps at ``pt_in_data[213]``, 33.7 ps after the mean), and the port
+  leaves of the clock-tree step move registers only earlier. A fix, a clean
+  ``make signoff`` and the release run remain.
+* Hold at FF has 0.1 ps over the target, the latest register 0.1 ps inside its
+  bound, and the scan links 50 hold buffers inside theirs.
+* The hold-buffer count varies by several hundred from layout to layout (run
+  e02), most of it at the ingest queue and the peak unit's held accumulators,
+  both behind clock gates.
+* The limitations of releases 1.0 and 1.1 below still hold.
+
+Rebuilding 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 stays buildable from its commit, and 1.0 from its own::
+
+    git checkout 0ccb946    # release 1.1; 62f531e for release 1.0
+    ln -s /path/to/an/empty/folder build
+    make release
+
+Neither was run again for release 1.2. Commit 0ccb946 gave the ECO database
+of runs s06 and v02 (checksum 5d4628787b8f600ac1b0c0460bb34424) from two
+clean checkouts, and 62f531e that of v01 (d76329f732d0353f48720c5c67125bf9).
+
 Release 1.1
 -----------
 

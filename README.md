@@ -5,7 +5,8 @@ ASAP7 hard macro at 741 ps (1.35 GHz at SS, 0.63 V, 100 C). It takes capture
 bursts of four antennas, finds the PSS by differential correlation on 10 lanes,
 asks the modem's FFT for the PSS and SSS subcarriers of each promising timing,
 decodes the SSS with a 128-point fast Hadamard transform and reports cell ID,
-timing and metric. It holds nine SRAM macros and 81,909 placed cells.
+timing and metric. It holds nine SRAM macros and, in the current layout (run
+s07), 84,038 placed cells, 1,278 of them spare cells.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -16,13 +17,28 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and chip-level use is in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: signed off and released as 1.1 (run v02).** Release 1.1 is commit
-0ccb946; one `make release` from a clean checkout of it gave `SIGNOFF PASS`
-(30 checks, with the release bars, the faults and the record). One `make
-signoff` from a clean checkout of commit d142498 (run s06) built the layout
-through the ECO stage, GDS and views, passed every check of the project's own
-and gave `SIGNOFF PASS` (29 checks) inside the frozen outline.
-`signoff/pending` is empty.
+**Status: signed off and released as 1.1 (run v02, commit 0ccb946); release
+1.2, which adds spare cells, is built but not yet signed off.** One `make
+signoff` from a clean checkout of commit 42c04c2 (run s07) built the layout
+with its spare cells through the ECO stage, GDS and views and passed every
+check of the project's own, and sign-off passed 28 checks and failed one item:
+the port skew, 37.3 ps at one pass-through stage 1 register against 37.05 ps.
+That item stands in `signoff/pending`, and the release run of 1.2 has not been
+made. Release 1.1 stays the signed-off layout and builds from its commit.
+
+## Release 1.2
+
+Release 1.2 (in progress) adds 43 islands of spare cells for metal-only fixes (1,278 cells,
+1.27% of the placed standard-cell area, every flip-flop within 22.3 um
+of an island that holds every kind), so that a late fix can be built from
+gates near the logic it changes once the chip's base layers are fixed. The
+spares are checked by `scripts/check_spares.py` in the own checks and by the CI
+floorplan check, and `make views` lists them. The functional hold buffers are
+split by cause (run b02), and the flow's repairs were set again for the new
+layouts (run e02). [doc/release.rst](doc/release.rst) gives the changes, the
+figures against 1.1 so far, what is open and how 1.1 and 1.0 are rebuilt
+(commits 0ccb946 and 62f531e, `make release`). The runs are e02 (the layouts
+tried) and s07 (the clean sign-off run).
 
 ## Release 1.1
 
@@ -45,87 +61,103 @@ with the release bars, the faults and the record). Its notes stay in
 
 ## Targets and results
 
-Layout figures come from run s06 (commit d142498, RTL frozen at 19f0207) and
-the project's own checks on the same layout; the release run v02 gave the same
-layout figures. Bench figures come from the bench at the current commit. Runs
+Layout figures come from run s07 (commit 42c04c2, RTL frozen at 19f0207) and
+the project's own checks on the same layout. Bench figures come from the bench at the current commit. Runs
 are recorded in [runs/](runs/), and the figures of the last whole run in
-[runs/signoff.csv](runs/signoff.csv). The release 1.1 targets compare with
-release 1.0 (run s05 and the count b01).
+[runs/signoff.csv](runs/signoff.csv). The release 1.2 targets compare with
+release 1.1 (run s06).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS (func) | 741 ps, slack >= 0; release 1.1: at least +24.1 ps | +26.2 ps (1.0: +24.1) | s06 |
-| hold at FF (func and shift) | slack >= 0; release 1.1: at least +10.0 ps | +10.5 ps in both modes (1.0: +8.4) | s06 |
-| shift mode, both clocks at 10 ns | slack >= 0 | setup +300.6 ps, hold +10.5 ps | s06 |
-| hold-repair buffers | release 1.1: at most 3,500, at most 500 on scan links | 2,708, 341 on scan links (1.0: 7,751 and 4,973); own check with both bounds | s06 own checks; e01 |
-| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s06 |
-| ring clock, asynchronous | 10 ns | crossings passed | s06 |
-| outline | 3:2, wider than tall, 62% at start; die area 26,469 to 26,470 um2 | 199.26 x 132.84 um (26,470 um2), 61.9% at start | s06 |
-| signal layers | M2 to M7 | no signal shape on M8 or M9 | s06 |
-| static IR drop | 3% per rail | 1.43% VDD, 1.37% VSS (SRAM power as configured, an estimate) | s06 |
-| SLVT share | at most 35% | 3.2% of cells | s06 own checks |
-| placed cells | about 85,000 (an estimate) | 81,909 | s06 own checks |
-| pass-through | exactly two stages | 257 bits through 2 registers each | s06 own checks |
+| core clock, setup at SS (func) | 741 ps, slack >= 0; release 1.2: at least +24.1 ps | +27.1 ps (1.1: +26.2) | s07 |
+| hold at FF (func and shift) | slack >= 0; release 1.2: at least +10.0 ps | +10.1 ps in both modes (1.1: +10.5) | s07 |
+| shift mode, both clocks at 10 ns | slack >= 0 | setup +283.1 ps, hold +10.1 ps | s07 |
+| spare cells | every kind in every island; 1% to 2% of the placed standard-cell area; every flip-flop within 25 um of an island; own check passes | 43 islands, 1,278 cells, 174.0 um2 (1.27%); worst flip-flop 22.3 um from a complete island; own check passed | s07 own checks |
+| hold-repair buffers | at most 3,500, at most 500 on scan links | 3,300, 450 on 440 scan links (1.1: 2,708 and 341); functional ones all from skew, none short | s07 own checks; e02, b02 |
+| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s07 |
+| ring clock, asynchronous | 10 ns | crossings passed | s07 |
+| outline | 3:2, wider than tall, 62% at start; die area 26,469 to 26,470 um2 | 199.26 x 132.84 um (26,470 um2), 61.9% at start | s07 |
+| signal layers | M2 to M7 | no signal shape on M8 or M9 | s07 |
+| static IR drop | 3% per rail | 1.41% (worst rail) (SRAM power as configured, an estimate) | s07 |
+| SLVT share | at most 35% | 3.2% of cells | s07 own checks |
+| placed cells | about 85,000 (an estimate) | 84,038, of them 1,278 spares | s07 own checks |
+| pass-through | exactly two stages | 257 bits through 2 registers each | s07 own checks |
 | lane offset cycles | at most 32.0 | 32.000, timed by the bench at each pass start and equal to the status fields (also at one beat every 2.5 cycles) | bench `workload`, `rate25`; w01 |
 | candidate latency | at most 1,000 cycles | 863, worst of 25 candidates, from the last response beat in to the result word out | bench `workload`; w01 |
 | transform cycles | at most 240 | 225, timed by the bench from first read to last write and equal to the status field | bench `workload`; w01 |
-| register file read, write-back | slack at SS and FF | read +176.2 ps setup SS, +30.8 ps hold FF; write-back +64.7 / +58.0 ps | s06 own checks |
-| coverage | 90% lines and branches | 99.7%, 99.3% | s06 |
-| mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s06 |
-| scan | 16 chains, shift through each | 16 passed | s06 own checks |
-| DRC, LVS | no marker beyond a stock block's | passed (the deck ran on 56 of 280 windows) | s06 |
-| electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s06 |
-| clock slew | 60 ps at registers (SDC) | 45.5 ps at TT; own check at every corner and mode, 96.5 ps worst at a buffer input | s06 |
-| port skew, clk_core | 5% of the period | 28.2 ps at SS | s06 |
-| clock skew, clk_core | every register within 37 ps of the mean (own check); release 1.1: latest at most 36.2 ps after it | 220.9 to 281.4 ps around 250.3 ps at SS (latest +31.1 ps, 1.0: +36.2), 134.8 to 176.8 ps around 152.3 ps at FF | s06 own checks |
-| power on the workload | release 1.1: below 106.3 mW | 105.2 mW at TT (1.0: 106.3; SRAM power as configured, an estimate) | s06 |
-| sign-off | SIGNOFF PASS from a clean checkout | PASS, 29 checks; release bars in v02 | s06, v02 |
+| register file read, write-back | slack at SS and FF | read +164.1 ps setup SS, +65.7 ps hold FF; write-back +92.4 / +59.7 ps | s07 own checks |
+| coverage | 90% lines and branches | 99.7%, 99.3% | s07 |
+| mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s07 |
+| scan | 16 chains, shift through each | 16 passed | s07 own checks |
+| DRC, LVS | no marker beyond a stock block's | passed (the deck ran on a sample of windows; 48,545 markers in rules that stock blocks break) | s07 |
+| electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s07 |
+| clock slew | 60 ps at registers (SDC) | 49.4 ps at TT; own check at every corner and mode, 109.6 ps worst at a buffer input | s07 |
+| port skew, clk_core | 5% of the period (37.05 ps) | **37.3 ps at SS, missed** (`u_passthrough.stage1_data[157]`, after the mean; 1.1: 28.2); pending | s07 |
+| clock skew, clk_core | every register within 37 ps of the mean (own check); release 1.2: latest at most 36.2 ps after it | 223.3 to 292.0 ps around 255.9 ps at SS (latest +36.1 ps, 1.1: +31.1), 132.0 to 186.6 ps around 157.3 ps at FF | s07 own checks |
+| power on the workload | release 1.2: below 106.3 mW, with the spares' own share | 105.5 mW at TT (1.1: 105.2; SRAM power as configured, an estimate); the spares leak 0.18 uW | s07 |
+| sign-off | SIGNOFF PASS from a clean checkout | **FAIL**: 28 passed, port skew failed (now pending); release 1.2 not run | s07 |
 
 ## Closed and open
 
 Closed: the specification, reference model, full RTL at 10 lanes, the
 self-checking bench (bit-exact against the model), constraints for both modes,
-the flow from synthesis through scan, clock trees, routing, the ECO stage on
-the routed database, fill and GDS, the hand-off views (LEF, Liberty at SS, TT
-and FF, SPEF, SDC, netlist, GDS and the scan chain order), and sign-off of the block inside the
-frozen outline with its own checks, from one `make signoff` on a clean
-checkout (s06), release 1.0 (v01) and release 1.1 (v02), which met every
-target of the hold-buffer recovery: the buffer count by class and unit in the
-own checks, the scan order from the clock tree, earlier clocks for the SRAMs
-and the input-port registers, and fast-corner timing that sees every arc. The
-design review's findings are each
+the flow from synthesis through scan, spare cells, clock trees, routing, the
+ECO stage on the routed database, fill and GDS, the hand-off views (LEF,
+Liberty at SS, TT and FF, SPEF, SDC, netlist, GDS, the scan chain order and
+the spare list), and sign-off of the block inside the frozen outline with its
+own checks, from one `make signoff` on a clean checkout (s06), release 1.0
+(v01) and release 1.1 (v02). For release 1.2 the spare cells are in the flow
+and met their targets in run s07: 43 islands with every kind, 1.27% of the
+placed standard-cell area, every flip-flop within 22.3 um of an island, the
+spare check in the own checks and the islands in the CI floorplan check; the
+functional hold buffers are split by cause (run b02). The design review's findings are each
 covered by a run. The RTL is frozen at commit 19f0207, and the outline (199.26
 x 132.84 um) is a goal of the limits.
 
-Open: nothing is pending. The thinnest margins are hold at FF (+10.5 ps, with
-five endpoints under 11 ps, all scan links; the router's hold margin of 11 ps
-rests on a measured difference to sign-off of 0.4 ps in the median and at most
-2.2 ps) and the port skew (28.2 ps against 37 ps, set by the earlier port
-leaves). The input-port registers still need 796 hold buffers: the derates put
-about 15 ps between the reference register and a port register at the mean,
-and the port skew limit keeps their clocks from closing the rest (run e01).
-The hold buffers at functional data pins grew from 527 to 1,177 and were not
-split by cause. SRAM timing, power and drop rest on typical views and
-configured power, so those figures are estimates, and the DRC deck ran on a
-sample of windows as the command draws them. The bench times passes and
+Open: release 1.2 is not signed off. In s07 one pass-through stage 1 register
+arrived 37.3 ps after the mean at SS, 0.25 ps past the port skew limit
+(pending). The stage 1 registers of the pass-through sit late on purpose,
+since their inputs need the setup (+27.1 ps at `pt_in_data[213]`, 33.7 ps
+after the mean), and the clock-tree step's port leaves move registers only
+earlier, for hold, judged on estimates that read about 1 to 5 ps earlier than
+sign-off. A scripted move of the late register in `eco/` ahead of the ECO
+repair did not see it late enough there and was not committed (run e02). The
+fix, a clean `make signoff` and the release run remain. The thinnest margins
+are hold at FF (+10.1 ps, on
+`u_sss_soft.high_q[25]`; the router's margin of 11 ps rests on a measured
+difference to sign-off of 0.4 ps in the median and at most 2.2 ps, and one
+register that sign-off read 0.1 ps short of 10 ps holds by a delay cell from
+`eco/`), the latest register after the mean (+36.1 ps against 36.2 ps) and
+the scan links (450 hold buffers against 500). The hold-repair buffers vary
+from layout to layout by several hundred (2,230 to 3,506 over the layouts of
+run e02), most of it in the functional class: the ingest queue and the peak
+unit's held accumulators sit behind clock gates and capture straight copies of
+registers on plain leaves, and took 370 to 570 and 200 to 460 buffers. A rule
+that lifts such gates found none at the clock-tree step, where they still meet
+hold, and was withdrawn. The input-port registers still need 854 hold buffers
+(port skew window, run e01). SRAM timing, power and drop rest on typical views
+and configured power, so those figures are estimates, and the DRC deck ran on
+a sample of windows as the command draws them. The bench times passes and
 transforms itself only in its own script's build, since the sign-off command's
 bench may not reach inside the design; there the figures come from the status
 fields. The bench's runs take about 34 s on a quiet machine against a 40 s
 budget, and the sign-off command's slower build notes 68 s. The mutant
 survivor is argued equivalent, not proved. The scan chain order changes with
 every layout, so a test program must take it from the views of the layout it
-tests.
+tests. The spare check sums the spares' leakage from the state-average
+Liberty figure, not for inputs tied low, and does not check their legality,
+routing or supply pins, which sign-off's placement, DRC and LVS checks cover.
 
 ## Use
 
 | command | what it does |
 |---|---|
 | `make synth` | synthesis at the slow corner, with a cell count per unit |
-| `make place` | floorplan, power grid, scan swap and stitching, placement |
+| `make place` | floorplan, power grid, scan swap and stitching, placement, spare cells |
 | `make route` | clock trees, timing repair, global and detailed routing |
 | `make eco` | the ECO stage on the routed database: fixes in `eco/*.tcl`, repair on extracted wires, routing of what changed |
 | `make final gds` | fill, final DEF and netlist, GDS |
-| `make views` | abstract, Liberty at SS, TT and FF, SPEF, SDC, netlist, GDS and scan chain order in `build/views` |
+| `make views` | abstract, Liberty at SS, TT and FF, SPEF, SDC, netlist, GDS, scan chain order and spare list in `build/views` |
 | `make picture` | the placed and routed layout pictures in `doc/` |
 | `make signoff` | the layout through GDS and views, the project's own checks and the whole sign-off run, whose figures go to `runs/signoff.csv` |
 | `make release` | the same with the release bars, under which nothing may be open |
@@ -136,7 +168,8 @@ reference model's self-check, the bench script's own runs (with the probes
 that time passes and transforms), the sign-off command's lock, design, bench,
 mutation and coverage checks, the flow at full size through detailed routing
 and the ECO stage, the early sign-off run on the placed design, the equivalence check of the
-routed netlist against the RTL, the layout checks and the floorplan check, and
+routed netlist against the RTL, the layout checks and the floorplan check (spare islands
+included), and
 ends with a line `ci: N passed, M failed`. It takes about 13 to 18 minutes on
 15 cores.
 
