@@ -235,3 +235,29 @@ the mean). The second (q) moved only ungated registers over 35 ps late, to
 nets 25 to 34 ps late, and found ``stage1_data[241]`` at +35.5 ps but not
 ``stage1_data[157]``, which the router's timing ahead of the repair put under
 35 ps. Neither was committed; the item stands in ``signoff/pending``.
+
+The fix that went in (r) names the register: ``eco/port_skew_stage1.tcl``
+moves ``u_passthrough.stage1_data[157]`` onto the leaf of its neighbour
+``stage1_data[148]``, 10 um away and 6.7 ps earlier by the router (+29.5 ps
+against +36.2 ps), which leaves its input 22.5 ps of setup before the ECO
+repair, and the repair then aims 24 ps as everywhere. On s07's routed
+database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - setup SS / hold FF (router)
+     - hold cells (scan, SRAM, port, functional, other)
+     - latest register after the mean (own check)
+     - sign-off
+   * - o (s07)
+     - +24.8 / +11.0 ps
+     - 3,300 (450, 73, 854, 1,908, 15)
+     - +36.1 ps
+     - setup +27.1, hold +10.1 ps, port skew 37.3 ps
+   * - r
+     - +25.7 / +11.0 ps
+     - 3,287 (450, 73, 852, 1,899, 13)
+     - +33.9 ps
+     - setup +28.1, hold +10.1 ps

@@ -39,3 +39,5 @@ e02_l,2026-12-26,ECO stage,24.7,,11.0,,0,
 e02_m,2026-12-26,ECO stage,25.1,,11.5,,0,
 e02_n,2026-12-26,ECO stage,25.6,,11.0,,0,
 e02_o,2026-12-26,ECO stage,24.8,,11.0,,0,
+e02_r,2026-12-26,ECO stage,25.7,,11.0,,0,
+s07_signoff,2026-12-26,sign-off (GDS),27.1,0.0,10.1,0,0,13626

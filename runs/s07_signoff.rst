@@ -139,10 +139,10 @@ mean at SS, 0.25 ps past the limit of 5% of the period. It is also the latest
 ``clk_core`` register of the own skew check (+36.1 ps by the router, 0.1 ps
 inside the bound of release 1.2). The port leaves of the clock-tree step move
 input-port registers only earlier, for hold, and judge the window on the
-step's estimates, so a late port register is not caught there. The fix, a
-scripted change in ``eco/`` that moves a port register more than 30 ps after
-the mean onto the clock net of a nearby register at the mean, is recorded in
-run e02 (layout p).
+step's estimates, so a late port register is not caught there. Run e02
+records the scripted fixes tried on this routed database (p, q) and the one
+that went in (r): ``eco/port_skew_stage1.tcl`` moves that register onto its
+neighbour's leaf, 6.7 ps earlier.
 
 Not run
 -------
