@@ -234,7 +234,7 @@ setup from ``pt_in_data[213]``, the worst setup path (+27.1 ps, 33.7 ps after
 the mean). The second (q) moved only ungated registers over 35 ps late, to
 nets 25 to 34 ps late, and found ``stage1_data[241]`` at +35.5 ps but not
 ``stage1_data[157]``, which the router's timing ahead of the repair put under
-35 ps. Neither was committed; the item stands in ``signoff/pending``.
+35 ps. Neither was committed.
 
 The fix that went in (r) names the register: ``eco/port_skew_stage1.tcl``
 moves ``u_passthrough.stage1_data[157]`` onto the leaf of its neighbour
