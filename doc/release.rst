@@ -105,12 +105,13 @@ way).
 What stays open
 ~~~~~~~~~~~~~~~
 
-* The port skew: one pass-through stage 1 register arrives 37.3 ps after the
-  mean at SS, 0.25 ps past the limit (``signoff/pending``). The stage 1
+* The port skew: one pass-through stage 1 register arrived 37.3 ps after the
+  mean at SS in s07, 0.25 ps past the limit. The stage 1
   registers sit late on purpose, since the pass-through inputs need the setup
   (+27.1 ps at ``pt_in_data[213]``, 33.7 ps after the mean), and the port
-  leaves of the clock-tree step move registers only earlier. A fix, a clean
-  ``make signoff`` and the release run remain.
+  leaves of the clock-tree step move registers only earlier.
+  ``eco/port_skew_stage1.tcl`` moves it onto its neighbour's leaf (run e02,
+  layout r); a clean ``make signoff`` with it and the release run remain.
 * Hold at FF has 0.1 ps over the target, the latest register 0.1 ps inside its
   bound, and the scan links 50 hold buffers inside theirs.
 * The hold-buffer count varies by several hundred from layout to layout (run
