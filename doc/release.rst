@@ -5,14 +5,17 @@ Release 1.2
 -----------
 
 Release 1.2 of ``ubedal_cse`` is the layout of release 1.1 with 43 islands of
-spare cells for metal-only fixes. It is built but not yet released. The RTL
-(frozen at 19f0207, 10 lanes), the outline, the constraints, the bench and the
-port budgets are those of 1.1, and the final netlist, spares included, was
+spare cells for metal-only fixes. It is signed off but not yet released. The
+RTL (frozen at 19f0207, 10 lanes), the outline, the constraints, the bench and
+the port budgets are those of 1.1, and the final netlist, spares included, is
 proved equal to the RTL. One ``make signoff`` from a clean checkout of commit
-42c04c2 (run s07) passed every own check, and sign-off failed one item::
+b215974 (run s08) passed every own check and gave::
 
-    fail port_skew/func/SS/clk_core: 0.037299 ns (at most 0.03705), u_passthrough.stage1_data[157]$_DFF_P_/CLK at 0.2928, mean 0.2555; 1 of 1032 port registers over
-    SIGNOFF FAIL ubedal_cse (not signed off): 28 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ubedal_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+The run before it (s07, commit 42c04c2) had failed the port skew by 0.25 ps at
+``u_passthrough.stage1_data[157]``, which ``eco/port_skew_stage1.tcl`` mended.
+The release run remains.
 
 What changed
 ~~~~~~~~~~~~
@@ -45,7 +48,7 @@ the miss and the fix for each.
 Figures against 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-The figures of 1.2 are those of run s07.
+The figures of 1.2 are those of run s08.
 
 .. list-table::
    :header-rows: 1
@@ -62,7 +65,7 @@ The figures of 1.2 are those of run s07.
    * - hold-repair buffers, all / on scan links
      - at most 3,500 / 500
      - 2,708 / 341
-     - 3,300 / 450 (on 440 links)
+     - 3,287 / 450 (on 440 links)
    * - hold at FF, func and shift
      - at least +10.0 ps
      - +10.5 ps
@@ -70,11 +73,11 @@ The figures of 1.2 are those of run s07.
    * - setup at SS, func / shift
      - at least +24.1 ps
      - +26.2 / +300.6 ps
-     - +27.1 / +283.1 ps
+     - +28.1 / +283.1 ps
    * - latest ``clk_core`` register after the mean, SS
      - at most 36.2 ps
      - 31.1 ps
-     - 36.1 ps
+     - 33.9 ps
    * - power on the workload, TT
      - below 106.3 mW
      - 105.2 mW (estimate)
@@ -82,22 +85,22 @@ The figures of 1.2 are those of run s07.
    * - placed cells
      - about 85,000
      - 81,909 (SLVT 3.2%)
-     - 84,038 with 1,278 spares (SLVT 3.2%)
+     - 84,025 with 1,278 spares (SLVT 3.2%)
    * - static drop, VDD / VSS
      - 3% per rail
      - 1.43% / 1.37% (estimate)
-     - 1.41% (worst rail) (estimate)
+     - 1.41% (worst rail, estimate)
    * - port skew, clock slew
      - 37.05 ps, 60 ps
      - 28.2 ps at SS, 45.5 ps at TT
-     - 37.3 ps (over the limit) at SS, 49.4 ps at TT
+     - 34.7 ps at SS, 49.4 ps at TT
    * - coverage, mutants
      - 90%; 85% / 70%
      - 99.7 / 99.3%; 96.7 / 95%
      - 99.7 / 99.3%; 96.7 / 95%
 
 The hold-repair buffers are the router's ``hold<N>`` cells. The delay cell
-from ``eco/`` (``eco_hold_bank_slot1``) comes on top. Of the 3,300, 1,908
+from ``eco/`` (``eco_hold_bank_slot1``) comes on top. Of the 3,287, 1,899
 protect functional data pins, all of them because the capture register is
 clocked later than the launch register (run b02 splits 1.0 and 1.1 the same
 way).
@@ -105,15 +108,13 @@ way).
 What stays open
 ~~~~~~~~~~~~~~~
 
-* The port skew: one pass-through stage 1 register arrived 37.3 ps after the
-  mean at SS in s07, 0.25 ps past the limit. The stage 1
-  registers sit late on purpose, since the pass-through inputs need the setup
-  (+27.1 ps at ``pt_in_data[213]``, 33.7 ps after the mean), and the port
-  leaves of the clock-tree step move registers only earlier.
-  ``eco/port_skew_stage1.tcl`` moves it onto its neighbour's leaf (run e02,
-  layout r); a clean ``make signoff`` with it and the release run remain.
-* Hold at FF has 0.1 ps over the target, the latest register 0.1 ps inside its
-  bound, and the scan links 50 hold buffers inside theirs.
+* The release run of 1.2 has not been made.
+* The port skew holds its limit at one pass-through stage 1 register by a
+  scripted move in ``eco/``: these registers sit late on purpose, since their
+  inputs need the setup, and the port leaves of the clock-tree step move
+  registers only earlier.
+* Hold at FF has 0.1 ps over the target, and the scan links 50 hold buffers
+  inside their bound.
 * The hold-buffer count varies by several hundred from layout to layout (run
   e02), most of it at the ingest queue and the peak unit's held accumulators,
   both behind clock gates.

@@ -5,16 +5,16 @@ ubedal_cse,bench_lane_offset_cycles,32
 ubedal_cse,bench_lane_offset_cycles_rate25,32
 ubedal_cse,bench_transform_cycles,225
 ubedal_cse,bench_transform_cycles_rate25,225
-ubedal_cse,cell_area_um2,13625.8
+ubedal_cse,cell_area_um2,13625
 ubedal_cse,core_area_um2,25757
 ubedal_cse,die_area_um2,26469.7
 ubedal_cse,excepted_endpoints,2832
 ubedal_cse,exceptions,16
-ubedal_cse,hold_slack_ns,0.010097
+ubedal_cse,hold_slack_ns,0.010106
 ubedal_cse,max_delays_ns,0.741
 ubedal_cse,period_ns,0.741
-ubedal_cse,power_mw,105.482
-ubedal_cse,setup_slack_ns,0.027146
+ubedal_cse,power_mw,105.481
+ubedal_cse,setup_slack_ns,0.028062
 ubedal_cse,synth_cells,72112
 ubedal_cse,timed_endpoints,67110
-ubedal_cse,wire_length_um,549260
+ubedal_cse,wire_length_um,549229

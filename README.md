@@ -6,7 +6,7 @@ bursts of four antennas, finds the PSS by differential correlation on 10 lanes,
 asks the modem's FFT for the PSS and SSS subcarriers of each promising timing,
 decodes the SSS with a 128-point fast Hadamard transform and reports cell ID,
 timing and metric. It holds nine SRAM macros and, in the current layout (run
-s07), 84,038 placed cells, 1,278 of them spare cells.
+s08), 84,025 placed cells, 1,278 of them spare cells.
 
 ![Routed layout](doc/layout_routed.png)
 
@@ -17,17 +17,15 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and chip-level use is in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: signed off and released as 1.1 (run v02, commit 0ccb946); release
-1.2, which adds spare cells, is built but not yet signed off.** One `make
-signoff` from a clean checkout of commit 42c04c2 (run s07) built the layout
-with its spare cells through the ECO stage, GDS and views and passed every
-check of the project's own, and sign-off passed 28 checks and failed one item:
-the port skew, 37.3 ps at one pass-through stage 1 register against 37.05 ps.
-Commit b215974 mends it with a scripted move in `eco/`; on s07's routed
-database sign-off's timing and clock checks then passed (run e02, layout r),
-and a clean `make signoff` of that commit and the release run remain.
-`signoff/pending` is empty. Release 1.1 stays the signed-off layout and builds
-from its commit.
+**Status: signed off and released as 1.1 (run v02, commit 0ccb946); the
+layout of release 1.2, with its spare cells, is signed off but not yet
+released.** One `make signoff` from a clean checkout of commit b215974 (run
+s08) built the layout with its spare cells through the ECO stage, GDS and
+views, passed every check of the project's own and gave `SIGNOFF PASS ubedal_cse`
+(29 passed) inside the frozen outline. The run before it (s07, commit
+42c04c2) had failed the port skew by 0.25 ps at one pass-through register,
+which a scripted move in `eco/` mended. The release run of 1.2 (`make
+release`) remains. `signoff/pending` is empty.
 
 ## Release 1.2
 
@@ -41,7 +39,8 @@ split by cause (run b02), and the flow's repairs were set again for the new
 layouts (run e02). [doc/release.rst](doc/release.rst) gives the changes, the
 figures against 1.1 so far, what is open and how 1.1 and 1.0 are rebuilt
 (commits 0ccb946 and 62f531e, `make release`). The runs are e02 (the layouts
-tried) and s07 (the clean sign-off run).
+tried), s07 (the first clean sign-off run, which failed the port skew) and
+s08 (the clean sign-off run of the current flow).
 
 ## Release 1.1
 
@@ -64,7 +63,7 @@ with the release bars, the faults and the record). Its notes stay in
 
 ## Targets and results
 
-Layout figures come from run s07 (commit 42c04c2, RTL frozen at 19f0207) and
+Layout figures come from run s08 (commit b215974, RTL frozen at 19f0207) and
 the project's own checks on the same layout. Bench figures come from the bench at the current commit. Runs
 are recorded in [runs/](runs/), and the figures of the last whole run in
 [runs/signoff.csv](runs/signoff.csv). The release 1.2 targets compare with
@@ -72,33 +71,33 @@ release 1.1 (run s06).
 
 | target | limit | result | run |
 |---|---|---|---|
-| core clock, setup at SS (func) | 741 ps, slack >= 0; release 1.2: at least +24.1 ps | +27.1 ps (1.1: +26.2) | s07 |
-| hold at FF (func and shift) | slack >= 0; release 1.2: at least +10.0 ps | +10.1 ps in both modes (1.1: +10.5) | s07 |
-| shift mode, both clocks at 10 ns | slack >= 0 | setup +283.1 ps, hold +10.1 ps | s07 |
-| spare cells | every kind in every island; 1% to 2% of the placed standard-cell area; every flip-flop within 25 um of an island; own check passes | 43 islands, 1,278 cells, 174.0 um2 (1.27%); worst flip-flop 22.3 um from a complete island; own check passed | s07 own checks |
-| hold-repair buffers | at most 3,500, at most 500 on scan links | 3,300, 450 on 440 scan links (1.1: 2,708 and 341); functional ones all from skew, none short | s07 own checks; e02, b02 |
-| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s07 |
-| ring clock, asynchronous | 10 ns | crossings passed | s07 |
-| outline | 3:2, wider than tall, 62% at start; die area 26,469 to 26,470 um2 | 199.26 x 132.84 um (26,470 um2), 61.9% at start | s07 |
-| signal layers | M2 to M7 | no signal shape on M8 or M9 | s07 |
-| static IR drop | 3% per rail | 1.41% (worst rail) (SRAM power as configured, an estimate) | s07 |
-| SLVT share | at most 35% | 3.2% of cells | s07 own checks |
-| placed cells | about 85,000 (an estimate) | 84,038, of them 1,278 spares | s07 own checks |
-| pass-through | exactly two stages | 257 bits through 2 registers each | s07 own checks |
+| core clock, setup at SS (func) | 741 ps, slack >= 0; release 1.2: at least +24.1 ps | +28.1 ps (1.1: +26.2) | s08 |
+| hold at FF (func and shift) | slack >= 0; release 1.2: at least +10.0 ps | +10.1 ps in both modes (1.1: +10.5) | s08 |
+| shift mode, both clocks at 10 ns | slack >= 0 | setup +283.1 ps, hold +10.1 ps | s08 |
+| spare cells | every kind in every island; 1% to 2% of the placed standard-cell area; every flip-flop within 25 um of an island; own check passes | 43 islands, 1,278 cells, 174.0 um2 (1.27%); worst flip-flop 22.3 um from a complete island; own check passed | s08 own checks |
+| hold-repair buffers | at most 3,500, at most 500 on scan links | 3,287, 450 on 440 scan links (1.1: 2,708 and 341); functional ones all from skew, none short | s08 own checks; e02, b02 |
+| uncertainty 25 / 10 ps, 5% OCV, port budgets | as specified | sdc, constrained, exceptions passed | s08 |
+| ring clock, asynchronous | 10 ns | crossings passed | s08 |
+| outline | 3:2, wider than tall, 62% at start; die area 26,469 to 26,470 um2 | 199.26 x 132.84 um (26,470 um2), 61.9% at start | s08 |
+| signal layers | M2 to M7 | no signal shape on M8 or M9 | s08 |
+| static IR drop | 3% per rail | 1.41% on the worst rail (SRAM power as configured, an estimate) | s08 |
+| SLVT share | at most 35% | 3.2% of cells | s08 own checks |
+| placed cells | about 85,000 (an estimate) | 84,025, of them 1,278 spares | s08 own checks |
+| pass-through | exactly two stages | 257 bits through 2 registers each | s08 own checks |
 | lane offset cycles | at most 32.0 | 32.000, timed by the bench at each pass start and equal to the status fields (also at one beat every 2.5 cycles) | bench `workload`, `rate25`; w01 |
 | candidate latency | at most 1,000 cycles | 863, worst of 25 candidates, from the last response beat in to the result word out | bench `workload`; w01 |
 | transform cycles | at most 240 | 225, timed by the bench from first read to last write and equal to the status field | bench `workload`; w01 |
-| register file read, write-back | slack at SS and FF | read +164.1 ps setup SS, +65.7 ps hold FF; write-back +92.4 / +59.7 ps | s07 own checks |
-| coverage | 90% lines and branches | 99.7%, 99.3% | s07 |
-| mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s07 |
-| scan | 16 chains, shift through each | 16 passed | s07 own checks |
-| DRC, LVS | no marker beyond a stock block's | passed (the deck ran on a sample of windows; 48,545 markers in rules that stock blocks break) | s07 |
-| electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s07 |
-| clock slew | 60 ps at registers (SDC) | 49.4 ps at TT; own check at every corner and mode, 109.6 ps worst at a buffer input | s07 |
-| port skew, clk_core | 5% of the period (37.05 ps) | **37.3 ps at SS, missed** (`u_passthrough.stage1_data[157]`, after the mean; 1.1: 28.2); passed on layout r with the fix in `eco/` | s07; e02 |
-| clock skew, clk_core | every register within 37 ps of the mean (own check); release 1.2: latest at most 36.2 ps after it | 223.3 to 292.0 ps around 255.9 ps at SS (latest +36.1 ps, 1.1: +31.1), 132.0 to 186.6 ps around 157.3 ps at FF | s07 own checks |
-| power on the workload | release 1.2: below 106.3 mW, with the spares' own share | 105.5 mW at TT (1.1: 105.2; SRAM power as configured, an estimate); the spares leak 0.18 uW | s07 |
-| sign-off | SIGNOFF PASS from a clean checkout | **FAIL**: 28 passed, port skew failed; release 1.2 not run | s07 |
+| register file read, write-back | slack at SS and FF | read +164.0 ps setup SS, +65.7 ps hold FF; write-back +92.4 / +59.7 ps | s08 own checks |
+| coverage | 90% lines and branches | 99.7%, 99.3% | s08 |
+| mutants | 85% and 70% caught | 96.7% and 95%; the survivor (ce_sss_q stuck at 1) is argued equivalent | s08 |
+| scan | 16 chains, shift through each | 16 passed | s08 own checks |
+| DRC, LVS | no marker beyond a stock block's | passed (the deck ran on a sample of windows; 48,545 markers in rules that stock blocks break) | s08 |
+| electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s08 |
+| clock slew | 60 ps at registers (SDC) | 49.4 ps at TT; own check at every corner and mode, 109.6 ps worst at a buffer input | s08 |
+| port skew, clk_core | 5% of the period (37.05 ps) | 34.7 ps at SS (1.1: 28.2; s07: 37.3, failed) | s08 |
+| clock skew, clk_core | every register within 37 ps of the mean (own check); release 1.2: latest at most 36.2 ps after it | 223.2 to 289.8 ps around 255.9 ps at SS (latest +33.9 ps, 1.1: +31.1) | s08 own checks |
+| power on the workload | release 1.2: below 106.3 mW, with the spares' own share | 105.5 mW at TT (1.1: 105.2; SRAM power as configured, an estimate); the spares leak 0.18 uW | s08 |
+| sign-off | SIGNOFF PASS from a clean checkout | PASS, 29 checks; release 1.2 run not yet made | s08 |
 
 ## Closed and open
 
@@ -108,29 +107,24 @@ the flow from synthesis through scan, spare cells, clock trees, routing, the
 ECO stage on the routed database, fill and GDS, the hand-off views (LEF,
 Liberty at SS, TT and FF, SPEF, SDC, netlist, GDS, the scan chain order and
 the spare list), and sign-off of the block inside the frozen outline with its
-own checks, from one `make signoff` on a clean checkout (s06), release 1.0
-(v01) and release 1.1 (v02). For release 1.2 the spare cells are in the flow
-and met their targets in run s07: 43 islands with every kind, 1.27% of the
+own checks, from one `make signoff` on a clean checkout (s08 for the current
+layout), release 1.0 (v01) and release 1.1 (v02). For release 1.2 the spare
+cells are in the flow and met their targets in run s08: 43 islands with every kind, 1.27% of the
 placed standard-cell area, every flip-flop within 22.3 um of an island, the
 spare check in the own checks and the islands in the CI floorplan check; the
 functional hold buffers are split by cause (run b02). The design review's findings are each
 covered by a run. The RTL is frozen at commit 19f0207, and the outline (199.26
 x 132.84 um) is a goal of the limits.
 
-Open: release 1.2 is not signed off. In s07 one pass-through stage 1 register
-arrived 37.3 ps after the mean at SS, 0.25 ps past the port skew limit. The stage 1 registers of the pass-through sit late on purpose,
-since their inputs need the setup (+27.1 ps at `pt_in_data[213]`, 33.7 ps
-after the mean), and the clock-tree step's port leaves move registers only
-earlier, for hold, judged on estimates that read about 1 to 5 ps earlier than
-sign-off. A scripted move of that register in `eco/` onto its neighbour's leaf,
-6.7 ps earlier, passed sign-off's timing and clock checks on s07's routed
-database (run e02, layout r). A clean `make signoff` with it and the release
-run remain. The thinnest margins
+Open: the release run of 1.2 (`make release` from a clean checkout, the
+release record) has not been made. The thinnest margins
 are hold at FF (+10.1 ps, on
 `u_sss_soft.high_q[25]`; the router's margin of 11 ps rests on a measured
 difference to sign-off of 0.4 ps in the median and at most 2.2 ps, and one
 register that sign-off read 0.1 ps short of 10 ps holds by a delay cell from
-`eco/`), the latest register after the mean (+36.1 ps against 36.2 ps) and
+`eco/`), the port skew (the pass-through stage 1 registers sit late on purpose, since
+their inputs need the setup, and one of them holds the limit by a scripted
+move in `eco/`) and
 the scan links (450 hold buffers against 500). The hold-repair buffers vary
 from layout to layout by several hundred (2,230 to 3,506 over the layouts of
 run e02), most of it in the functional class: the ingest queue and the peak
