@@ -668,9 +668,9 @@ routed count to 86,092 (run r05), and the layout of release 1.0 had 86,351
 placed cells (run s05), 7,751 of them hold buffers. Release 1.1 orders the scan
 chains from the clock tree and clocks the SRAMs and port registers earlier, so
 the same RTL and placement come to 81,909 placed cells with 2,708 hold buffers
-(run s06). Release 1.2 adds 1,278 spare cells, and its layout has 84,038
-placed cells, 82,760 of them the design's own with 3,300 hold
-buffers (run s07). The 85,000 was an estimate for choosing the lane count, and no
+(run s06). Release 1.2 adds 1,278 spare cells, and its layout has 84,025
+placed cells, 82,747 of them the design's own with 3,287 hold
+buffers (runs s08 and v03). The 85,000 was an estimate for choosing the lane count, and no
 cells are added to reach it. Ten lanes still score one offset per lane per 32 cycles at both
 input rates, and the bench gives 32.000 cycles per offset for each.
 
@@ -961,7 +961,7 @@ keep-out (the macro with its 2 um halo, grown by half an island) moves to the
 nearest free point just outside it, so that the channels between the SRAMs
 keep an island, and a point that comes within 8 um of an island already placed
 is dropped. On this floorplan that gives 43 islands, and the flip-flop farthest
-from an island's centre lies 22.3 um (Manhattan) from it (run s07). A fix
+from an island's centre lies 22.3 um (Manhattan) from it (runs s08 and v03). A fix
 should not wait on long wires, so every flip-flop of the design must lie
 within 25 um of an island that holds every kind, which leaves about 3 um for
 the distance from an island's centre to the cell that is used.
@@ -975,7 +975,7 @@ An island is 8 um wide and four rows tall. Its cells are spread over the four
 rows to even widths, one site apart and clear of the tap cells, which leaves
 about half of the island's area to the design's own cells. Altogether the
 spares are 1,278 cells and 174.0 um2, 1.27% of the placed standard-cell area
-(run s07).
+(runs s08 and v03).
 
 Every input of a spare, the flip-flop's clock, data, scan input and scan
 enable included, is tied low through its island's own ``TIELOx1``. Outputs

@@ -5,17 +5,18 @@ Release 1.2
 -----------
 
 Release 1.2 of ``ubedal_cse`` is the layout of release 1.1 with 43 islands of
-spare cells for metal-only fixes. It is signed off but not yet released. The
-RTL (frozen at 19f0207, 10 lanes), the outline, the constraints, the bench and
-the port budgets are those of 1.1, and the final netlist, spares included, is
-proved equal to the RTL. One ``make signoff`` from a clean checkout of commit
-b215974 (run s08) passed every own check and gave::
+spare cells for metal-only fixes, built from commit 2813533. The RTL (frozen
+at 19f0207, 10 lanes), the outline, the constraints, the bench and the port
+budgets are those of 1.1, and the final netlist, spares included, is proved
+equal to the RTL. One ``make release`` from a clean checkout of 2813533 (run
+v03) passed every own check and gave, with the release bars::
 
-    SIGNOFF PASS ubedal_cse: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    SIGNOFF PASS ubedal_cse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
 
-The run before it (s07, commit 42c04c2) had failed the port skew by 0.25 ps at
+Its ECO database equals that of run s08 (a clean ``make signoff --record`` of
+commit b215974, which wrote ``runs/signoff.csv``). The run before s08 (s07,
+commit 42c04c2) had failed the port skew by 0.25 ps at
 ``u_passthrough.stage1_data[157]``, which ``eco/port_skew_stage1.tcl`` mended.
-The release run remains.
 
 What changed
 ~~~~~~~~~~~~
@@ -48,7 +49,7 @@ the miss and the fix for each.
 Figures against 1.1
 ~~~~~~~~~~~~~~~~~~~
 
-The figures of 1.2 are those of run s08.
+The figures of 1.2 are those of run s08, and run v03 gave the same.
 
 .. list-table::
    :header-rows: 1
@@ -108,7 +109,6 @@ way).
 What stays open
 ~~~~~~~~~~~~~~~
 
-* The release run of 1.2 has not been made.
 * The port skew holds its limit at one pass-through stage 1 register by a
   scripted move in ``eco/``: these registers sit late on purpose, since their
   inputs need the setup, and the port leaves of the clock-tree step move
@@ -129,9 +129,12 @@ Release 1.1 stays buildable from its commit, and 1.0 from its own::
     ln -s /path/to/an/empty/folder build
     make release
 
-Neither was run again for release 1.2. Commit 0ccb946 gave the ECO database
-of runs s06 and v02 (checksum 5d4628787b8f600ac1b0c0460bb34424) from two
-clean checkouts, and 62f531e that of v01 (d76329f732d0353f48720c5c67125bf9).
+Beside the release run of 1.2, a clean checkout of 0ccb946 was built through
+the ECO stage (``make eco``) and gave the ECO database of runs s06 and v02
+again (checksum 5d4628787b8f600ac1b0c0460bb34424), the third clean checkout
+to do so. Commit 62f531e gave that of v01 (d76329f732d0353f48720c5c67125bf9)
+from its release run and again beside v02. Neither whole ``make release`` was
+run again for 1.2.
 
 Release 1.1
 -----------

@@ -42,3 +42,4 @@ e02_o,2026-12-26,ECO stage,24.8,,11.0,,0,
 e02_r,2026-12-26,ECO stage,25.7,,11.0,,0,
 s07_signoff,2026-12-26,sign-off (GDS),27.1,0.0,10.1,0,0,13626
 s08_signoff,2026-12-26,sign-off (GDS),28.1,0.0,10.1,0,0,13625
+v03_release,2026-12-26,release (GDS),28.1,0.0,10.1,0,0,13625

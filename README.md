@@ -11,25 +11,28 @@ s08), 84,025 placed cells, 1,278 of them spare cells.
 ![Routed layout](doc/layout_routed.png)
 
 The placed layout without wires is [doc/layout_placed.png](doc/layout_placed.png).
+Both pictures are drawn from the release layout (run v03); the spare-cell
+islands are the green marks.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), the review record is
 [doc/design_review.rst](doc/design_review.rst), and chip-level use is in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: signed off and released as 1.1 (run v02, commit 0ccb946); the
-layout of release 1.2, with its spare cells, is signed off but not yet
-released.** One `make signoff` from a clean checkout of commit b215974 (run
-s08) built the layout with its spare cells through the ECO stage, GDS and
-views, passed every check of the project's own and gave `SIGNOFF PASS ubedal_cse`
-(29 passed) inside the frozen outline. The run before it (s07, commit
-42c04c2) had failed the port skew by 0.25 ps at one pass-through register,
-which a scripted move in `eco/` mended. The release run of 1.2 (`make
-release`) remains. `signoff/pending` is empty.
+**Status: signed off and released as 1.2 (run v03, commit 2813533).** One
+`make release` from a clean checkout of commit 2813533 built the layout with
+its spare cells through the ECO stage, GDS and views, passed every check of
+the project's own and gave `SIGNOFF PASS ubedal_cse` (30 checks, with the
+release bars, the faults and the comparison with the record) inside the
+frozen outline. Its ECO database equals that of the sign-off run s08 (commit
+b215974), which wrote `runs/signoff.csv`. Release 1.1 (commit 0ccb946) was
+rebuilt beside v03 through the ECO stage and gave its own database again, as
+1.0 (commit 62f531e) had beside v02. `signoff/pending` is empty.
 
 ## Release 1.2
 
-Release 1.2 (in progress) adds 43 islands of spare cells for metal-only fixes (1,278 cells,
+Release 1.2 is commit 2813533, judged by run v03 (`SIGNOFF PASS`, 30 checks
+with the release bars). It adds 43 islands of spare cells for metal-only fixes (1,278 cells,
 1.27% of the placed standard-cell area, every flip-flop within 22.3 um
 of an island that holds every kind), so that a late fix can be built from
 gates near the logic it changes once the chip's base layers are fixed. The
@@ -37,10 +40,11 @@ spares are checked by `scripts/check_spares.py` in the own checks and by the CI
 floorplan check, and `make views` lists them. The functional hold buffers are
 split by cause (run b02), and the flow's repairs were set again for the new
 layouts (run e02). [doc/release.rst](doc/release.rst) gives the changes, the
-figures against 1.1 so far, what is open and how 1.1 and 1.0 are rebuilt
+figures against 1.1, what stays open and how 1.1 and 1.0 are rebuilt
 (commits 0ccb946 and 62f531e, `make release`). The runs are e02 (the layouts
-tried), s07 (the first clean sign-off run, which failed the port skew) and
-s08 (the clean sign-off run of the current flow).
+tried), s07 (the first clean sign-off run, which failed the port skew by
+0.25 ps, mended by a scripted move in `eco/`), s08 (the clean sign-off run
+that wrote the record) and v03 (the release).
 
 ## Release 1.1
 
@@ -64,7 +68,8 @@ with the release bars, the faults and the record). Its notes stay in
 ## Targets and results
 
 Layout figures come from run s08 (commit b215974, RTL frozen at 19f0207) and
-the project's own checks on the same layout. Bench figures come from the bench at the current commit. Runs
+the project's own checks on the same layout; the release run v03 (commit
+2813533) rebuilt the same ECO database and gave the same figures. Bench figures come from the bench at the current commit. Runs
 are recorded in [runs/](runs/), and the figures of the last whole run in
 [runs/signoff.csv](runs/signoff.csv). The release 1.2 targets compare with
 release 1.1 (run s06).
@@ -97,7 +102,7 @@ release 1.1 (run s06).
 | port skew, clk_core | 5% of the period (37.05 ps) | 34.7 ps at SS (1.1: 28.2; s07: 37.3, failed) | s08 |
 | clock skew, clk_core | every register within 37 ps of the mean (own check); release 1.2: latest at most 36.2 ps after it | 223.2 to 289.8 ps around 255.9 ps at SS (latest +33.9 ps, 1.1: +31.1) | s08 own checks |
 | power on the workload | release 1.2: below 106.3 mW, with the spares' own share | 105.5 mW at TT (1.1: 105.2; SRAM power as configured, an estimate); the spares leak 0.18 uW | s08 |
-| sign-off | SIGNOFF PASS from a clean checkout | PASS, 29 checks; release 1.2 run not yet made | s08 |
+| sign-off | SIGNOFF PASS from a clean checkout | PASS, 29 checks (s08); PASS, 30 checks with the release bars (v03) | s08, v03 |
 
 ## Closed and open
 
@@ -108,16 +113,16 @@ ECO stage on the routed database, fill and GDS, the hand-off views (LEF,
 Liberty at SS, TT and FF, SPEF, SDC, netlist, GDS, the scan chain order and
 the spare list), and sign-off of the block inside the frozen outline with its
 own checks, from one `make signoff` on a clean checkout (s08 for the current
-layout), release 1.0 (v01) and release 1.1 (v02). For release 1.2 the spare
-cells are in the flow and met their targets in run s08: 43 islands with every kind, 1.27% of the
+layout), release 1.0 (v01), release 1.1 (v02) and release 1.2 (v03). In
+release 1.2 the spare cells are in the flow and met their targets in runs s08
+and v03: 43 islands with every kind, 1.27% of the
 placed standard-cell area, every flip-flop within 22.3 um of an island, the
 spare check in the own checks and the islands in the CI floorplan check; the
 functional hold buffers are split by cause (run b02). The design review's findings are each
 covered by a run. The RTL is frozen at commit 19f0207, and the outline (199.26
 x 132.84 um) is a goal of the limits.
 
-Open: the release run of 1.2 (`make release` from a clean checkout, the
-release record) has not been made. The thinnest margins
+Open: nothing that release 1.2 must reach. The thinnest margins
 are hold at FF (+10.1 ps, on
 `u_sss_soft.high_q[25]`; the router's margin of 11 ps rests on a measured
 difference to sign-off of 0.4 ps in the median and at most 2.2 ps, and one
