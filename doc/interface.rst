@@ -552,7 +552,11 @@ at least one cycle before it rises for the reset.
    * - 85
      - ``flushed``: the flush response since the last core reset has arrived
      - 0
-   * - 95:86
+   * - 86
+     - ``saturated``: a product part was clamped since the last capture or core
+       reset (added in release 1.3; see below)
+     - 0
+   * - 95:87
      - 0
      - 0
    * - 96+28c+4 : 96+28c
@@ -580,6 +584,47 @@ at least one cycle before it rises for the reset.
 Status fields (bits 95:0) are read-only and an update ignores them. The chain
 itself resets to all zeros with the ring reset. ``pass_span / (pass_count - 1)``
 is the mean number of cycles from one pass start to the next.
+
+.. _saturated:
+
+Saturation flag (added in release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``cap_shift`` too small for the signal level makes the ingest clamp products
+(see "Ingest arithmetic"), and the correlation then degrades with no sign of it
+at the ports. Bit 86 of the ring image, ``saturated``, shows it.
+
+- A clamp is a real or imaginary part of a product whose shifted and rounded
+  value lies outside -128 to 127, so that -128 or 127 is written in its place.
+  A value that fits, -128 and 127 themselves included, is no clamp. Each part
+  is judged alone: one clamped part of a product is enough.
+- The engine notes a clamp in an internal flag. For the product of samples
+  ``k`` and ``k+1``, the flag is set at the 8th ``clk_core`` edge (real part)
+  or the 9th (imaginary part) after the edge that accepts the beat carrying
+  sample ``k+1``. That is before the word holding the product leaves the
+  ingest, so a capture made after a burst's closing word reports every clamp
+  of that burst.
+- A capture takes the status fields at one ``clk_core`` edge, the second after
+  the first edge that samples the ring's request high. The captured bit 86 is
+  the flag as it stood before that edge, and at the same edge the flag is
+  cleared. A clamp noted at the very edge of a capture goes into the cleared
+  flag and is reported by the next capture. So every clamp is reported by
+  exactly one capture, the first whose edge comes after the clamp was noted,
+  and none is reported twice. From the ports, where the capture's edge is
+  known only to within a few ``clk_core`` cycles, a clamp in that window is
+  reported by one of two successive captures, never by both and never by
+  neither. A capture that finds no clamp since the previous one reads 0.
+- A core reset clears the flag with the status counters, and the clamps of a
+  burst that the reset cuts are lost with the burst. A capture that a core
+  reset interrupts is carried out once the core leaves reset and reads 0.
+- A ring reset clears only the chain. The flag stays as it was, and the next
+  capture reports it. The exception is a ring reset during a capture whose
+  ``clk_core`` edge has already passed: that capture had taken the flag and
+  cleared it, and the reset empties the chain before the host reads it, so
+  those clamps are lost. The other status fields of that capture are lost
+  the same way, but they are counters and are read again by the next capture.
+- An update ignores bit 86 and bits 95:87, as it ignores every status field.
+  Bits 95:87 read 0.
 
 A pass scores ``LANES`` offsets, and the engine is built with 10 lanes. A burst
 of ``S`` samples therefore adds ``ceil((S-256)/10)`` to ``pass_count``, and a
@@ -625,11 +670,14 @@ synchronizers, the ring's view of the core reset and the handshakes.
      - what it leaves
    * - ``rst_core_n``
      - every burst, pass, peak list, request, candidate and result in the
-       engine; configuration registers and status counters
+       engine; configuration registers, status counters and the saturation
+       flag
      - the ring chain, the reference memory, the pass-through
    * - ``rst_ring_n``
      - the chain and the ring's handshake state
-     - everything in ``clk_core``
+     - everything in ``clk_core``, the saturation flag included (clamps
+       taken by a capture that the reset cuts after its ``clk_core`` edge are
+       lost)
 
 While the core is in reset, ``cap_tready``, ``fft_ready``, ``cand_valid`` and
 ``res_valid`` are low and ``ring_busy`` is high. Up to the fourth

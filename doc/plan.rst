@@ -1005,6 +1005,77 @@ one flip-flop and inverts once more, so the chain file in the views and the
 test program change with it, and the scan shift check is run on the new
 chains.
 
+ECO for the saturation flag (release 1.3)
+-----------------------------------------
+
+Release 1.3 adds one status bit, ``saturated`` (ring image bit 86; see the
+interface's "Saturation flag"), as a metal-only change of release 1.2's final
+layout: no cell is added, removed, moved or resized, and the change is built
+from spare cells and new wires on M1 to M7.
+
+The RTL change is three registers and their terms, kept in ``eco/`` as a patch
+of release 1.2's RTL, model and bench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - module, clock
+     - next state
+   * - ``part_clamp``
+     - ``cse_ingest``, ``clk_core``
+     - ``(round_real | round_imag) & ~scaled_fits``: a part is written this
+       cycle and it is clamped
+   * - ``saturated``
+     - ``cse_config``, ``clk_core``
+     - ``reset_q ? 0 : part_clamp | (saturated & ~start_capture)``
+   * - ``saturated_frozen``
+     - ``cse_config``, the status fields' gated clock (``start_capture``)
+     - ``saturated``
+   * - ``chain[86]``
+     - ``cse_ring``, the chain's gated clock
+     - ``cfg_image[86] = saturated_frozen`` on a capture, as for every other
+       status bit (the RTL of the ring is unchanged)
+
+``part_clamp`` is a register of its own because the ingest and the
+configuration registers lie 150 um apart: the clamp decision comes late in
+the cycle, at the end of the shift and range check, and could not also cross
+the die. The flag therefore notes a clamp one cycle after the part is written.
+``saturated`` takes ``part_clamp`` even in a capture's cycle, so a clamp at a
+capture's edge is reported by the next capture, and ``saturated_frozen``
+holds the flag as it stood before that edge. The captured bit crosses into
+``clk_ring`` as the other status fields do: held still from the acknowledge to
+the next request, and loaded into the chain by the synchronized acknowledge.
+
+How the change maps to spares (cells and nets found by query on the database):
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - spare cells
+     - taps
+   * - ``part_clamp``
+     - a flip-flop on the nearest ``clk_core`` leaf; ``INVx1`` and ``NOR2x1``
+       for ``en & ~fits``
+     - the part register's clock-gate enable (``round_real | round_imag``) and
+       the range check that selects the part registers' clamped value
+   * - long wire to the configuration registers
+     - ``BUFx2`` from islands on the way, if its slack asks for them
+     - 
+   * - ``saturated``
+     - a flip-flop on the nearest ``clk_core`` leaf; ``OA21x2`` and ``NOR2x1``:
+       ``NOR2(reset_q, OA21(saturated_n, start_capture, part_clamp_n))``
+     - ``reset_q``, ``start_capture`` (the status clock gate's enable)
+   * - ``saturated_frozen``
+     - a flip-flop on the nearest leaf of the status fields' gated clock;
+       ``INVx1`` from ``saturated_n``
+     - 
+   * - ``chain[86]``
+     - ``NOR2x1`` and ``AO21x1``: ``AO21(load_image, NOR2(rst, saturated_frozen_n), d_old)``
+     - the chain's ``load_image``, the ring's reset and the old data term of
+       ``chain[86]``, which reads 0 on a load
+
 RTL freeze and outline
 ----------------------
 
