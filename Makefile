@@ -100,8 +100,14 @@ $(BUILD_DIR)/cts.def: $(SUMS)/cts.sum
 	$(ROUTER) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
 $(BUILD_DIR)/route.def: $(SUMS)/route.sum
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
+ifeq ($(LAYOUT),saturated)
+# In the ECO's folder the ECO stage itself writes eco.def.
+$(BUILD_DIR)/eco.def:
+	@test -s $@ || { echo "no ECO database in $(BUILD_DIR): run make saturated"; exit 1; }
+else
 $(BUILD_DIR)/eco.def: $(SUMS)/eco.sum
 	$(ROUTER) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
+endif
 $(BUILD_DIR)/final/$(DESIGN).def: $(SUMS)/final.sum
 	@mkdir -p $(@D)
 	$(ROUTER) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final.log
@@ -175,7 +181,54 @@ SPARE_CHECK = scripts/check_spares.py --netlist $(BUILD_DIR)/final/$(DESIGN).v -
   --chains $(BUILD_DIR)/scan/chains.txt
 $(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/final/$(DESIGN).def scripts/check_spares.py scripts/spare_islands.py $(CHECK_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)
-	$(SPARE_CHECK) --report $@
+	$(SPARE_CHECK) $(SPARES_USED) --report $@
+
+# Release 1.3: the saturation flag as a metal-only ECO
+# The patch of the RTL, model and bench applies to a copy under build/, and
+# synthesis of the patched RTL gives the netlist that equivalence compares.
+# The ECO stage reads release 1.2's final layout, and the finishing stage,
+# GDS and views then run in the ECO's own folder.
+SATURATED = $(BUILD_DIR)/saturated
+SATURATED_SUMS = $(SATURATED)/sums
+SATURATED_FLAGS = LAYOUT=saturated BUILD_DIR=$(SATURATED)
+ifeq ($(LAYOUT),saturated)
+SPARES_USED = --used $(BUILD_DIR)/eco/spares_used.txt
+endif
+.PHONY: saturated saturated-src saturated-synth saturated-layout
+
+saturated-src: $(SATURATED)/src/design.json
+saturated-synth: $(SATURATED)/synth/$(DESIGN).v
+saturated: $(SATURATED)/eco.def
+saturated-layout: saturated
+	$(MAKE) $(SATURATED_FLAGS) final gds views
+
+INPUTS_saturated_src = eco/saturated/saturated.patch eco/saturated/patched_tree.py design.json $(RTL_FILES) $(RTL) \
+  $(wildcard tb/*.sv tb/*.sh model/*.py)
+$(SATURATED_SUMS)/src.sum: $(INPUTS_saturated_src)
+	@mkdir -p $(@D)
+	@cat $^ | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SATURATED)/src/design.json: $(SATURATED_SUMS)/src.sum
+	eco/saturated/patched_tree.py eco/saturated/saturated.patch $(SATURATED)/src
+
+INPUTS_saturated_synth = $(SATURATED)/src/design.json $(CONSTRAINTS) tools/synth.tcl
+$(SATURATED_SUMS)/synth.sum: $(INPUTS_saturated_synth) FORCE
+	@mkdir -p $(@D)
+	@cat $(INPUTS_saturated_synth) $(SATURATED)/src/rtl/*.sv | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SATURATED)/synth/$(DESIGN).v: $(SATURATED_SUMS)/synth.sum
+	@mkdir -p $(@D)
+	RTL_FILES=$(SATURATED)/src/rtl/files.f SYNTH_DIR=$(SATURATED)/synth $(SYNTHESIZE) 2>&1 | tee $(SATURATED)/synth/synth.log
+
+INPUTS_saturated_eco = $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/scan/chains.txt $(FLOW_COMMON) $(CONSTRAINTS) \
+  scripts/scenes.tcl eco/saturated/saturated.tcl
+$(SATURATED_SUMS)/eco.sum: $(INPUTS_saturated_eco)
+	@mkdir -p $(@D)
+	@cat $^ | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+$(SATURATED)/eco.def: $(SATURATED_SUMS)/eco.sum
+	@mkdir -p $(@D)
+	$(ROUTER) eco/saturated/saturated.tcl 2>&1 | tee $(SATURATED)/eco.log
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SUMS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.log $(BUILD_DIR)/place $(BUILD_DIR)/check_floorplan.txt

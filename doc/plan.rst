@@ -1047,7 +1047,11 @@ holds the flag as it stood before that edge. The captured bit crosses into
 ``clk_ring`` as the other status fields do: held still from the acknowledge to
 the next request, and loaded into the chain by the synchronized acknowledge.
 
-How the change maps to spares (cells and nets found by query on the database):
+The ECO script (``eco/saturated/saturated.tcl``) finds every tap by query on
+release 1.2's final database, from the names that synthesis keeps for
+registers and clock gates, and checks each tap's driver before it uses it.
+For each new cell it takes the nearest free spare of its kind to the logic
+that the cell joins:
 
 .. list-table::
    :header-rows: 1
@@ -1056,25 +1060,55 @@ How the change maps to spares (cells and nets found by query on the database):
      - spare cells
      - taps
    * - ``part_clamp``
-     - a flip-flop on the nearest ``clk_core`` leaf; ``INVx1`` and ``NOR2x1``
-       for ``en & ~fits``
-     - the part register's clock-gate enable (``round_real | round_imag``) and
-       the range check that selects the part registers' clamped value
-   * - long wire to the configuration registers
-     - ``BUFx2`` from islands on the way, if its slack asks for them
-     - 
+     - a flip-flop on the nearest free ``clk_core`` leaf; ``INVx1`` and
+       ``NOR2x1`` for ``written & ~fits``
+     - the enable of the part registers' clock gate (``round_real |
+       round_imag``) and the range check, the one select that the data terms
+       of ``part[0]`` to ``part[6]`` share and that also feeds the negative
+       clamp term
+   * - the wire to the configuration registers
+     - two ``BUFx2`` a third and two thirds of the way
+     -
    * - ``saturated``
-     - a flip-flop on the nearest ``clk_core`` leaf; ``OA21x2`` and ``NOR2x1``:
-       ``NOR2(reset_q, OA21(saturated_n, start_capture, part_clamp_n))``
-     - ``reset_q``, ``start_capture`` (the status clock gate's enable)
+     - a flip-flop on the nearest free ``clk_core`` leaf; ``OA21x2`` and
+       ``NOR2x1``: ``NOR2(reset_q, OA21(saturated_n, start_capture,
+       part_clamp_n))``
+     - ``reset_q`` (an inverter on its QN), ``start_capture`` (the enable of
+       the status fields' clock gate)
    * - ``saturated_frozen``
      - a flip-flop on the nearest leaf of the status fields' gated clock;
-       ``INVx1`` from ``saturated_n``
-     - 
+       ``INVx1`` and ``BUFx2`` from ``saturated_n``
+     -
    * - ``chain[86]``
-     - ``NOR2x1`` and ``AO21x1``: ``AO21(load_image, NOR2(rst, saturated_frozen_n), d_old)``
-     - the chain's ``load_image``, the ring's reset and the old data term of
-       ``chain[86]``, which reads 0 on a load
+     - ``INVx1`` and ``AO21x1``: ``AO21(load, saturated_frozen, d_old)``
+     - the term that loads ``status_frozen[85]`` into ``chain[85]`` (a load
+       with no ring reset), and the old data term of ``chain[86]``, a NOR2 of
+       ``chain[87]`` and the reset-or-load select, which reads 0 on a load
+
+A leaf here is a net of the tree that clocks flip-flops. Nets of the same
+name that feed only clock gates lie a level higher, with arrivals about 30 ps
+earlier, and are passed over. The buffer in front of ``saturated_frozen`` is
+there for hold: the status clock reaches its registers through the clock
+gate, later than the free leaf of ``saturated``, and the inverter alone left
+10.8 ps at FF.
+
+Each new flip-flop joins the nearest link of a chain that is one flip-flop
+short of the longest, so the chains stay 1,042 or 1,043 long. A link between
+two flip-flops of the spare's own leaf is taken first. Where no such link
+lies within 30 um, a link on other leaves serves if both its flip-flops are
+clocked within 15 ps of the spare's leaf at FF, and a spare ``BUFx2`` pads
+each side that crosses leaves. Links across leaves without a pad came out at
+4.7 ps and -3.4 ps of hold at FF, because their clocks share less of the
+tree. The chain file of the ECO lists the new order, and each spliced chain
+inverts once more.
+
+Only the nets whose pins change are routed again, incrementally, on M2 to
+M7. Every other net is held as a special net meanwhile, so that the router
+routes around its wires and moves none of them (left free, it moved 53
+neighbouring nets to make way). The router takes the fill out while it
+routes, and the script puts every filler back under its own name and place,
+so that the base layers stay as released. The sign-off configuration's
+``[frozen]`` table names every net that the ECO changes.
 
 RTL freeze and outline
 ----------------------

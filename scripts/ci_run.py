@@ -9,6 +9,7 @@ import time
 LOG_DIR = "build/ci"
 MAKE = os.environ.get("MAKE", "make")
 SIGNOFF = ["signoff", "run", "signoff/ubedal_cse.toml"]
+SIGNOFF_SATURATED = ["signoff", "run", "signoff/ubedal_cse_saturated.toml"]
 
 
 def signoff_partial(log):
@@ -23,7 +24,8 @@ def signoff_partial(log):
 
 
 # Steps in three lanes. A lane runs its steps in order, and a step that needs
-# the flow waits for it. The function lane takes 6 cores and each of the
+# the flow waits for it. The release 1.3 steps apply the ECO's patch to a copy
+# of the sources and judge its model, design and bench. The function lane takes 6 cores and each of the
 # others 4, which keeps the run within 14 of the machine's 15. The bench
 # script's own build carries the probes that time passes and transforms, which
 # sign-off's bench may not have, so it runs here too, first, while the flow is
@@ -36,6 +38,14 @@ STEPS = {
         "judge": signoff_partial,
     },
     "bench": {"command": ["tb/run_bench.sh", "-j", "2", "-t"]},
+    "saturated_src": {"command": [MAKE, "saturated-src"]},
+    "saturated_model": {"command": ["python3", "build/saturated/src/model/check_model.py"], "env": {"OMP_NUM_THREADS": "4"},
+                        "needs": "saturated_src"},
+    "signoff_saturated": {
+        "command": SIGNOFF_SATURATED + ["--only", "lock,design,bench", "--out", f"{LOG_DIR}/signoff_saturated", "-j", "6"],
+        "judge": signoff_partial,
+        "needs": "saturated_src",
+    },
     "flow": {"command": [MAKE, "synth", "floorplan", "pdn", "place", "cts", "route", "eco", "final"]},
     "early": {
         "command": SIGNOFF + ["--early", "build/place_detail.def", "--out", f"{LOG_DIR}/early", "-j", "4"],
@@ -46,7 +56,8 @@ STEPS = {
     "layout": {"command": [MAKE, "ci-layout"], "needs": "flow"},
     "floorplan": {"command": [MAKE, "check"], "needs": "flow"},
 }
-LANES = [["model", "bench", "signoff_function"], ["flow", "equivalence", "layout", "floorplan"], ["early"]]
+LANES = [["model", "bench", "signoff_function", "saturated_src", "saturated_model", "signoff_saturated"],
+         ["flow", "equivalence", "layout", "floorplan"], ["early"]]
 
 results = {}
 finished = {name: threading.Event() for name in STEPS}
