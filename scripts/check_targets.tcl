@@ -3,6 +3,7 @@
 set timing_scenes 1
 source flow/setup.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
+set report_dir [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "$build_dir/reports"}]
 set floorplan [expr {[info exists ::env(CHECK_FLOORPLAN)] ? $::env(CHECK_FLOORPLAN) : "$build_dir/floorplan.def"}]
 read_def $layout
 set block [ord::get_db_block]
@@ -150,7 +151,7 @@ result passthrough_stages [expr {![llength $wrong]}] \
 # mean arrival, as sign-off holds the registers of port paths.
 source scripts/scenes.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
-set clock_report [file join $build_dir reports final_clocks.txt]
+set clock_report [file join $report_dir final_clocks.txt]
 source scripts/clock_tree_report.tcl
 set periods [dict create clk_core 741.0 clk_ring 10000.0]
 foreach scene {func_ss func_ff} {
@@ -167,7 +168,7 @@ foreach scene {func_ss func_ff} {
 }
 
 # Results
-set report_file [file join $build_dir reports targets.txt]
+set report_file [file join $report_dir targets.txt]
 set report [open $report_file w]
 set failed 0
 foreach entry $results {

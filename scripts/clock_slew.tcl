@@ -3,6 +3,7 @@
 set timing_scenes 1
 source flow/setup.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
+set report_dir [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "$build_dir/reports"}]
 read_def $layout
 set scene_corners {SS TT FF}
 source scripts/scenes.tcl
@@ -59,7 +60,7 @@ if {![llength $pins]} {
   exit 1
 }
 
-set report_file [file join $build_dir reports clock_slew.txt]
+set report_file [file join $report_dir clock_slew.txt]
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report "limit: [expr {$limit eq "" ? "none in $constraints" : "$limit ps"}], [llength $pins] clock pins"

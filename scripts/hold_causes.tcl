@@ -3,9 +3,10 @@
 set timing_scenes 1
 source flow/setup.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
-set endpoint_file [expr {[info exists ::env(HOLD_ENDPOINTS)] ? $::env(HOLD_ENDPOINTS) : "$build_dir/reports/hold_endpoints.txt"}]
+set report_dir [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "$build_dir/reports"}]
+set endpoint_file [expr {[info exists ::env(HOLD_ENDPOINTS)] ? $::env(HOLD_ENDPOINTS) : "$report_dir/hold_endpoints.txt"}]
 set spef [expr {[info exists ::env(HOLD_SPEF)] ? $::env(HOLD_SPEF) : ""}]
-set report_file [file join $build_dir reports hold_causes.txt]
+set report_file [file join $report_dir hold_causes.txt]
 file mkdir [file dirname $report_file]
 file delete $report_file
 

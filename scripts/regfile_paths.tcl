@@ -3,6 +3,7 @@
 set timing_scenes 1
 source flow/setup.tcl
 set layout [expr {[info exists ::env(CHECK_DEF)] ? $::env(CHECK_DEF) : "$build_dir/final/$design.def"}]
+set report_dir [expr {[info exists ::env(CHECK_REPORTS)] ? $::env(CHECK_REPORTS) : "$build_dir/reports"}]
 read_def $layout
 source scripts/scenes.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
@@ -21,7 +22,7 @@ if {![llength $regfile_clocks] || ![llength $butterfly_clocks]} {
   exit 1
 }
 
-set report_file [file join $build_dir reports regfile_paths.txt]
+set report_file [file join $report_dir regfile_paths.txt]
 file mkdir [file dirname $report_file]
 set report [open $report_file w]
 puts $report [format "%-10s %-8s %-6s %9s  %s" path scene check slack_ps "start -> end"]
