@@ -14,6 +14,9 @@ import spare_islands
 
 FLOP_PREFIXES = ("SDF", "DFF")
 FLOP_RULE = "every instance whose master name starts with SDF or DFF, spares excepted"
+USED_FLOP_RULE = ("every instance whose master name starts with SDF or DFF, unused spares excepted; the used spare "
+                  "flip-flops count, because they now hold design state and a later fix of their logic needs spares "
+                  "within reach as any other register does")
 LIBERTY_FILES = "asap7sc7p5t_*_RVT_TT_nldm_*.lib*"
 SHOWN = 10
 
@@ -98,6 +101,24 @@ def read_chains(path):
         if len(members) != length:
             raise InputError(f"{path}: '{header}' lists {len(members)} registers")
     return chains
+
+
+def read_used(path):
+    """Spares that an ECO used, as {instance: role}, with the problems of the list."""
+    used = {}
+    problems = []
+    with open(path) as source:
+        for number, line in enumerate(source, 1):
+            words = line.split("#", 1)[0].split()
+            if not words:
+                continue
+            name = words[0].replace("\\", "")
+            if len(words) < 2:
+                problems.append(f"{path} line {number}: {name} has no role")
+            if name in used:
+                problems.append(f"{path} line {number}: {name} is listed twice")
+            used[name] = " ".join(words[1:])
+    return used, problems
 
 
 def read_leakage(lib_dir, masters):
@@ -224,6 +245,37 @@ def check_ties(connections, island, cells, sizes):
     return problems
 
 
+def off_tie(connections, island, cell, master, sizes):
+    """Pins of a spare that have left its island's tie net: inputs elsewhere, outputs driving something."""
+    pins = []
+    for pin, direction in sizes[("pins", master)].items():
+        net = connections.pin_net(cell, pin)
+        if direction == "INPUT" and net != island.tie_net:
+            pins.append(f"{pin} on {net or 'no net'}")
+        elif direction == "OUTPUT" and net is not None and island.cells[cell][0] != "tielo":
+            if net in ("a constant", "several nets") or any(member != (cell, pin) for member in connections.members(net)):
+                pins.append(f"{pin} drives {net}")
+    return pins
+
+
+def check_used(connections, cell, master, sizes, tie_nets):
+    """Every input of a used spare on a design net and every output driving something."""
+    problems = []
+    view = connections.view
+    for pin, direction in sizes[("pins", master)].items():
+        net = connections.pin_net(cell, pin)
+        if direction == "INPUT":
+            if net in tie_nets:
+                problems.append(f"{view}: {cell}/{pin} is listed as used but still on {net}")
+            elif net is None or net in ("a constant", "several nets"):
+                problems.append(f"{view}: {cell}/{pin} is listed as used but on {net or 'no net'}")
+        elif direction == "OUTPUT":
+            if net is None or net in ("a constant", "several nets") or \
+                    not any(member != (cell, pin) for member in connections.members(net)):
+                problems.append(f"{view}: output {cell}/{pin} of a listed spare drives {net or 'no net'}")
+    return problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="final Verilog netlist")
@@ -233,6 +285,7 @@ def main():
     parser.add_argument("--lib-dir", required=True, help="folder of the NLDM Liberty files")
     parser.add_argument("--chains", required=True, help="scan chain file")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", metavar="FILE", help="spares that an ECO used, one a line: instance, then its role")
     args = parser.parse_args()
 
     lines = ["spare cells of ubedal_cse", ""]
@@ -242,6 +295,8 @@ def main():
     lines.append(f"LEF       {args.lef_dir}")
     lines.append(f"Liberty   {os.path.join(args.lib_dir, LIBERTY_FILES)}")
     lines.append(f"chains    {args.chains}")
+    if args.used:
+        lines.append(f"used      {args.used}")
     lines.append("")
 
     def finish(status):
@@ -263,6 +318,7 @@ def main():
         expected, present, findings = spare_islands.check_cells(design["components"], islands, sizes)
         spare_masters = {master for _, _, master, *_ in present.values()}
         leakage, leakage_unit = read_leakage(args.lib_dir, spare_masters)
+        used, listing = read_used(args.used) if args.used else ({}, [])
     except (OSError, ValueError, UnicodeDecodeError, EOFError, hold_buffers.NetlistError,
             spare_islands.SpareError, InputError) as error:
         lines.append(f"FAIL  cannot read the inputs: {error}")
@@ -312,28 +368,60 @@ def main():
     check([f"{name} is {master}, {expected[name][2]} expected" for name, master in in_netlist.items()
            if name in expected and master != expected[name][2]], "netlist: every spare has its master")
 
+    # Spares used by the ECO
+    # A tie-low cell holds every spare of its island, so no fix can take it.
+    if args.used:
+        listing += [f"{name} is no spare of this layout" for name in used if name not in expected]
+        listing += [f"{name} ties its island and cannot be used" for name in used
+                    if name in expected and expected[name][1] == "tielo"]
+        check(listing, "every listed instance is a usable spare of the layout, listed once with its role")
+    in_use = {name for name in used if name in expected and expected[name][1] != "tielo"}
+
     # Ties and open outputs
+    tie_nets = {island.tie_net for island in islands}
     views = [(connections, {name: master for name, master in in_netlist.items() if name in expected}),
              (def_connections(nets), {name: entry[2] for name, entry in present.items()})]
     for view, cells in views:
         problems = []
+        unlisted = []
+        unfinished = []
         for island in islands:
             own = {name: master for name, master in cells.items() if name in island.cells and master in sizes}
-            problems.extend(check_ties(view, island, own, sizes))
-        check(problems, f"{view.view}: spare inputs on their island's tie net alone, outputs open")
+            spare = {name: master for name, master in own.items() if name not in in_use}
+            problems.extend(check_ties(view, island, spare, sizes))
+            for name, master in spare.items():
+                pins = off_tie(view, island, name, master, sizes) if args.used else []
+                if pins:
+                    unlisted.append(f"{view.view}: {name} is not listed as used: {', '.join(pins[:3])}")
+            for name, master in own.items():
+                if name in in_use:
+                    unfinished.extend(check_used(view, name, master, sizes, tie_nets))
+        if args.used:
+            check(unlisted, f"{view.view}: every spare with a pin off its island's tie net is listed as used")
+            check(unfinished, f"{view.view}: every listed spare has every input off the tie nets and its output connected")
+        check(problems, f"{view.view}: {'unused ' if args.used else ''}spare inputs on their island's tie net alone, outputs open")
 
     # Flip-flops within reach of a complete island
+    # A complete island holds an unused spare of every kind. A flip-flop beyond
+    # reach of every complete island still passes when an island that the ECO
+    # made incomplete lies within reach, because the report names those islands.
+    def kinds_left(island, taken):
+        return Counter(kind for name, (_, kind, master, *_) in present.items()
+                       if name in island.cells and master == island.cells[name][1] and name not in taken)
+
     complete = []
+    emptied = []
     for island in islands:
-        kinds = {kind for name, (_, kind, master, *_) in present.items()
-                 if name in island.cells and master == island.cells[name][1]}
-        if set(rule.kinds) <= kinds:
+        if set(rule.kinds) <= set(kinds_left(island, in_use)):
             complete.append(island)
+        elif set(rule.kinds) <= set(kinds_left(island, set())):
+            emptied.append(island)
     worst = None
     far = []
+    lost = []
     flops = 0
     for name, master, x, y, orientation, _ in design["components"]:
-        if not master.startswith(FLOP_PREFIXES) or name.startswith("spare_") or master not in sizes:
+        if not master.startswith(FLOP_PREFIXES) or (name.startswith("spare_") and name not in in_use) or master not in sizes:
             continue
         flops += 1
         if x is None:
@@ -346,10 +434,15 @@ def main():
         if worst is None or distance > worst[0]:
             worst = (distance, name, nearest)
         if distance > rule.reach:
-            far.append((distance, name, nearest))
+            if any(abs(centre[0] - island.x) + abs(centre[1] - island.y) <= rule.reach for island in emptied):
+                lost.append(name)
+            else:
+                far.append((distance, name, nearest))
     far.sort(reverse=True)
-    check([f"{name} {distance:.3f} um from {nearest}" for distance, name, nearest in far],
-          f"every flip-flop within {rule.reach} um of a complete island")
+    reach_rule = f"every flip-flop within {rule.reach} um of a complete island"
+    if args.used:
+        reach_rule += ", or of an island that the ECO made incomplete and this report names"
+    check([f"{name} {distance:.3f} um from {nearest}" for distance, name, nearest in far], reach_rule)
     check([] if flops else ["none"], "the layout holds flip-flops")
 
     # Leakage of every master in use
@@ -358,16 +451,26 @@ def main():
 
     # Scan chains
     listed = [f"{name} in {header}" for header, (_, members) in chains.items()
-              for name in members if name.startswith("spare_")]
-    check(listed, "no spare in the scan chains")
+              for name in members if name.startswith("spare_") and name not in in_use]
+    check(listed, f"no {'unused ' if args.used else ''}spare in the scan chains")
+    if args.used:
+        chained = {name for _, members in chains.values() for name in members}
+        check([f"{name} is in no chain" for name in sorted(in_use)
+               if expected[name][2].startswith(FLOP_PREFIXES) and name not in chained],
+              "every used spare flip-flop is in a scan chain")
 
     # Figures
     lines.append(f"{len(islands)} islands on a {rule.pitch_x} x {rule.pitch_y} um grid, "
                  f"{rule.half_x * 2} x {rule.half_y * 2:.2f} um each, and a cell may stand "
                  f"{spare_islands.PLACEMENT_TOLERANCE[0]} um (x) and {spare_islands.PLACEMENT_TOLERANCE[1]} um (y) "
                  f"outside its island")
-    lines.append(f"complete island: holds at least one spare of every kind ({', '.join(rule.kinds)}) with its master")
-    lines.append(f"flip-flops: {FLOP_RULE}")
+    if args.used:
+        lines.append(f"complete island: holds at least one unused spare of every kind ({', '.join(rule.kinds)}) with its master")
+        lines.append(f"flip-flops: {USED_FLOP_RULE}")
+        lines.append(f"reach: {reach_rule}; a flip-flop beyond both fails")
+    else:
+        lines.append(f"complete island: holds at least one spare of every kind ({', '.join(rule.kinds)}) with its master")
+        lines.append(f"flip-flops: {FLOP_RULE}")
     lines.append("")
     lines.append(f"{'island':<10}{'x um':>10}{'y um':>10}{'cluster':>9}{'cells':>7}{'area um2':>10}{'complete':>10}")
     island_cells = Counter()
@@ -380,6 +483,37 @@ def main():
                      f"{island_cells[island.name]:>7}{island_area[island.name]:>10.3f}"
                      f"{'yes' if island in complete else 'no':>10}")
     lines.append("")
+
+    # Spares that the ECO used, by island
+    taken = [name for name in used if name in in_use and name in present]
+    if args.used and not taken:
+        lines.append("spares used by the ECO: none")
+        lines.append("")
+    elif args.used:
+        lines.append(f"spares used by the ECO: {len(taken)} in {len({present[name][0].name for name in taken})} islands")
+        lines.append(f"{'instance':<20}{'kind':<7}role")
+        lines.extend(f"{name:<20}{present[name][1]:<7}{used[name]}" for name in taken)
+        lines.append("")
+        lines.append(f"{'island':<10}{'used':>5}  {'complete':<9}kinds now fewer")
+        for island in islands:
+            before = kinds_left(island, set())
+            after = kinds_left(island, in_use)
+            if before == after:
+                continue
+            fewer = ", ".join(f"{kind} {before[kind]} to {after[kind]}" for kind in sorted(before) if after[kind] < before[kind])
+            lines.append(f"{island.name:<10}{sum(before.values()) - sum(after.values()):>5}  "
+                         f"{'yes' if island in complete else 'no':<9}{fewer}")
+        lines.append("")
+        if emptied:
+            lines.append("islands made incomplete by the ECO: " + ", ".join(
+                f"{island.name} (no {' or '.join(sorted(set(rule.kinds) - set(kinds_left(island, in_use))))} left)"
+                for island in emptied))
+            shown = ", ".join(lost[:SHOWN]) + (", ..." if len(lost) > SHOWN else "")
+            lines.append(f"flip-flops beyond {rule.reach} um of every complete island and within it of one of these: "
+                         f"{len(lost)}" + (f" ({shown})" if lost else ""))
+        else:
+            lines.append("islands made incomplete by the ECO: none")
+        lines.append("")
 
     lines.append(f"{'kind':<8}{'cells':>7}  master")
     kinds = Counter((kind, master) for _, kind, master, *_ in present.values())
