@@ -54,8 +54,10 @@ netlist, each once, and end with its count line.
 CELL_OUTPUTS = {"Y", "Q", "QN", "CON", "SN", "GCLK", "H", "L"}
 STANDARD_CELL = re.compile(r"(\w+?)_ASAP7_75t_(?:R|L|SL)")
 HOLD_NAME = re.compile(r"hold\d+")
-# Spare flip-flops are in no chain until a fix uses them
+# Spare flip-flops are in no chain until a fix uses them: their scan input
+# stays on the tie-low net until then
 SPARE = "spare_"
+TIE_LOW = "TIELO"
 
 # Comments are matched so that they cannot end early and leave their tail as tokens
 BLANK = r"(?:\s|//[^\n]*(?![^\n])|/\*(?:[^*]|\*(?!/))*\*/)*"
@@ -567,12 +569,15 @@ def count(netlist, causes=None):
     scan_links = 0
     scan_links_held = 0
     for index, kind in enumerate(netlist.kinds):
-        if kind == "scan_flop" and not netlist.names[index].startswith(SPARE):
+        if kind == "scan_flop":
             net = netlist.net(index, "SI")
             if net is None:
                 continue
-            scan_links += 1
             driver = netlist.driver(net)
+            tied = driver is None or (driver[0] >= 0 and netlist.masters[driver[0]].startswith(TIE_LOW))
+            if netlist.names[index].startswith(SPARE) and tied:
+                continue
+            scan_links += 1
             if driver is not None and driver[0] in hold_set:
                 scan_links_held += 1
 
