@@ -22,7 +22,7 @@ RTL := $(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings/design.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route eco final gds picture check early signoff release own-checks ci ci-equivalence ci-layout clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final gds picture check early signoff release own-checks own-checks-saturated ci ci-equivalence ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells_by_unit.txt
@@ -167,12 +167,23 @@ $(BUILD_DIR)/check_floorplan.txt: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place_
 	scripts/check_floorplan.py --floorplan $(BUILD_DIR)/floorplan.def --placed $(BUILD_DIR)/place_detail.def \
 	  $(addprefix --settings ,$(CHECK_SETTINGS)) --lef-dir $(PLATFORM_DIR)/lef | tee $@
 
+# Layout under the own checks
+# The flow's final layout, with reports in build/reports. own-checks-saturated
+# sets these for the ECO layout.
+CHECK_NETLIST = $(BUILD_DIR)/final/$(DESIGN).v
+CHECK_DEF = $(BUILD_DIR)/final/$(DESIGN).def
+CHECK_CHAINS = $(BUILD_DIR)/scan/chains.txt
+CHECK_RTL_FILES = $(RTL_FILES)
+CHECK_DIR = $(BUILD_DIR)
+CHECK_REPORTS = $(CHECK_DIR)/reports
+SPARES_USED =
+
 # Spare cells in the views
 # The list of islands and spares, written by the same check that own-checks
 # runs, so that the views never carry a list of a layout that fails it.
-SPARE_CHECK = scripts/check_spares.py --netlist $(BUILD_DIR)/final/$(DESIGN).v --def $(BUILD_DIR)/final/$(DESIGN).def \
+SPARE_CHECK = scripts/check_spares.py --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) \
   $(addprefix --settings ,$(CHECK_SETTINGS)) --lef-dir $(PLATFORM_DIR)/lef --lib-dir $(PLATFORM_DIR)/lib/NLDM \
-  --chains $(BUILD_DIR)/scan/chains.txt
+  --chains $(CHECK_CHAINS) $(addprefix --used ,$(SPARES_USED))
 $(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/final/$(DESIGN).def scripts/check_spares.py scripts/spare_islands.py $(CHECK_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)
 	$(SPARE_CHECK) --report $@
@@ -204,18 +215,34 @@ release: signoff
 HOLD_BUFFER_LIMITS = --max-all 3500 --max-scan 500
 
 own-checks: $(BUILD_DIR)/final/$(DESIGN).def
+
+# Own checks of the saturation flag ECO
+# The same checks and limits on the ECO layout, with the patched RTL and the
+# spares that the ECO used. The settings are private, so that the rules that
+# build the ECO layout keep their own.
+SATURATED_DIR = $(BUILD_DIR)/saturated
+own-checks-saturated: private CHECK_NETLIST = $(SATURATED_DIR)/final/$(DESIGN).v
+own-checks-saturated: private CHECK_DEF = $(SATURATED_DIR)/final/$(DESIGN).def
+own-checks-saturated: private CHECK_CHAINS = $(SATURATED_DIR)/scan/chains.txt
+own-checks-saturated: private CHECK_RTL_FILES = $(SATURATED_DIR)/src/rtl/files.f
+own-checks-saturated: private CHECK_DIR = $(SATURATED_DIR)
+own-checks-saturated: private SPARES_USED = $(SATURATED_DIR)/eco/spares_used.txt
+own-checks-saturated: $(SATURATED_DIR)/final/$(DESIGN).def
+
+own-checks own-checks-saturated:
 	@status=0; \
-	scripts/scan_shift.py $(BUILD_DIR)/final/$(DESIGN).v $(BUILD_DIR)/scan/chains.txt --work $(BUILD_DIR)/scan_sim --threads $(THREADS) || status=1; \
-	bash tools/xcheck.sh || status=1; \
+	export CHECK_DEF=$(CHECK_DEF) CHECK_REPORTS=$(CHECK_REPORTS); \
+	scripts/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work $(CHECK_DIR)/scan_sim --threads $(THREADS) || status=1; \
+	RTL_FILES=$(CHECK_RTL_FILES) XCHECK_DIR=$(CHECK_DIR)/xcheck bash tools/xcheck.sh || status=1; \
 	$(ROUTER) scripts/check_targets.tcl || status=1; \
 	$(ROUTER) scripts/regfile_paths.tcl || status=1; \
 	$(ROUTER) scripts/clock_slew.tcl || status=1; \
-	mkdir -p $(BUILD_DIR)/reports; \
-	{ scripts/hold_buffers.py $(BUILD_DIR)/final/$(DESIGN).v --endpoints $(BUILD_DIR)/reports/hold_endpoints.txt > /dev/null && \
+	mkdir -p $(CHECK_REPORTS); \
+	{ scripts/hold_buffers.py $(CHECK_NETLIST) --endpoints $(CHECK_REPORTS)/hold_endpoints.txt > /dev/null && \
 	  $(ROUTER) scripts/hold_causes.tcl; } || status=1; \
-	scripts/hold_buffers.py $(BUILD_DIR)/final/$(DESIGN).v --causes $(BUILD_DIR)/reports/hold_causes.txt \
-	  --output $(BUILD_DIR)/reports/hold_buffers.txt $(HOLD_BUFFER_LIMITS) || status=1; \
-	$(SPARE_CHECK) --report $(BUILD_DIR)/reports/spares.txt || status=1; \
+	scripts/hold_buffers.py $(CHECK_NETLIST) --causes $(CHECK_REPORTS)/hold_causes.txt \
+	  --output $(CHECK_REPORTS)/hold_buffers.txt $(HOLD_BUFFER_LIMITS) || status=1; \
+	$(SPARE_CHECK) --report $(CHECK_REPORTS)/spares.txt || status=1; \
 	exit $$status
 
 # Continuous integration
