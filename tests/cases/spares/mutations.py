@@ -73,6 +73,108 @@ def add_copy(layout, cell, name):
     return recount(replace_once(layout, line, line + line.replace(cell, name)), "COMPONENTS", 1)
 
 
+def def_name(name):
+    return re.sub(r"([\[\]])", r"\\\1", name)
+
+
+def verilog_name(name):
+    return name if re.fullmatch(r"[A-Za-z_][\w$]*", name) else f"\\{name} "
+
+
+def pin_nets(layout, pins):
+    """DEF net of each (instance, pin), with names as the DEF writes them."""
+    wanted = {f"( {cell} {pin} )": (cell, pin) for cell, pin in pins}
+    found = {}
+    net = None
+    for line in layout[re.search(r"^NETS \d+ ;", layout, re.M).end():].splitlines():
+        if line.startswith("END NETS"):
+            break
+        words = line.split(maxsplit=2)
+        if words[:1] == ["-"]:
+            net = words[1]
+        if "(" in line:
+            for text, key in wanted.items():
+                if text in line:
+                    found[key] = net
+    missing = [f"{cell}/{pin}" for cell, pin in pins if (cell, pin) not in found]
+    if missing:
+        raise ValueError(f"no net for {', '.join(missing)}")
+    return found
+
+
+def connect(layout, netlist, cell, pin, tie, net):
+    """Move one spare pin from its tie net onto a DEF net, in the DEF and the netlist."""
+    layout = replace_once(layout, f"( {cell} {pin} )", "")
+    layout = replace_once(layout, f"\n    - {net} (", f"\n    - {net} ( {cell} {pin} ) (")
+    wire = verilog_name(net.replace("\\", ""))
+    netlist = edit_instance(netlist, cell, lambda text: replace_once(text, f".{pin}({tie})", f".{pin}({wire})"))
+    return layout, netlist
+
+
+def use_spares(layout, netlist, chains, components, island):
+    """A made-up ECO in one island: a spare flip-flop spliced into the scan link
+    nearest the island, with its data from the spare AO22 and an INV on design
+    nets. The AO22 is the island's only one, so the island becomes incomplete."""
+    flop, gate, inverter = f"{island.name}_dff_0", f"{island.name}_ao22_0", f"{island.name}_inv_0"
+    tie = island.tie_net
+    place = {name: (x, y) for name, master, x, y, *_ in components if x is not None}
+
+    # Nearest link from one flip-flop's QN straight to the next one's SI
+    links = []
+    header = None
+    previous = None
+    for line in chains.splitlines():
+        if line.startswith("chain "):
+            header = line if line.split()[2] == "clk_core" else None
+            previous = None
+        elif header:
+            if previous:
+                x, y = place[previous]
+                links.append((abs(x - island.x) + abs(y - island.y), previous, line.strip(), header))
+            previous = line.strip()
+    candidates = sorted(links)[:20]
+    nets = pin_nets(layout, [(def_name(first), pin) for _, first, _, _ in candidates for pin in ("QN", "CLK", "SE", "D")]
+                    + [(def_name(second), "SI") for _, _, second, _ in candidates])
+    direct = [(first, second, header) for _, first, second, header in candidates
+              if nets[(def_name(first), "QN")] == nets[(def_name(second), "SI")]]
+    if not direct:
+        raise ValueError(f"no direct scan link near {island.name}")
+    first, second, header = direct[0]
+    link = nets[(def_name(first), "QN")]
+
+    # Spare pins onto design nets
+    for cell, pin, net in [(flop, "CLK", nets[(def_name(first), "CLK")]), (flop, "SE", nets[(def_name(first), "SE")]),
+                           (flop, "SI", link), (inverter, "A", nets[(def_name(first), "D")]),
+                           (gate, "A2", nets[(def_name(first), "D")]), (gate, "B1", link), (gate, "B2", link)]:
+        layout, netlist = connect(layout, netlist, cell, pin, tie, net)
+
+    # New nets from the spare outputs
+    added = [("eco_link", (flop, "QN"), (def_name(second), "SI")), ("eco_inverted", (inverter, "Y"), (gate, "A1")),
+             ("eco_data", (gate, "Y"), (flop, "D"))]
+    for _, _, load in added:
+        layout = replace_once(layout, f"( {load[0]} {load[1]} )", "")
+    heading = re.search(r"^NETS \d+ ;\n", layout, re.M)
+    text = "".join(f"    - {name} ( {driver[0]} {driver[1]} ) ( {load[0]} {load[1]} ) + USE SIGNAL ;\n"
+                   for name, driver, load in added)
+    layout = recount(layout[:heading.end()] + text + layout[heading.end():], "NETS", len(added))
+    netlist = edit_instance(netlist, verilog_name(second), lambda text: re.sub(r"\.SI\([^)]*\)", ".SI(eco_link)", text))
+    netlist = edit_instance(netlist, flop, lambda text: replace_once(text, f".D({tie})", ".D(eco_data)"))
+    netlist = edit_instance(netlist, gate, lambda text: replace_once(text, f".A1({tie})", ".A1(eco_inverted)"))
+    for cell, pin, net in [(flop, "QN", "eco_link"), (gate, "Y", "eco_data"), (inverter, "Y", "eco_inverted")]:
+        netlist = edit_instance(netlist, cell, lambda text: text.replace(" (", f" (.{pin}({net}),\n    ", 1))
+    wires = re.search(r"^ wire ", netlist, re.M)
+    netlist = netlist[:wires.start()] + "".join(f" wire {name};\n" for name, *_ in added) + netlist[wires.start():]
+
+    # Chain through the spare, one register and one inversion more
+    number, clock, length, inversions = re.fullmatch(r"chain (\d+) (\S+) (\d+) inversions (\d+)", header).groups()
+    grown = f"chain {number} {clock} {int(length) + 1} inversions {int(inversions) + 1}"
+    chains = replace_once(chains, f"{header}\n", f"{grown}\n")
+    chains = replace_once(chains, f"\n{first}\n{second}\n", f"\n{first}\n{flop}\n{second}\n")
+
+    used = f"{flop} register between {first} and {second}\n{gate} its data term\n{inverter} input inversion\n"
+    return layout, netlist, chains, used
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("build", help="build folder with final/, scan/chains.txt, floorplan.def and place_detail.def")
@@ -94,7 +196,8 @@ def main():
     layout, netlist, chains, placed = original["layout"], original["netlist"], original["chains"], original["placed"]
     rule = spare_islands.Rule(spare_islands.read_settings(settings))
     sizes = check_floorplan.read_lef_sizes(os.path.join(platform, "lef"))
-    islands = spare_islands.layout_islands(check_floorplan.read_def(paths["layout"]), sizes, rule)
+    design = check_floorplan.read_def(paths["layout"])
+    islands = spare_islands.layout_islands(design, sizes, rule)
     boxes = {found.name: found.box for found in islands}
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", layout).group(1))
 
@@ -180,6 +283,35 @@ def main():
          chains=chains[:header.start()] + f"chain {header.group(1)} {header.group(2)} {length} inversions {length}\n"
          + f"{island[9]}_dff_0\n" + chains[header.end():])
 
+    # Spares in use
+    # A made-up ECO in an island away from the cases above and from the removed
+    # islands, then each rule of a used spare broken once.
+    taken = set(island[:10]) | set(removed)
+    eco_island, cut_island = [found for found in islands if found.name in spares and found.name not in taken
+                              and abs(found.x - flop_x) + abs(found.y - flop_y) > 3 * rule.reach][-2:]
+    eco_layout, eco_netlist, eco_chains, used = use_spares(layout, netlist, chains, design["components"], eco_island)
+    in_use = dict(layout=eco_layout, netlist=eco_netlist, chains=eco_chains)
+    case(f"spares of {eco_island.name} in use and listed", None, used=used, **in_use)
+    lines = used.splitlines(keepends=True)
+    case("used spare not listed", "is not listed as used", used="".join(lines[:-1]), **in_use)
+    case("listed spare still tied", "is listed as used but still on",
+         used=used + f"{eco_island.name}_nand2_0 spare gate never connected\n", **in_use)
+    cell = f"{cut_island.name}_nor2_0"
+    case("unused spare with one input cut", f"{cell}/A on no net, not on {cut_island.tie_net}", used=used,
+         layout=replace_once(eco_layout, f"( {cell} A )", ""), netlist=edit_instance(
+             eco_netlist, cell, lambda text: replace_once(text, f".A({cut_island.tie_net}),", "")), chains=eco_chains)
+    case("used spare flip-flop left out of the scan chains", "every used spare flip-flop is in a scan chain",
+         used=used, layout=eco_layout, netlist=eco_netlist)
+    case("listed instance that is no spare", "is no spare of this layout",
+         used=used + f"{flop_name} a design register\n", **in_use)
+    cut = remove_instances(eco_netlist, names)
+    for found in removed:
+        cut = cut.replace(f" wire {found}_tie_low;\n", "")
+    case(f"islands {', '.join(removed)} removed near {flop_name}, spares in use",
+         "or of an island that the ECO made incomplete", used=used,
+         layout=remove_nets(remove_components(eco_layout, names), [f"{found}_tie_low" for found in removed]),
+         netlist=cut, chains=eco_chains)
+
     # Unreadable inputs
     case("netlist cut in half", "cannot read the inputs", netlist=netlist[:len(netlist) // 2])
     case("DEF cut in half", "cannot read the inputs", layout=layout[:len(layout) // 2])
@@ -191,7 +323,7 @@ def main():
         os.makedirs(folder, exist_ok=True)
         files = dict(paths)
         for key, text in changed.items():
-            files[key] = os.path.join(folder, os.path.basename(paths[key]))
+            files[key] = os.path.join(folder, os.path.basename(paths.get(key, "spares_used.txt")))
             with open(files[key], "w") as target:
                 target.write(text)
         if check == "spares":
@@ -199,6 +331,8 @@ def main():
                        "--netlist", files["netlist"], "--def", files["layout"], "--chains", files["chains"],
                        "--lef-dir", os.path.join(platform, "lef"), "--lib-dir", os.path.join(platform, "lib", "NLDM"),
                        "--report", os.path.join(folder, "spares.txt")]
+            if "used" in files:
+                command += ["--used", files["used"]]
         else:
             command = [sys.executable, os.path.join(ROOT, "scripts", "check_floorplan.py"),
                        "--floorplan", files["floorplan"], "--placed", files["placed"],
