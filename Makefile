@@ -192,7 +192,7 @@ SPARE_CHECK = scripts/check_spares.py --netlist $(CHECK_NETLIST) --def $(CHECK_D
   --chains $(CHECK_CHAINS) $(addprefix --used ,$(SPARES_USED))
 $(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/final/$(DESIGN).def scripts/check_spares.py scripts/spare_islands.py $(CHECK_SETTINGS)
 	@mkdir -p $(VIEWS_DIR)
-	$(SPARE_CHECK) $(SPARES_USED) --report $@
+	$(SPARE_CHECK) --report $@
 
 # Release 1.3: the saturation flag as a metal-only ECO
 # The patch of the RTL, model and bench applies to a copy under build/, and
@@ -203,7 +203,7 @@ SATURATED = $(BUILD_DIR)/saturated
 SATURATED_SUMS = $(SATURATED)/sums
 SATURATED_FLAGS = LAYOUT=saturated BUILD_DIR=$(SATURATED)
 ifeq ($(LAYOUT),saturated)
-SPARES_USED = --used $(BUILD_DIR)/eco/spares_used.txt
+SPARES_USED = $(BUILD_DIR)/eco/spares_used.txt
 endif
 .PHONY: saturated saturated-src saturated-synth saturated-layout
 
@@ -245,15 +245,19 @@ clean:
 	rm -rf $(SYNTH_DIR) $(SUMS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.log $(BUILD_DIR)/place $(BUILD_DIR)/check_floorplan.txt
 
 # Sign-off
-# The project's own checks of what sign-off does not measure, then the whole
-# sign-off run. Every check runs even when an earlier one fails, and the target
-# fails if any did.
+# The project's own checks of what sign-off does not measure, on release 1.2's
+# layout and on the ECO's, then the whole sign-off run of each configuration,
+# one after the other. Every check runs even when an earlier one fails, and the
+# target fails if any did.
+SIGNOFF_SATURATED := signoff run signoff/$(DESIGN)_saturated.toml
 SIGNOFF_OUT = $(BUILD_DIR)/signoff_run
 SIGNOFF_FLAGS = --record
-signoff: gds views
+signoff: gds views saturated-layout
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-saturated || status=1; \
 	$(SIGNOFF) -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_SATURATED) -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT)_saturated $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Release
@@ -273,14 +277,13 @@ own-checks: $(BUILD_DIR)/final/$(DESIGN).def
 # The same checks and limits on the ECO layout, with the patched RTL and the
 # spares that the ECO used. The settings are private, so that the rules that
 # build the ECO layout keep their own.
-SATURATED_DIR = $(BUILD_DIR)/saturated
-own-checks-saturated: private CHECK_NETLIST = $(SATURATED_DIR)/final/$(DESIGN).v
-own-checks-saturated: private CHECK_DEF = $(SATURATED_DIR)/final/$(DESIGN).def
-own-checks-saturated: private CHECK_CHAINS = $(SATURATED_DIR)/scan/chains.txt
-own-checks-saturated: private CHECK_RTL_FILES = $(SATURATED_DIR)/src/rtl/files.f
-own-checks-saturated: private CHECK_DIR = $(SATURATED_DIR)
-own-checks-saturated: private SPARES_USED = $(SATURATED_DIR)/eco/spares_used.txt
-own-checks-saturated: $(SATURATED_DIR)/final/$(DESIGN).def
+own-checks-saturated: private CHECK_NETLIST = $(SATURATED)/final/$(DESIGN).v
+own-checks-saturated: private CHECK_DEF = $(SATURATED)/final/$(DESIGN).def
+own-checks-saturated: private CHECK_CHAINS = $(SATURATED)/scan/chains.txt
+own-checks-saturated: private CHECK_RTL_FILES = $(SATURATED)/src/rtl/files.f
+own-checks-saturated: private CHECK_DIR = $(SATURATED)
+own-checks-saturated: private SPARES_USED = $(SATURATED)/eco/spares_used.txt
+own-checks-saturated: $(SATURATED)/final/$(DESIGN).def
 
 own-checks own-checks-saturated:
 	@status=0; \

@@ -369,6 +369,30 @@ from the final netlist and DEF and which fails on a layout whose spares are
 missing, moved or connected. An unused spare flip-flop is in no scan chain and
 has no clock, so the chip's clock and scan checks see neither.
 
+Release 1.3
+-----------
+
+Release 1.3 is release 1.2's layout with one metal-only change: ring image
+bit 86, ``saturated``, which reports that the ingest clamped a product part
+since the last capture (see the interface's "Saturation flag"). No cell was
+added, removed, moved or resized, and M8 and M9 are as released. For the chip
+the change shows in three places.
+
+* The ring image. Bit 86 reads the flag after a capture, bits 95:87 still
+  read 0, and an update ignores them as before. The ports, their budgets and
+  the timing models are those of 1.2, because the new logic has no path to a
+  port.
+* The scan chains. Chains 4, 7 and 10 each take one more flip-flop and
+  invert once more, so every chain has 1,042 or 1,043 flip-flops and 16,045 in
+  all. ``make saturated-layout`` writes the ECO's views into
+  ``build/saturated/views/``, and the chip's test program must take the chain
+  order from ``build/saturated/views/ubedal_cse_scan_chains.txt``, not from
+  release 1.2's.
+* The spares. 17 spares are now in use, listed with their roles in
+  ``build/saturated/eco/spares_used.txt``, and the spare list of the views
+  marks them. Islands 05 and 06 have no ``BUFx2`` left, so a later fix near
+  them takes its buffers from the next island.
+
 Neighbours
 ----------
 
