@@ -43,3 +43,5 @@ e02_r,2026-12-26,ECO stage,25.7,,11.0,,0,
 s07_signoff,2026-12-26,sign-off (GDS),27.1,0.0,10.1,0,0,13626
 s08_signoff,2026-12-26,sign-off (GDS),28.1,0.0,10.1,0,0,13625
 v03_release,2026-12-26,release (GDS),28.1,0.0,10.1,0,0,13625
+e03_saturated_eco,2026-12-26,ECO on release 1.2 (router),27.7,0.0,11.0,0,0,13625
+s09_saturated_signoff,2026-12-26,sign-off of the ECO (GDS),25.0,0.0,10.1,0,0,13625
