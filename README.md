@@ -29,6 +29,42 @@ b215974), which wrote `runs/signoff.csv`. Release 1.1 (commit 0ccb946) was
 rebuilt beside v03 through the ECO stage and gave its own database again, as
 1.0 (commit 62f531e) had beside v02. `signoff/pending` is empty.
 
+**Release 1.3 (ring image bit 86, `saturated`, as a metal-only ECO) is in
+progress.** The ECO is built and its configuration
+`signoff/ubedal_cse_saturated.toml` passed every check but `record` in run
+s09, on the RTL patch alone; the bench cases of the flag, a clean
+`make signoff --record` and the clean `make release` of 1.3 remain (see
+"Release 1.3" below).
+
+## Release 1.3 (in progress)
+
+Release 1.3 adds the status bit `saturated` (the interface's "Saturation
+flag") to release 1.2's final layout without changing its base layers: 17
+spare cells and 38 nets, no cell added, removed, moved or resized, M8 and M9
+as released. Release 1.2's RTL and scripts stay as they are and still build
+its database (checksum 18def6d5...); the change to the RTL, the model and the
+bench is a patch in `eco/saturated/`, which `make saturated-src` applies to a
+copy under `build/saturated/src`. `make saturated` runs the ECO script
+`eco/saturated/saturated.tcl` on release 1.2's final layout, and
+`make saturated-layout` finishes it, writes its GDS and views into
+`build/saturated/`. `make signoff` and `make release` build both layouts, run
+the own checks on each (`make own-checks-saturated` for the ECO's) and judge
+both configurations one after the other. The plan's "ECO for the saturation
+flag" gives the mapping to spares, the integration notes what changes for the
+chip, and runs e03 (the ECO attempts) and s09 (the first whole sign-off of the
+ECO) the figures.
+
+| target of release 1.3 | release 1.2 | s09 (ECO, RTL patch only) |
+|---|---|---|
+| cells added, removed, moved, resized: 0 each; nets rerouted at most 100; frozen passes | | 0, 0, 0, 0; 38 nets; frozen 23 of 23 |
+| equivalence with the patched RTL | | proved (16,045 registers) |
+| setup at SS, func: at least +24.1 ps | +28.1 ps | +25.0 ps |
+| hold at FF, func and shift: at least +10.0 ps | +10.1 ps | +10.1 ps |
+| scan: 16 chains shift, the used spare flip-flops in them | 16 | 16 passed, chains 4, 7 and 10 at 1,043 |
+| spares: the used ones exactly those listed, the rest tied | 1,278 unused | 17 used, spare check 22 of 22 |
+| power on the workload, TT: below 106.3 mW | 105.5 mW | 105.5 mW (estimate) |
+| sign-off: PASS for both configurations, release bars | PASS (v03) | 29 passed, record failed for want of a row |
+
 ## Release 1.2
 
 Release 1.2 is commit 2813533, judged by run v03 (`SIGNOFF PASS`, 30 checks
