@@ -135,3 +135,92 @@ that covers it. Bench runs are named by their ``+test`` argument.
        beats until the flush response. Stale flush responses carry the flush
        tag and can never match a candidate.
      - ``fft_reset``: two resets with a stale response in flight
+
+Release 1.3: the saturation flag
+--------------------------------
+
+The interface text of the flag and the plan's mapping to spare cells were
+reviewed before the patch was written, by a reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - A ring reset after a capture's ``clk_core`` edge and before
+       ``ring_busy`` falls: the capture has taken and cleared the flag, and
+       the reset empties the chain, so those clamps reach no capture.
+     - minor
+     - None in the RTL, since the core cannot tell a load that the ring
+       lost. The interface states that these clamps are lost, as that
+       capture's counters are, and the next capture reads 0 unless a new
+       clamp came.
+     - ``resets``: ring reset past the capture's edge, the chain read as
+       zeros, the next capture 0 and a new clamp then 1; each reset in each
+       ring cycle of a capture
+   * - E2
+     - The nearest net of a ``clk_core`` leaf can be a gated one, or one that
+       feeds only clock gates: ``part_clamp`` on ``part_clk`` would hold its
+       last value between bursts and report one clamp to every capture.
+     - serious
+     - The ECO hangs the free flip-flops on a net that clocks flip-flops and
+       is not driven by a clock gate, and only ``saturated_frozen`` on the
+       status fields' gated clock.
+     - equivalence with the patched RTL, clocks of all 16,045 registers
+       (s09); run e03, attempts a and c
+   * - E3
+     - A clamp noted at a capture's own edge would be reported by both
+       captures or by neither, and from the ports that edge is known only
+       within a few ``clk_core`` cycles.
+     - serious
+     - The flag takes the clamp in the capture's cycle too, and the captured
+       bit holds the flag as it stood before that edge, so exactly one
+       capture reports each clamp. The interface gives the edges.
+     - ``cfg2``: 45 single clamps timed across the capture window at ring
+       periods of 1.1, 3 and 10 ns; exactly one of two captures reports each
+   * - E4
+     - The captured flag crosses into ``clk_ring`` with no crossing entry, and
+       the spare flip-flops keep their spares' names.
+     - minor
+     - The ECO's configuration lists the captured flag by its output net
+       ``u_config.saturated_frozen_n``, and equivalence pairs the registers
+       without names.
+     - crossings, ``qualified/u_config.saturated_frozen_n``, and equivalence
+       (s09)
+   * - E5
+     - The splice of the new flip-flops into the chains was not planned: a
+       link across leaves or across flavours can leave little hold.
+     - minor
+     - The plan gives the rule: short chains only, links on the spare's own
+       leaf first, otherwise a spare buffer on each side that crosses leaves.
+     - scan shift of all 16 chains and hold of the new links at FF, +16.8 to
+       +61.1 ps (runs e03 and s09)
+   * - E6
+     - A capture that a core reset interrupts is carried out after the reset
+       and would report the clamps of the burst that the reset cut if the
+       flag survived.
+     - serious
+     - The core reset clears the flag with the status counters, and the
+       interface says such a capture reads 0.
+     - ``resets``: capture taken with the core reset in effect, a core reset
+       in each ring cycle of a capture, and a core reset in mid-burst with a
+       capture from the first cycle after it
+   * - E7
+     - The tap on the range check ``scaled_fits`` loads a late net that
+       feeds eleven pins, and no cell may be resized.
+     - remark
+     - Timed before commit: ``part_clamp``'s data arrives with +88.8 ps of
+       setup at SS, and the design's worst path lies elsewhere.
+     - run e03; setup at SS in s09
+   * - E8
+     - If ``chain[86]``'s old data term loaded 1 on a capture, the new AO21
+       would OR the flag onto a 1.
+     - remark
+     - The ECO script stops unless that term is a NOR2 of ``chain[87]``'s QN
+       and the reset-or-load select, which reads 0 on a load.
+     - equivalence (s09)
