@@ -30,11 +30,11 @@ rebuilt beside v03 through the ECO stage and gave its own database again, as
 1.0 (commit 62f531e) had beside v02. `signoff/pending` is empty.
 
 **Release 1.3 (ring image bit 86, `saturated`, as a metal-only ECO) is in
-progress.** The ECO is built and its configuration
+progress.** The ECO is built, and its configuration
 `signoff/ubedal_cse_saturated.toml` passed every check but `record` in run
-s09, on the RTL patch alone; the bench cases of the flag, a clean
-`make signoff --record` and the clean `make release` of 1.3 remain (see
-"Release 1.3" below).
+s09, on the RTL patch alone. The patch now holds the model and the bench
+cases of the flag too. A clean `make signoff --record` and the clean
+`make release` of 1.3 remain (see "Release 1.3" below).
 
 ## Release 1.3 (in progress)
 
