@@ -45,3 +45,4 @@ s08_signoff,2026-12-26,sign-off (GDS),28.1,0.0,10.1,0,0,13625
 v03_release,2026-12-26,release (GDS),28.1,0.0,10.1,0,0,13625
 e03_saturated_eco,2026-12-26,ECO on release 1.2 (router),27.7,0.0,11.0,0,0,13625
 s09_saturated_signoff,2026-12-26,sign-off of the ECO (GDS),25.0,0.0,10.1,0,0,13625
+s10_saturated_signoff,2026-12-26,sign-off of the ECO (GDS),25.0,0.0,10.1,0,0,13625

@@ -18,3 +18,22 @@ ubedal_cse,setup_slack_ns,0.028062
 ubedal_cse,synth_cells,72112
 ubedal_cse,timed_endpoints,67110
 ubedal_cse,wire_length_um,549229
+ubedal_cse-saturated,bench_candidate_latency_cycles,863
+ubedal_cse-saturated,bench_candidate_latency_cycles_rate25,863
+ubedal_cse-saturated,bench_lane_offset_cycles,32
+ubedal_cse-saturated,bench_lane_offset_cycles_rate25,32
+ubedal_cse-saturated,bench_transform_cycles,225
+ubedal_cse-saturated,bench_transform_cycles_rate25,225
+ubedal_cse-saturated,cell_area_um2,13625
+ubedal_cse-saturated,core_area_um2,25757
+ubedal_cse-saturated,die_area_um2,26469.7
+ubedal_cse-saturated,excepted_endpoints,2840
+ubedal_cse-saturated,exceptions,16
+ubedal_cse-saturated,hold_slack_ns,0.010128
+ubedal_cse-saturated,max_delays_ns,0.741
+ubedal_cse-saturated,period_ns,0.741
+ubedal_cse-saturated,power_mw,105.491
+ubedal_cse-saturated,setup_slack_ns,0.02504
+ubedal_cse-saturated,synth_cells,71593
+ubedal_cse-saturated,timed_endpoints,67122
+ubedal_cse-saturated,wire_length_um,549737

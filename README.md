@@ -31,10 +31,11 @@ rebuilt beside v03 through the ECO stage and gave its own database again, as
 
 **Release 1.3 (ring image bit 86, `saturated`, as a metal-only ECO) is in
 progress.** The ECO is built, and its configuration
-`signoff/ubedal_cse_saturated.toml` passed every check but `record` in run
-s09, on the RTL patch alone. The patch now holds the model and the bench
-cases of the flag too. A clean `make signoff --record` and the clean
-`make release` of 1.3 remain (see "Release 1.3" below).
+`signoff/ubedal_cse_saturated.toml` gave `SIGNOFF PASS` (29 checks) in run
+s10, with the patch of commit b71d89c (RTL, model and the bench cases of the
+flag), on a copy of the release 1.2 build; that run wrote its rows of
+`runs/signoff.csv`. A clean `make signoff --record` of both configurations
+and the clean `make release` of 1.3 remain (see "Release 1.3" below).
 
 ## Release 1.3 (in progress)
 
@@ -51,19 +52,34 @@ copy under `build/saturated/src`. `make saturated` runs the ECO script
 the own checks on each (`make own-checks-saturated` for the ECO's) and judge
 both configurations one after the other. The plan's "ECO for the saturation
 flag" gives the mapping to spares, the integration notes what changes for the
-chip, and runs e03 (the ECO attempts) and s09 (the first whole sign-off of the
-ECO) the figures.
+chip, and runs e03 (the ECO attempts), s09 (the first whole sign-off of the
+ECO, RTL patch alone) and s10 (with the bench cases, recorded) the figures.
+The layout pictures are still release 1.2's (run v03): the ECO moves no cell
+and adds only a few short wires.
 
-| target of release 1.3 | release 1.2 | s09 (ECO, RTL patch only) |
+| target of release 1.3 | release 1.2 | ECO (run) |
 |---|---|---|
-| cells added, removed, moved, resized: 0 each; nets rerouted at most 100; frozen passes | | 0, 0, 0, 0; 38 nets; frozen 23 of 23 |
-| equivalence with the patched RTL | | proved (16,045 registers) |
-| setup at SS, func: at least +24.1 ps | +28.1 ps | +25.0 ps |
-| hold at FF, func and shift: at least +10.0 ps | +10.1 ps | +10.1 ps |
-| scan: 16 chains shift, the used spare flip-flops in them | 16 | 16 passed, chains 4, 7 and 10 at 1,043 |
-| spares: the used ones exactly those listed, the rest tied | 1,278 unused | 17 used, spare check 22 of 22 |
-| power on the workload, TT: below 106.3 mW | 105.5 mW | 105.5 mW (estimate) |
-| sign-off: PASS for both configurations, release bars | PASS (v03) | 29 passed, record failed for want of a row |
+| cells added, removed, moved, resized: 0 each; nets rerouted at most 100; frozen passes | | 0, 0, 0, 0; 38 nets; frozen 23 of 23 (s10) |
+| function: bench with the new cases on RTL and netlist; equivalence with the patched RTL | bit 86 reads 0 | bench 16 of 16 and gatesim 24 of 24; equivalence proved, 16,045 registers (s10) |
+| setup at SS, func: at least +24.1 ps | +28.1 ps | +25.0 ps (s10) |
+| hold at FF, func and shift: at least +10.0 ps | +10.1 ps | +10.1 ps (s10) |
+| scan: 16 chains shift, the used spare flip-flops in them | 16 | 16 passed, chains 4, 7 and 10 at 1,043 (s09 own checks) |
+| spares: the used ones exactly those listed, the rest tied; reach | 1,278 unused | 17 used, spare check 22 of 22; islands 05 and 06 have no buffer left and are named (s09 own checks) |
+| power on the workload, TT: below 106.3 mW | 105.5 mW | 105.5 mW, estimate (s10) |
+| coverage, mutants | 99.7 / 99.3%, 96.7 / 95% | 99.7 / 99.3%, 96.7 / 95% (s10) |
+| sign-off: PASS for both configurations from one clean checkout, release bars | PASS (v03) | PASS for the ECO's configuration, 29 checks, not from a clean checkout (s10); the clean runs remain |
+
+Open in release 1.3: the clean `make signoff --record` of both configurations
+and the clean `make release`, then the release notes in `doc/release.rst`.
+The configuration lists no fault patch of its own yet, so `faults` is not
+applicable to it. Setup at SS has 0.9 ps over the target: the worst path is
+the input-port path to `u_passthrough.stage1_data[150]`, whose budget counts
+from the register nearest the mean clock arrival, and the three new
+flip-flops moved that mean. Two scan pads of the ECO lie 24.2 and 33.1 um
+from their flip-flop, past the plan's 25 um, because the nearer buffers were
+taken (run e03). A capture requested while a burst is paused keeps
+`ring_busy` high until the burst's beats resume (over 67,000 cycles were
+seen), as the interface allows.
 
 ## Release 1.2
 
