@@ -503,7 +503,7 @@ foreach instance [$block getInsts] {
 }
 # Every other net is held as a special net while the router works, so that
 # it routes the ECO's nets around their wires and moves none of them. Left
-# free, it moved 53 neighbouring nets to make way (run e4).
+# free, it moved 53 neighbouring nets to make way (run e03, attempt d).
 set held {}
 foreach net [$block getNets] {
   if {[$net isSpecial] || [lsearch -exact $touched $net] >= 0} continue
