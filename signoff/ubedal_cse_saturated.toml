@@ -12,6 +12,15 @@ synth = "$build/saturated/synth/ubedal_cse.v"
 def = "$build/saturated/final/ubedal_cse.def"
 gds = "$build/saturated/final/ubedal_cse.gds"
 
+# Faults of the change, planted in the patched copy of the RTL under build/
+[[fault]]
+patch = "tests/faults/saturated_capture_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saturated_fit_bound.patch"
+fails = "bench"
+
 # The captured flag crosses into the ring as the other status fields do. The
 # spare flip-flop that holds it keeps its spare's name, and its output net
 # carries the register's name, as the complement that SDFHx1 gives.
