@@ -252,7 +252,7 @@ clean:
 SIGNOFF_SATURATED := signoff run signoff/$(DESIGN)_saturated.toml
 SIGNOFF_OUT = $(BUILD_DIR)/signoff_run
 SIGNOFF_FLAGS = --record
-signoff: gds views saturated-layout
+signoff: gds views saturated-layout saturated-synth
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-saturated || status=1; \
@@ -283,7 +283,7 @@ own-checks-saturated: private CHECK_CHAINS = $(SATURATED)/scan/chains.txt
 own-checks-saturated: private CHECK_RTL_FILES = $(SATURATED)/src/rtl/files.f
 own-checks-saturated: private CHECK_DIR = $(SATURATED)
 own-checks-saturated: private SPARES_USED = $(SATURATED)/eco/spares_used.txt
-own-checks-saturated: $(SATURATED)/final/$(DESIGN).def
+own-checks-saturated: $(SATURATED)/final/$(DESIGN).def $(SATURATED)/src/design.json
 
 own-checks own-checks-saturated:
 	@status=0; \
