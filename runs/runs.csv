@@ -46,3 +46,5 @@ v03_release,2026-12-26,release (GDS),28.1,0.0,10.1,0,0,13625
 e03_saturated_eco,2026-12-26,ECO on release 1.2 (router),27.7,0.0,11.0,0,0,13625
 s09_saturated_signoff,2026-12-26,sign-off of the ECO (GDS),25.0,0.0,10.1,0,0,13625
 s10_saturated_signoff,2026-12-26,sign-off of the ECO (GDS),25.0,0.0,10.1,0,0,13625
+s11_signoff,2026-12-26,sign-off of release 1.2 (GDS),28.1,0.0,10.1,0,0,13625
+s11_signoff_saturated,2026-12-26,sign-off of the ECO (GDS),25.0,0.0,10.1,0,0,13625
