@@ -1,6 +1,148 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``ubedal_cse`` is release 1.2's final layout with one
+metal-only change, ring image bit 86, ``saturated`` (the interface's
+"Saturation flag"): the host now sees that the ingest clamped a product part
+since the last capture. It is built from commit d83faf5. Release 1.2's RTL,
+scripts and database are unchanged (its ECO stage still writes the database
+of runs s08 and v03, checksum 18def6d5...); the change to the RTL, the model
+and the bench is the patch ``eco/saturated/saturated.patch``, and the ECO
+script ``eco/saturated/saturated.tcl`` builds it from 17 spare cells and 38
+rerouted nets. One ``make release`` from a clean checkout of d83faf5 (run v04)
+built both layouts, passed every own check of both and gave, with the
+release bars::
+
+    SIGNOFF PASS ubedal_cse: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+    SIGNOFF PASS ubedal_cse-saturated: 31 passed; not applicable: antenna, rebuilt, levels
+
+The run before it, s11 (a clean ``make signoff --record`` of 100b596, with
+the ECO configuration judged again after d83faf5 in the same build), gave
+the same figures and left ``runs/signoff.csv`` as runs s08 and s10 had
+written it.
+
+What changed
+~~~~~~~~~~~~
+
+* Function: ring image bit 86 reads ``saturated``, set by a clamp of either
+  part of a product, taken and cleared by a capture, cleared by a core reset,
+  kept by a ring reset alone. A clamp in a capture's own cycle goes to the
+  next capture. Bits 95:87 still read 0. The design review's rows E1 to E8
+  give the cases and the runs that cover them.
+* RTL (in the patch): ``part_clamp`` in ``cse_ingest``, ``saturated`` and
+  ``saturated_frozen`` in ``cse_config``, and the clamp wired from the ingest
+  to the configuration registers; the model reports clamps and the flag, and
+  the bench checks bit 86 on every capture of every run, with directed cases
+  in ``cfg2`` and ``resets``.
+* Layout: 17 spares in islands 02, 04, 05, 06, 07, 10 and 13 (three
+  flip-flops, one OA21, one AO21, two NOR2, three inverters, seven buffers);
+  38 nets changed, each named in the ECO configuration's ``[frozen]`` table;
+  no cell added, removed, moved or resized, fill included; M8 and M9 as
+  released. The three new flip-flops are spliced into chains 4, 7 and 10.
+  The plan's "ECO for the saturation flag" gives the mapping, and run e03 the
+  attempts, the spares' places and the new paths' slack.
+* Sign-off: the configuration ``signoff/ubedal_cse_saturated.toml`` judges the
+  ECO's layout against the patched design, with the same locked limits and
+  modes (``signoff/ubedal_cse_common.toml`` holds what both configurations
+  share), release 1.2's layout as the frozen start, and two faults of the
+  flag that the bench catches.
+* Make: ``make signoff`` and ``make release`` build release 1.2's layout,
+  then the patched sources, their synthesis and the ECO, run both sets of own
+  checks, and judge both configurations one after the other (one whole run
+  peaked at 43.5 GB, so two side by side do not fit this machine's 47 GB).
+
+Figures against 1.2
+~~~~~~~~~~~~~~~~~~~
+
+The figures of 1.3 are the ECO configuration's in run v04; run s11 gave the
+same.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - target of release 1.3
+     - release 1.2
+     - release 1.3
+   * - cells added, removed, moved, resized; nets rerouted
+     - 0 each; at most 100
+     - none
+     - 0, 0, 0, 0; 38 (``frozen`` 23 of 23)
+   * - function
+     - bench with the new cases on RTL and netlist; equivalence with the
+       patched RTL
+     - bit 86 reads 0
+     - bench 16 of 16, gatesim 24 of 24; equivalence proved (16,045
+       registers)
+   * - setup at SS, func / shift
+     - at least +24.1 ps
+     - +28.1 / +283.1 ps
+     - +25.0 / +282.5 ps
+   * - hold at FF, func and shift
+     - at least +10.0 ps
+     - +10.1 ps
+     - +10.1 ps
+   * - scan
+     - 16 chains shift, the used spare flip-flops in them
+     - 16 chains, 16,042 flip-flops
+     - 16 chains shift, 16,045 flip-flops; chains 4, 7 and 10 grow to 1,043
+   * - spares
+     - the used ones exactly those listed, the rest tied
+     - 1,278 unused
+     - 17 used, 1,261 tied; spare check 22 of 22; islands 05 and 06 have no
+       ``BUFx2`` left
+   * - power on the workload, TT
+     - below 106.3 mW
+     - 105.48 mW (estimate)
+     - 105.49 mW (estimate)
+   * - coverage, mutants
+     - within the limits
+     - 99.7 / 99.3%; 96.7 / 95%
+     - 99.7 / 99.3%; 96.7 / 95% (patched RTL and bench)
+   * - port skew, clock slew, IR drop, SLVT
+     - 37.05 ps, 60 ps, 3%, 35%
+     - 34.7 ps, 49.4 ps, 1.41%, 3.2%
+     - 34.7 ps, 49.4 ps, 1.41%, 3.2%
+   * - bench figures
+     - 32.0, 1,000, 240 cycles
+     - 32.000, 863, 225
+     - 32.000, 863, 225
+
+Release 1.2's own figures in the same run equal s08's.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+* Setup at SS has 0.9 ps over its target. The worst path is the input-port
+  path to ``u_passthrough.stage1_data[150]``; the port budgets count from the
+  mean clock arrival, and the three new flip-flops moved that mean. A fix
+  would move a pass-through register, which the metal-only rule forbids.
+* Two scan pads lie 24.2 and 33.1 um from their flip-flop, past the plan's
+  25 um, because island 05's buffers were taken (run e03). Islands 05 and 06
+  have no buffer left for a later fix.
+* A capture requested while a burst is paused keeps ``ring_busy`` high until
+  the burst's beats resume, as the interface allows.
+* The limitations of releases 1.0 to 1.2 below still hold.
+
+Rebuilding 1.2, 1.1 and 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each earlier release stays buildable from its commit::
+
+    git checkout 2813533    # release 1.2; 0ccb946 for 1.1, 62f531e for 1.0
+    ln -s /path/to/an/empty/folder build
+    make release
+
+The 1.3 release run builds release 1.2's database itself, and it had the
+checksum of s08 and v03 (18def6d58140bf0803d4624e9d07adca). A clean checkout
+of 2813533 ran ``make eco`` beside run s11 and wrote the same database.
+Commits 0ccb946 and 62f531e were last rebuilt beside the 1.2 release run
+(their ECO databases 5d4628787b8f... and d76329f732d0...); they were not run
+again for 1.3.
+
 Release 1.2
 -----------
 

@@ -19,67 +19,63 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/design_review.rst](doc/design_review.rst), and chip-level use is in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: signed off and released as 1.2 (run v03, commit 2813533).** One
-`make release` from a clean checkout of commit 2813533 built the layout with
-its spare cells through the ECO stage, GDS and views, passed every check of
-the project's own and gave `SIGNOFF PASS ubedal_cse` (30 checks, with the
-release bars, the faults and the comparison with the record) inside the
-frozen outline. Its ECO database equals that of the sign-off run s08 (commit
-b215974), which wrote `runs/signoff.csv`. Release 1.1 (commit 0ccb946) was
-rebuilt beside v03 through the ECO stage and gave its own database again, as
-1.0 (commit 62f531e) had beside v02. `signoff/pending` is empty.
+**Status: signed off and released as 1.3 (run v04, commit d83faf5).** One
+`make release` from a clean checkout of commit d83faf5 built release 1.2's
+layout and, on it, the metal-only ECO of ring image bit 86 (`saturated`),
+passed every own check of both layouts and gave `SIGNOFF PASS` for both
+configurations with the release bars: `ubedal_cse` (release 1.2's layout,
+30 checks) and `ubedal_cse-saturated` (the ECO, 31 checks). Release 1.2's database
+rebuilt with its checksum (18def6d5...), and a clean checkout of 2813533
+gave it again. Run s11 (a clean `make signoff --record`) gave the same
+figures and left `runs/signoff.csv` unchanged. `signoff/pending` is empty.
 
-**Release 1.3 (ring image bit 86, `saturated`, as a metal-only ECO) is in
-progress.** The ECO is built, and its configuration
-`signoff/ubedal_cse_saturated.toml` gave `SIGNOFF PASS` (29 checks) in run
-s10, with the patch of commit b71d89c (RTL, model and the bench cases of the
-flag), on a copy of the release 1.2 build; that run wrote its rows of
-`runs/signoff.csv`. A clean `make signoff --record` of both configurations
-and the clean `make release` of 1.3 remain (see "Release 1.3" below).
-
-## Release 1.3 (in progress)
+## Release 1.3
 
 Release 1.3 adds the status bit `saturated` (the interface's "Saturation
 flag") to release 1.2's final layout without changing its base layers: 17
 spare cells and 38 nets, no cell added, removed, moved or resized, M8 and M9
 as released. Release 1.2's RTL and scripts stay as they are and still build
-its database (checksum 18def6d5...); the change to the RTL, the model and the
-bench is a patch in `eco/saturated/`, which `make saturated-src` applies to a
-copy under `build/saturated/src`. `make saturated` runs the ECO script
+its database; the change to the RTL, the model and the bench is a patch in
+`eco/saturated/`, which `make saturated-src` applies to a copy under
+`build/saturated/src`. `make saturated` runs the ECO script
 `eco/saturated/saturated.tcl` on release 1.2's final layout, and
-`make saturated-layout` finishes it, writes its GDS and views into
-`build/saturated/`. `make signoff` and `make release` build both layouts, run
-the own checks on each (`make own-checks-saturated` for the ECO's) and judge
-both configurations one after the other. The plan's "ECO for the saturation
-flag" gives the mapping to spares, the integration notes what changes for the
-chip, and runs e03 (the ECO attempts), s09 (the first whole sign-off of the
-ECO, RTL patch alone) and s10 (with the bench cases, recorded) the figures.
+`make saturated-layout` finishes it and writes its GDS and views into
+`build/saturated/`. `make signoff` and `make release` build both layouts, the
+patched sources and their synthesis, run the own checks on each
+(`make own-checks-saturated` for the ECO's) and judge both configurations one
+after the other. [doc/release.rst](doc/release.rst) gives the changes, the
+figures against 1.2, what stays open and how 1.2, 1.1 and 1.0 are rebuilt;
+the plan's "ECO for the saturation flag" gives the mapping to spares, and the
+integration notes what changes for the chip (the ring field, the chain order,
+the spare list). The runs are e03 (the ECO attempts), s09 and s10 (the first
+sign-off runs of the ECO), s11 (the clean sign-off) and v04 (the release).
 The layout pictures are still release 1.2's (run v03): the ECO moves no cell
 and adds only a few short wires.
 
-| target of release 1.3 | release 1.2 | ECO (run) |
+| target of release 1.3 | release 1.2 | release 1.3 (run v04; s11 the same) |
 |---|---|---|
-| cells added, removed, moved, resized: 0 each; nets rerouted at most 100; frozen passes | | 0, 0, 0, 0; 38 nets; frozen 23 of 23 (s10) |
-| function: bench with the new cases on RTL and netlist; equivalence with the patched RTL | bit 86 reads 0 | bench 16 of 16 and gatesim 24 of 24; equivalence proved, 16,045 registers (s10) |
-| setup at SS, func: at least +24.1 ps | +28.1 ps | +25.0 ps (s10) |
-| hold at FF, func and shift: at least +10.0 ps | +10.1 ps | +10.1 ps (s10) |
-| scan: 16 chains shift, the used spare flip-flops in them | 16 | 16 passed, chains 4, 7 and 10 at 1,043 (s09 own checks) |
-| spares: the used ones exactly those listed, the rest tied; reach | 1,278 unused | 17 used, spare check 22 of 22; islands 05 and 06 have no buffer left and are named (s09 own checks) |
-| power on the workload, TT: below 106.3 mW | 105.5 mW | 105.5 mW, estimate (s10) |
-| coverage, mutants | 99.7 / 99.3%, 96.7 / 95% | 99.7 / 99.3%, 96.7 / 95% (s10) |
-| sign-off: PASS for both configurations from one clean checkout, release bars | PASS (v03) | PASS for the ECO's configuration, 29 checks, not from a clean checkout (s10); the clean runs remain |
+| cells added, removed, moved, resized: 0 each; nets rerouted at most 100; frozen passes | | 0, 0, 0, 0; 38 nets; frozen 23 of 23 |
+| function: bench with the new cases on RTL and netlist; equivalence with the patched RTL | bit 86 reads 0 | bench 16 of 16 and gatesim 24 of 24; equivalence proved, 16,045 registers; faults of the flag 2 of 2 caught |
+| setup at SS, func: at least +24.1 ps | +28.1 ps | +25.0 ps |
+| hold at FF, func and shift: at least +10.0 ps | +10.1 ps | +10.1 ps |
+| scan: 16 chains shift, the used spare flip-flops in them | 16 | 16 passed, chains 4, 7 and 10 grow to 1,043 (own checks) |
+| spares: the used ones exactly those listed, the rest tied; reach | 1,278 unused | 17 used, spare check 22 of 22; islands 05 and 06 have no buffer left and are named (own checks) |
+| power on the workload, TT: below 106.3 mW | 105.5 mW | 105.5 mW, estimate |
+| coverage, mutants | 99.7 / 99.3%, 96.7 / 95% | 99.7 / 99.3%, 96.7 / 95% |
+| sign-off: PASS for both configurations from one clean checkout, release bars | PASS (v03) | PASS for both (v04) |
 
-Open in release 1.3: the clean `make signoff --record` of both configurations
-and the clean `make release`, then the release notes in `doc/release.rst`.
-The configuration lists no fault patch of its own yet, so `faults` is not
-applicable to it. Setup at SS has 0.9 ps over the target: the worst path is
-the input-port path to `u_passthrough.stage1_data[150]`, whose budget counts
-from the register nearest the mean clock arrival, and the three new
-flip-flops moved that mean. Two scan pads of the ECO lie 24.2 and 33.1 um
-from their flip-flop, past the plan's 25 um, because the nearer buffers were
-taken (run e03). A capture requested while a burst is paused keeps
-`ring_busy` high until the burst's beats resume (over 67,000 cycles were
-seen), as the interface allows.
+Open in release 1.3, none of it a target: setup at SS has 0.9 ps over its
+target; the worst path is the input-port path to
+`u_passthrough.stage1_data[150]`, whose budget counts from the mean clock
+arrival, and the three new flip-flops moved that mean. Two scan pads of the
+ECO lie 24.2 and 33.1 um from their flip-flop, past the plan's 25 um, because
+the nearer buffers were taken (run e03), and islands 05 and 06 have no
+buffer left. A capture requested while a burst is paused keeps `ring_busy`
+high until the burst's beats resume (over 67,000 cycles were seen), as the
+interface allows. Run s11 was not one uninterrupted run: its first pass
+judged the ECO configuration without the patched sources (the make target
+lacked them, mended in d83faf5), and the ECO was judged again in the same
+build; the release run v04 is uninterrupted.
 
 ## Release 1.2
 
@@ -119,9 +115,12 @@ with the release bars, the faults and the record). Its notes stay in
 
 ## Targets and results
 
-Layout figures come from run s08 (commit b215974, RTL frozen at 19f0207) and
-the project's own checks on the same layout; the release run v03 (commit
-2813533) rebuilt the same ECO database and gave the same figures. Bench figures come from the bench at the current commit. Runs
+This table is release 1.2's layout, which release 1.3 keeps as its base;
+the ECO's figures are in the release 1.3 table above. Layout figures come
+from run s08 (commit b215974, RTL frozen at 19f0207) and the project's own
+checks on the same layout; the release runs v03 (commit 2813533) and v04
+(release 1.3) and the sign-off run s11 rebuilt the same ECO database and gave
+the same figures. Bench figures come from the bench at the current commit. Runs
 are recorded in [runs/](runs/), and the figures of the last whole run in
 [runs/signoff.csv](runs/signoff.csv). The release 1.2 targets compare with
 release 1.1 (run s06).
@@ -164,8 +163,11 @@ the flow from synthesis through scan, spare cells, clock trees, routing, the
 ECO stage on the routed database, fill and GDS, the hand-off views (LEF,
 Liberty at SS, TT and FF, SPEF, SDC, netlist, GDS, the scan chain order and
 the spare list), and sign-off of the block inside the frozen outline with its
-own checks, from one `make signoff` on a clean checkout (s08 for the current
-layout), release 1.0 (v01), release 1.1 (v02) and release 1.2 (v03). In
+own checks, from one `make signoff` on a clean checkout (s08 for release
+1.2's layout, s11 for both configurations), release 1.0 (v01), release 1.1
+(v02), release 1.2 (v03) and release 1.3 (v04). Release 1.3's ring image bit
+86 (`saturated`) is a metal-only ECO on the spare cells with its own sign-off
+configuration, patch, bench cases, faults and own checks. In
 release 1.2 the spare cells are in the flow and met their targets in runs s08
 and v03: 43 islands with every kind, 1.27% of the
 placed standard-cell area, every flip-flop within 22.3 um of an island, the
@@ -174,7 +176,8 @@ functional hold buffers are split by cause (run b02). The design review's findin
 covered by a run. The RTL is frozen at commit 19f0207, and the outline (199.26
 x 132.84 um) is a goal of the limits.
 
-Open: nothing that release 1.2 must reach. The thinnest margins
+Open: nothing that release 1.3 or 1.2 must reach; release 1.3's thin
+margins are listed under "Release 1.3" above. For release 1.2's layout, the thinnest margins
 are hold at FF (+10.1 ps, on
 `u_sss_soft.high_q[25]`; the router's margin of 11 ps rests on a measured
 difference to sign-off of 0.4 ps in the median and at most 2.2 ps, and one
@@ -213,8 +216,11 @@ routing or supply pins, which sign-off's placement, DRC and LVS checks cover.
 | `make final gds` | fill, final DEF and netlist, GDS |
 | `make views` | abstract, Liberty at SS, TT and FF, SPEF, SDC, netlist, GDS, scan chain order and spare list in `build/views` |
 | `make picture` | the placed and routed layout pictures in `doc/` |
-| `make signoff` | the layout through GDS and views, the project's own checks and the whole sign-off run, whose figures go to `runs/signoff.csv` |
+| `make signoff` | release 1.2's layout and the ECO's through GDS and views, the project's own checks on each and the whole sign-off run of both configurations, whose figures go to `runs/signoff.csv` |
 | `make release` | the same with the release bars, under which nothing may be open |
+| `make saturated-src`, `make saturated-synth` | release 1.3: the patched RTL, model and bench in `build/saturated/src`, and their synthesis |
+| `make saturated`, `make saturated-layout` | release 1.3: the ECO script on release 1.2's final layout, then fill, GDS and views in `build/saturated` |
+| `make own-checks-saturated` | release 1.3: the own checks on the ECO's layout, with the spares it used |
 | `make ci` | what CI runs (see below) |
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
