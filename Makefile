@@ -14,6 +14,19 @@ export SYNTH_DIR := $(BUILD_DIR)/synth
 export LANES ?=
 
 DESIGN := ubedal_cse
+
+# Speed grade of the flow
+# One layout serves the 1.35 GHz and the 1.5 GHz grade, and the flow closes it
+# at the shorter period. The constraints read the period and the core-clock
+# port budgets (ps) from these variables (constraints/grade.sdc); sign-off sets
+# each grade's own.
+export CORE_PERIOD ?= 667
+export CAP_BUDGET ?= 300
+export FFT_BUDGET ?= 333
+export RES_BUDGET ?= 266
+export PT_IN_BUDGET ?= 367
+export PT_OUT_BUDGET ?= 333
+GRADE = $(CORE_PERIOD) $(CAP_BUDGET) $(FFT_BUDGET) $(RES_BUDGET) $(PT_IN_BUDGET) $(PT_OUT_BUDGET)
 SUMS := $(BUILD_DIR)/sums
 PICTURE_TOOL := openroad -exit -no_init
 SIGNOFF := signoff run signoff/$(DESIGN).toml
@@ -22,7 +35,7 @@ RTL := $(shell sed -e 's://.*::' $(RTL_FILES) 2>/dev/null)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 FLOW_COMMON := flow/settings/design.tcl flow/setup.tcl
 
-.PHONY: synth floorplan pdn place cts route eco final gds picture check early signoff release own-checks own-checks-saturated ci ci-equivalence ci-layout clean FORCE
+.PHONY: synth floorplan pdn place cts route eco final gds picture check early signoff release own-checks ci ci-equivalence ci-layout clean FORCE
 .DELETE_ON_ERROR:
 
 synth: $(SYNTH_DIR)/$(DESIGN).v $(SYNTH_DIR)/cells_by_unit.txt
@@ -44,7 +57,7 @@ early: $(BUILD_DIR)/place_detail.def
 # dates. Each fingerprint is rewritten only when it differs.
 $(SUMS)/%.sum: FORCE
 	@mkdir -p $(@D)
-	@{ echo "$(SETTINGS_$*)"; cat $(INPUTS_$*); } | sha256sum > $@.new
+	@{ echo "$(SETTINGS_$*) grade $(GRADE)"; cat $(INPUTS_$*); } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Synthesis
@@ -100,14 +113,8 @@ $(BUILD_DIR)/cts.def: $(SUMS)/cts.sum
 	$(ROUTER) flow/cts.tcl 2>&1 | tee $(BUILD_DIR)/cts.log
 $(BUILD_DIR)/route.def: $(SUMS)/route.sum
 	$(ROUTER) flow/route.tcl 2>&1 | tee $(BUILD_DIR)/route.log
-ifeq ($(LAYOUT),saturated)
-# In the ECO's folder the ECO stage itself writes eco.def.
-$(BUILD_DIR)/eco.def:
-	@test -s $@ || { echo "no ECO database in $(BUILD_DIR): run make saturated"; exit 1; }
-else
 $(BUILD_DIR)/eco.def: $(SUMS)/eco.sum
 	$(ROUTER) flow/eco.tcl 2>&1 | tee $(BUILD_DIR)/eco.log
-endif
 $(BUILD_DIR)/final/$(DESIGN).def: $(SUMS)/final.sum
 	@mkdir -p $(@D)
 	$(ROUTER) flow/finish.tcl 2>&1 | tee $(BUILD_DIR)/final.log
@@ -174,8 +181,7 @@ $(BUILD_DIR)/check_floorplan.txt: $(BUILD_DIR)/floorplan.def $(BUILD_DIR)/place_
 	  $(addprefix --settings ,$(CHECK_SETTINGS)) --lef-dir $(PLATFORM_DIR)/lef | tee $@
 
 # Layout under the own checks
-# The flow's final layout, with reports in build/reports. own-checks-saturated
-# sets these for the ECO layout.
+# The flow's final layout, with reports in build/reports.
 CHECK_NETLIST = $(BUILD_DIR)/final/$(DESIGN).v
 CHECK_DEF = $(BUILD_DIR)/final/$(DESIGN).def
 CHECK_CHAINS = $(BUILD_DIR)/scan/chains.txt
@@ -194,70 +200,36 @@ $(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/final/$(DESIGN).def scripts/chec
 	@mkdir -p $(VIEWS_DIR)
 	$(SPARE_CHECK) --report $@
 
-# Release 1.3: the saturation flag as a metal-only ECO
-# The patch of the RTL, model and bench applies to a copy under build/, and
-# synthesis of the patched RTL gives the netlist that equivalence compares.
-# The ECO stage reads release 1.2's final layout, and the finishing stage,
-# GDS and views then run in the ECO's own folder.
-SATURATED = $(BUILD_DIR)/saturated
-SATURATED_SUMS = $(SATURATED)/sums
-SATURATED_FLAGS = LAYOUT=saturated BUILD_DIR=$(SATURATED)
-ifeq ($(LAYOUT),saturated)
-SPARES_USED = $(BUILD_DIR)/eco/spares_used.txt
-endif
-.PHONY: saturated saturated-src saturated-synth saturated-layout
-
-saturated-src: $(SATURATED)/src/design.json
-saturated-synth: $(SATURATED)/synth/$(DESIGN).v
-saturated: $(SATURATED)/eco.def
-saturated-layout: saturated
-	$(MAKE) $(SATURATED_FLAGS) final gds views
-
-INPUTS_saturated_src = eco/saturated/saturated.patch eco/saturated/patched_tree.py design.json $(RTL_FILES) $(RTL) \
-  $(wildcard tb/*.sv tb/*.sh model/*.py)
-$(SATURATED_SUMS)/src.sum: $(INPUTS_saturated_src)
-	@mkdir -p $(@D)
-	@cat $^ | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(SATURATED)/src/design.json: $(SATURATED_SUMS)/src.sum
-	eco/saturated/patched_tree.py eco/saturated/saturated.patch $(SATURATED)/src
-
-INPUTS_saturated_synth = $(SATURATED)/src/design.json $(CONSTRAINTS) tools/synth.tcl
-$(SATURATED_SUMS)/synth.sum: $(INPUTS_saturated_synth) FORCE
-	@mkdir -p $(@D)
-	@cat $(INPUTS_saturated_synth) $(SATURATED)/src/rtl/*.sv | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(SATURATED)/synth/$(DESIGN).v: $(SATURATED_SUMS)/synth.sum
-	@mkdir -p $(@D)
-	RTL_FILES=$(SATURATED)/src/rtl/files.f SYNTH_DIR=$(SATURATED)/synth $(SYNTHESIZE) 2>&1 | tee $(SATURATED)/synth/synth.log
-
-INPUTS_saturated_eco = $(BUILD_DIR)/final/$(DESIGN).def $(BUILD_DIR)/scan/chains.txt $(FLOW_COMMON) $(CONSTRAINTS) \
-  scripts/scenes.tcl eco/saturated/saturated.tcl
-$(SATURATED_SUMS)/eco.sum: $(INPUTS_saturated_eco)
-	@mkdir -p $(@D)
-	@cat $^ | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-$(SATURATED)/eco.def: $(SATURATED_SUMS)/eco.sum
-	@mkdir -p $(@D)
-	$(ROUTER) eco/saturated/saturated.tcl 2>&1 | tee $(SATURATED)/eco.log
+# Release 1.2's floorplan, the reference of the 1.5 GHz grade's frozen pins,
+# pin order and outline
+# Its commit's sources are taken from git into build/ and built to the
+# floorplan stage by that commit's own Makefile.
+REFERENCE = $(BUILD_DIR)/reference_1.2
+REFERENCE_COMMIT = 2813533
+.PHONY: reference
+reference: $(REFERENCE)/floorplan.def
+$(REFERENCE)/floorplan.def:
+	rm -rf $(REFERENCE)
+	mkdir -p $(REFERENCE)/src
+	git archive $(REFERENCE_COMMIT) | tar -x -C $(REFERENCE)/src
+	$(MAKE) -C $(REFERENCE)/src BUILD_DIR=$(abspath $(REFERENCE)) floorplan 2>&1 | tail -5
 
 clean:
 	rm -rf $(SYNTH_DIR) $(SUMS) $(BUILD_DIR)/*.def $(BUILD_DIR)/*.log $(BUILD_DIR)/place $(BUILD_DIR)/check_floorplan.txt
 
 # Sign-off
-# The project's own checks of what sign-off does not measure, on release 1.2's
-# layout and on the ECO's, then the whole sign-off run of each configuration,
-# one after the other. Every check runs even when an earlier one fails, and the
-# target fails if any did.
-SIGNOFF_SATURATED := signoff run signoff/$(DESIGN)_saturated.toml
+# The project's own checks of what sign-off does not measure, then the whole
+# sign-off run of each grade's configuration on the one layout, one after the
+# other. Every check runs even when an earlier one fails, and the target fails
+# if any did.
+SIGNOFF_1500 := signoff run signoff/$(DESIGN)_1500.toml
 SIGNOFF_OUT = $(BUILD_DIR)/signoff_run
 SIGNOFF_FLAGS = --record
-signoff: gds views saturated-layout saturated-synth
+signoff: gds views reference
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
-	$(MAKE) own-checks-saturated || status=1; \
 	$(SIGNOFF) -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF_SATURATED) -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT)_saturated $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF_1500) -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT)_1500 $(SIGNOFF_FLAGS) || status=1; \
 	exit $$status
 
 # Release
@@ -272,20 +244,7 @@ release: signoff
 HOLD_BUFFER_LIMITS = --max-all 3500 --max-scan 500
 
 own-checks: $(BUILD_DIR)/final/$(DESIGN).def
-
-# Own checks of the saturation flag ECO
-# The same checks and limits on the ECO layout, with the patched RTL and the
-# spares that the ECO used. The settings are private, so that the rules that
-# build the ECO layout keep their own.
-own-checks-saturated: private CHECK_NETLIST = $(SATURATED)/final/$(DESIGN).v
-own-checks-saturated: private CHECK_DEF = $(SATURATED)/final/$(DESIGN).def
-own-checks-saturated: private CHECK_CHAINS = $(SATURATED)/scan/chains.txt
-own-checks-saturated: private CHECK_RTL_FILES = $(SATURATED)/src/rtl/files.f
-own-checks-saturated: private CHECK_DIR = $(SATURATED)
-own-checks-saturated: private SPARES_USED = $(SATURATED)/eco/spares_used.txt
-own-checks-saturated: $(SATURATED)/final/$(DESIGN).def $(SATURATED)/src/design.json
-
-own-checks own-checks-saturated:
+own-checks:
 	@status=0; \
 	export CHECK_DEF=$(CHECK_DEF) CHECK_REPORTS=$(CHECK_REPORTS); \
 	scripts/scan_shift.py $(CHECK_NETLIST) $(CHECK_CHAINS) --work $(CHECK_DIR)/scan_sim --threads $(THREADS) || status=1; \

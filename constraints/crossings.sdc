@@ -3,11 +3,11 @@
 # Reset pins
 # rst_core_n has no clock of its own and only feeds two-flop reset
 # synchronizers, so its delay is bounded to one core period and never held.
-set_max_delay 741 -ignore_clock_latency -from [get_ports rst_core_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_core_n]
 # Same as rst_core_n, no hold requirement on an asynchronous pin.
 set_false_path -hold -from [get_ports rst_core_n]
 # rst_ring_n also reaches synchronizers only, so it gets the same bound.
-set_max_delay 741 -ignore_clock_latency -from [get_ports rst_ring_n]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_ring_n]
 # Same as rst_ring_n above.
 set_false_path -hold -from [get_ports rst_ring_n]
 
@@ -27,14 +27,14 @@ set ring_sync_inputs [first_stages clk_ring]
 # Ring to core requests
 # An update or capture request enters clk_core through a synchronizer. The wire
 # is bounded to one core period so that the first stage sees a clean edge.
-set_max_delay 741 -ignore_clock_latency -from [get_clocks clk_ring] -to $core_sync_inputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to $core_sync_inputs
 # The two clocks have no phase relation, so hold across them means nothing.
 set_false_path -hold -from [get_clocks clk_ring] -to $core_sync_inputs
 
 # Core to ring acknowledge and reset state
 # The acknowledge and the core's reset state enter clk_ring through
 # synchronizers, bounded like the requests.
-set_max_delay 741 -ignore_clock_latency -from [get_clocks clk_core] -to $ring_sync_inputs
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to $ring_sync_inputs
 # No phase relation between the clocks, as for the requests.
 set_false_path -hold -from [get_clocks clk_core] -to $ring_sync_inputs
 
@@ -42,7 +42,7 @@ set_false_path -hold -from [get_clocks clk_core] -to $ring_sync_inputs
 # The ring holds its image still from the request until the acknowledge, and the
 # core loads it two synchronizer stages after the request. One core period
 # keeps the data settled well before that load.
-set_max_delay 741 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Held data are sampled only while stable, so there is no hold requirement.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 
@@ -50,6 +50,6 @@ set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # The core holds the captured words still from the acknowledge until the next
 # request, and the ring loads them two synchronizer stages after the
 # acknowledge, so the same bound applies.
-set_max_delay 741 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # Held data again, sampled only while stable.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]

@@ -1,7 +1,9 @@
 # Ubedal-CSE functional mode (ps, fF)
 
+source [file join [file dirname [info script]] grade.sdc]
+
 # clk_core
-create_clock -name clk_core -period 741 [get_ports clk_core]
+create_clock -name clk_core -period $core_period [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
 set_clock_uncertainty -hold 10 [get_clocks clk_core]
 
@@ -18,46 +20,8 @@ set_case_analysis 0 [get_ports scan_en]
 source [file join [file dirname [info script]] environment.sdc]
 source /opt/signoff/sdc.tcl
 
-# Capture stream
-set outside [at_mean_arrival clk_core]
-set capture_in [get_ports {cap_tdata[*] cap_tuser[*] cap_tid[*] cap_tlast cap_tvalid}]
-set_input_delay {*}$outside -max 333 $capture_in
-set_input_delay {*}$outside -min 0 $capture_in
-set_output_delay {*}$outside -max 333 [get_ports cap_tready]
-set_output_delay {*}$outside -min 0 [get_ports cap_tready]
-
-# Pass-through bus
-set_input_delay {*}$outside -max 408 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay {*}$outside -min 0 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay {*}$outside -max 370 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay {*}$outside -min 0 [get_ports {pt_out_data[*] pt_out_valid}]
-
-# FFT responses
-set fft_in [get_ports {fft_data[*] fft_tag[*] fft_last fft_valid}]
-set_input_delay {*}$outside -max 370 $fft_in
-set_input_delay {*}$outside -min 0 $fft_in
-set_output_delay {*}$outside -max 370 [get_ports fft_ready]
-set_output_delay {*}$outside -min 0 [get_ports fft_ready]
-
-# Candidate requests
-set_output_delay {*}$outside -max 370 [get_ports {cand_data[*] cand_valid}]
-set_output_delay {*}$outside -min 0 [get_ports {cand_data[*] cand_valid}]
-set_input_delay {*}$outside -max 370 [get_ports cand_ready]
-set_input_delay {*}$outside -min 0 [get_ports cand_ready]
-
-# Results
-set_output_delay {*}$outside -max 296 [get_ports {res_data[*] res_valid}]
-set_output_delay {*}$outside -min 0 [get_ports {res_data[*] res_valid}]
-set_input_delay {*}$outside -max 296 [get_ports res_ready]
-set_input_delay {*}$outside -min 0 [get_ports res_ready]
-
-# Register ring
-set outside [at_mean_arrival clk_ring]
-set ring_in [get_ports {ring_si ring_shift ring_update ring_capture}]
-set_input_delay {*}$outside -max 4000 $ring_in
-set_input_delay {*}$outside -min 0 $ring_in
-set_output_delay {*}$outside -max 4000 [get_ports {ring_so ring_busy}]
-set_output_delay {*}$outside -min 0 [get_ports {ring_so ring_busy}]
+# Port budgets of the grade
+source [file join [file dirname [info script]] ports.sdc]
 
 # Scan ports
 source [file join [file dirname [info script]] scan_ports.sdc]

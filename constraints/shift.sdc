@@ -1,5 +1,7 @@
 # Ubedal-CSE scan shift mode (ps, fF)
 
+source [file join [file dirname [info script]] grade.sdc]
+
 # clk_core
 create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 25 [get_clocks clk_core]
@@ -21,38 +23,7 @@ source /opt/signoff/sdc.tcl
 # Scan chains
 source [file join [file dirname [info script]] scan_ports.sdc]
 
-# Functional ports
-# They keep their functional budgets, which a 10 ns clock meets easily.
-set outside [at_mean_arrival clk_core]
-set capture_in [get_ports {cap_tdata[*] cap_tuser[*] cap_tid[*] cap_tlast cap_tvalid}]
-set_input_delay {*}$outside -max 333 $capture_in
-set_input_delay {*}$outside -min 0 $capture_in
-set_output_delay {*}$outside -max 333 [get_ports cap_tready]
-set_output_delay {*}$outside -min 0 [get_ports cap_tready]
-set_input_delay {*}$outside -max 408 [get_ports {pt_in_data[*] pt_in_valid}]
-set_input_delay {*}$outside -min 0 [get_ports {pt_in_data[*] pt_in_valid}]
-set_output_delay {*}$outside -max 370 [get_ports {pt_out_data[*] pt_out_valid}]
-set_output_delay {*}$outside -min 0 [get_ports {pt_out_data[*] pt_out_valid}]
-set fft_in [get_ports {fft_data[*] fft_tag[*] fft_last fft_valid}]
-set_input_delay {*}$outside -max 370 $fft_in
-set_input_delay {*}$outside -min 0 $fft_in
-set_output_delay {*}$outside -max 370 [get_ports fft_ready]
-set_output_delay {*}$outside -min 0 [get_ports fft_ready]
-set_output_delay {*}$outside -max 370 [get_ports {cand_data[*] cand_valid}]
-set_output_delay {*}$outside -min 0 [get_ports {cand_data[*] cand_valid}]
-set_input_delay {*}$outside -max 370 [get_ports cand_ready]
-set_input_delay {*}$outside -min 0 [get_ports cand_ready]
-set_output_delay {*}$outside -max 296 [get_ports {res_data[*] res_valid}]
-set_output_delay {*}$outside -min 0 [get_ports {res_data[*] res_valid}]
-set_input_delay {*}$outside -max 296 [get_ports res_ready]
-set_input_delay {*}$outside -min 0 [get_ports res_ready]
-
-# Register ring
-set outside [at_mean_arrival clk_ring]
-set ring_in [get_ports {ring_si ring_shift ring_update ring_capture}]
-set_input_delay {*}$outside -max 4000 $ring_in
-set_input_delay {*}$outside -min 0 $ring_in
-set_output_delay {*}$outside -max 4000 [get_ports {ring_so ring_busy}]
-set_output_delay {*}$outside -min 0 [get_ports {ring_so ring_busy}]
+# Functional and ring ports, with the grade's budgets
+source [file join [file dirname [info script]] ports.sdc]
 
 source [file join [file dirname [info script]] crossings.sdc]

@@ -253,6 +253,10 @@ def check_extreme(check, bursts, responses, words):
         check.expect(words[index] == word, f"extreme word {index}: {words[index]:016x} "
                                            f"against {word:016x}")
 
+    # Full-scale phasors clamp at shift 0, and the other bursts stay in range.
+    flags = [burst.saturated for burst in bursts]
+    check.expect(flags == [1, 1, 0, 0, 1, 0, 0], f"saturated bursts {flags}")
+
     positive = bursts[4]
     start = sum(len(burst.results) + 1 for burst in bursts[:4])
     metric = 1016 * 1016
@@ -286,6 +290,90 @@ def check_arithmetic(check):
                  == [4, -4], "shift 31")
     check.expect(cse_model.round_shift(np.array([1 << 30, -(1 << 30)]), 31, -511, 511).tolist()
                  == [1, -1], "tie at shift 31")
+
+
+def one_product(real, imag, shift):
+    """Ingest of a two-sample burst whose single product is real + j imag."""
+    samples = np.zeros((2, 4, 2), dtype=np.int64)
+    samples[0, 0] = (1, 0)
+    samples[1, 0] = (real, imag)
+    return [part.tolist() for part in cse_model.ingest(samples, shift, clamps=True)]
+
+
+def clamp_burst(number, real, imag):
+    """A 200-sample burst at shift 0 whose product 120 is real + j imag and the rest 0."""
+    samples = np.zeros((200, 4, 2), dtype=np.int64)
+    samples[120, 0] = (1, 0)
+    samples[121, 0] = (real, imag)
+    samples[122, 0] = (0, 0)
+    return cse_model.Burst(0, number, samples, 0, 0, 0, 19)
+
+
+def check_saturation(check):
+    """Clamp reports of the ingest and the saturated bit of the ring image."""
+
+    # Clamps at both bounds, each part alone
+    check.expect(one_product(128, 5, 0) == [[127], [5], [True], [False]],
+                 "real 128 clamps to 127")
+    check.expect(one_product(-129, -5, 0) == [[-128], [-5], [True], [False]],
+                 "real -129 clamps to -128")
+    check.expect(one_product(5, 128, 0) == [[5], [127], [False], [True]],
+                 "imaginary 128 clamps to 127")
+    check.expect(one_product(-5, -129, 0) == [[-5], [-128], [False], [True]],
+                 "imaginary -129 clamps to -128")
+
+    # Bounds that fit
+    check.expect(one_product(127, -128, 0) == [[127], [-128], [False], [False]],
+                 "127 real and -128 imaginary are no clamp")
+    check.expect(one_product(-128, 127, 0) == [[-128], [127], [False], [False]],
+                 "-128 real and 127 imaginary are no clamp")
+
+    # The rounded value decides: at shift 1, 254 and -255 fit, and the ties 255 and -257 do not.
+    check.expect(one_product(254, -255, 1) == [[127], [-128], [False], [False]],
+                 "254 and -255 at shift 1 are no clamp")
+    check.expect(one_product(255, -257, 1) == [[127], [-128], [True], [True]],
+                 "255 and -257 at shift 1 clamp")
+
+    # Burst flags
+    memory = gen_pss_ref.memory_image()
+    flags = []
+    for real, imag in [(128, 0), (0, -129), (127, -128), (-128, 127)]:
+        burst = clamp_burst(0, real, imag)
+        cse_model.score_burst(burst, memory)
+        flags.append(burst.saturated)
+    check.expect(flags == [1, 1, 0, 0], f"burst flags {flags}, not [1, 1, 0, 0]")
+
+    # Captures
+    def respond(burst_index, nid2, offset):
+        raise AssertionError("no candidate expected")
+
+    status = cse_model.Status()
+    cse_model.run_engine([clamp_burst(1, 127, 0), clamp_burst(2, 0, -129)], memory, respond,
+                         status=status)
+    first = status.capture()
+    second = status.capture()
+    check.expect(first == {"saturated": 1}, "a capture after a clamped burst reads 1")
+    check.expect(second == {"saturated": 0}, "a second capture reads 0")
+
+    cse_model.run_engine([clamp_burst(3, 127, -128)], memory, respond, status=status)
+    check.expect(status.capture() == {"saturated": 0}, "a burst at the bounds leaves 0")
+    cse_model.run_engine([clamp_burst(4, 128, 0)], memory, respond, status=status)
+    status.core_reset()
+    check.expect(status.capture() == {"saturated": 0}, "a core reset clears the flag")
+
+    # Ring image
+    contexts = [(c + 3, 1000 * c + 7, c % 4) for c in range(8)]
+    plain = cse_model.ring_image(contexts, 21, ref_addr=9, ref_data=0x1234)
+    captured = cse_model.ring_image(contexts, 21, ref_addr=9, ref_data=0x1234, status=first)
+    check.expect(captured ^ plain == 1 << 86, "saturated is bit 86 of the image")
+    fields = cse_model.ring_fields(captured, status=True)
+    check.expect(fields[2]["saturated"] == 1 and sum(fields[2].values()) == 1,
+                 "ring_fields reads saturated from bit 86 alone")
+    check.expect(cse_model.ring_fields(captured) == cse_model.ring_fields(plain)
+                 and fields[:2] == cse_model.ring_fields(plain),
+                 "an update ignores bit 86")
+    spilled = cse_model.ring_image(contexts, 21, status={"saturated": 0x3FF})
+    check.expect(spilled >> 87 & 0x1FF == 0, "bits 95:87 stay 0")
 
 
 def check_references(check):
@@ -344,6 +432,7 @@ def main():
     failures = []
     general = Check("model")
     check_arithmetic(general)
+    check_saturation(general)
     check_references(general)
     failures += general.failures
 

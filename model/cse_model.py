@@ -48,13 +48,18 @@ def sss_sequence(nid1, nid2, x1_tap=1):
 
 # Shared arithmetic
 
-def round_shift(value, shift, low, high):
-    """Shift right with rounding to nearest, ties away from zero, then saturate."""
+def round_only(value, shift):
+    """Shift right with rounding to nearest, ties away from zero."""
     value = np.asarray(value, dtype=np.int64)
     if shift > 0:
         magnitude = (np.abs(value) + (1 << (shift - 1))) >> shift
         value = np.sign(value) * magnitude
-    return np.clip(value, low, high)
+    return value
+
+
+def round_shift(value, shift, low, high):
+    """Shift right with rounding to nearest, ties away from zero, then saturate."""
+    return np.clip(round_only(value, shift), low, high)
 
 
 def signed(value, bits):
@@ -64,11 +69,13 @@ def signed(value, bits):
 
 # Ingest
 
-def ingest(samples, cap_shift):
+def ingest(samples, cap_shift, clamps=False):
     """Lag-one products of one burst.
 
     samples is an integer array (S, 4, 2) of I and Q per antenna. Returns the
     real and imaginary parts of the S-1 products after shift and saturation.
+    With clamps set, two boolean arrays follow them, true where the rounded
+    real or imaginary part lay outside -128 to 127 and was clamped.
     """
     samples = np.asarray(samples, dtype=np.int64)[:MAX_BEATS]
     i0 = samples[:-1, :, 0]
@@ -77,8 +84,15 @@ def ingest(samples, cap_shift):
     q1 = samples[1:, :, 1]
     real = (i1 * i0 + q1 * q0).sum(axis=1)
     imag = (q1 * i0 - i1 * q0).sum(axis=1)
-    return (round_shift(real, cap_shift, -128, 127),
-            round_shift(imag, cap_shift, -128, 127))
+    x_re = round_shift(real, cap_shift, -128, 127)
+    x_im = round_shift(imag, cap_shift, -128, 127)
+    if not clamps:
+        return x_re, x_im
+
+    # -128 and 127 themselves are written unchanged and are no clamp
+    clamp_re = round_only(real, cap_shift) != x_re
+    clamp_im = round_only(imag, cap_shift) != x_im
+    return x_re, x_im, clamp_re, clamp_im
 
 
 # Reference memory
@@ -205,10 +219,29 @@ def closing_word(context, number, results, offsets):
 
 RING_BITS = 397
 
+# Status fields, read-only: (lowest bit, width). Bits 95:87 read 0.
+STATUS_FIELDS = {
+    "bursts_closed": (0, 16),
+    "fft_dropped": (16, 8),
+    "transform_max": (24, 8),
+    "pass_count": (32, 20),
+    "pass_span": (52, 32),
+    "idle": (84, 1),
+    "flushed": (85, 1),
+    "saturated": (86, 1),
+}
 
-def ring_image(contexts, soft_shift, ref_write=0, ref_addr=0, ref_data=0):
-    """contexts is a list of eight (cap_shift, threshold, ref_set)."""
+
+def ring_image(contexts, soft_shift, ref_write=0, ref_addr=0, ref_data=0, status=None):
+    """contexts is a list of eight (cap_shift, threshold, ref_set).
+
+    status maps names of STATUS_FIELDS to values, for an image as a capture
+    leaves it. Fields left out read 0.
+    """
     image = 0
+    for name, value in (status or {}).items():
+        low, width = STATUS_FIELDS[name]
+        image |= (value & ((1 << width) - 1)) << low
     for c, (cap_shift, threshold, ref_set) in enumerate(contexts):
         base = 96 + 28 * c
         image |= (cap_shift & 0x1F) << base
@@ -221,15 +254,49 @@ def ring_image(contexts, soft_shift, ref_write=0, ref_addr=0, ref_data=0):
     return image
 
 
-def ring_fields(image):
-    """Inverse of ring_image for the configuration fields."""
+def ring_fields(image, status=False):
+    """Inverse of ring_image for the configuration fields.
+
+    An update takes only these, so the status bits never change the result.
+    With status set, a dictionary of the status fields is returned as well.
+    """
     contexts = []
     for c in range(8):
         base = 96 + 28 * c
         contexts.append(((image >> base) & 0x1F,
                          (image >> (base + 5)) & 0x1FFFFF,
                          (image >> (base + 26)) & 0x3))
-    return contexts, (image >> 320) & 0x1F
+    soft_shift = (image >> 320) & 0x1F
+    if not status:
+        return contexts, soft_shift
+
+    fields = {name: (image >> low) & ((1 << width) - 1)
+              for name, (low, width) in STATUS_FIELDS.items()}
+    return contexts, soft_shift, fields
+
+
+class Status:
+    """Saturation flag of the core, as the ring captures it.
+
+    Of the status fields only saturated is kept here, because the others
+    count cycles, drops and passes that the model does not time.
+    """
+
+    def __init__(self):
+        self.saturated = 0
+
+    def note(self, clamped):
+        if clamped:
+            self.saturated = 1
+
+    def capture(self):
+        """Status fields of a capture; the flag is cleared as it is taken."""
+        fields = {"saturated": self.saturated}
+        self.saturated = 0
+        return fields
+
+    def core_reset(self):
+        self.saturated = 0
 
 
 # Whole engine
@@ -247,10 +314,12 @@ class Burst:
         self.metric = None
         self.lists = None
         self.results = []
+        self.saturated = None
 
 
 def score_burst(burst, memory):
-    x_re, x_im = ingest(burst.samples, burst.cap_shift)
+    x_re, x_im, clamp_re, clamp_im = ingest(burst.samples, burst.cap_shift, clamps=True)
+    burst.saturated = int(clamp_re.any() or clamp_im.any())
     c_re, c_im = reference_set(memory, burst.ref_set)
     a_re, a_im = scores(x_re, x_im, c_re, c_im)
     burst.accumulators = (a_re, a_im)
@@ -258,18 +327,22 @@ def score_burst(burst, memory):
     burst.lists = peak_lists(burst.metric, burst.threshold)
 
 
-def run_engine(bursts, memory, respond, x1_tap=1):
+def run_engine(bursts, memory, respond, x1_tap=1, status=None):
     """Run bursts in order through the engine.
 
     respond(burst_index, nid2, offset) gives the FFT response (254, 4, 2) of a
     candidate. Slot tags alternate from slot 0, one per candidate request.
     Returns the candidate words, the responses used and the result words.
+    A Status given as status notes the clamps of every burst, so a capture
+    after the run reports them.
     """
     requests = []
     responses = []
     words = []
     for index, burst in enumerate(bursts):
         score_burst(burst, memory)
+        if status is not None:
+            status.note(burst.saturated)
         for h in range(3):
             for metric, offset in burst.lists[h]:
                 slot = len(requests) % 2

@@ -33,6 +33,7 @@ module cse_config (
   input  logic [7:0]   st_transform_cycles,
   input  logic         st_pass_start,
   input  logic         st_idle,
+  input  logic         st_clamp,
   input  logic         flushed
 );
 
@@ -266,9 +267,22 @@ module cse_config (
       span_timer <= span_timer + 32'd1;
   end
 
+  // saturation flag
+  // A capture clears the flag at the edge at which it takes it, and a clamp
+  // noted at that edge goes into the cleared flag for the next capture.
+  logic saturated;
+
+  always_ff @(posedge clk) begin
+    if (reset_q)
+      saturated <= 1'b0;
+    else
+      saturated <= st_clamp | (saturated & ~start_capture);
+  end
+
   // capture image
   logic [85:0] status;
   logic [85:0] status_frozen;
+  logic        saturated_frozen;
   logic        status_clk;
 
   assign status = {flushed, st_idle, pass_span, pass_count, transform_max, fft_dropped,
@@ -282,9 +296,10 @@ module cse_config (
   );
 
   always_ff @(posedge status_clk) begin
-    status_frozen <= status;
+    status_frozen    <= status;
+    saturated_frozen <= saturated;
   end
 
-  assign cfg_image = {ref_word, ref_addr, 1'b0, settings, 10'd0, status_frozen};
+  assign cfg_image = {ref_word, ref_addr, 1'b0, settings, 9'd0, saturated_frozen, status_frozen};
 
 endmodule

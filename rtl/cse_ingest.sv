@@ -29,7 +29,8 @@ module cse_ingest (
   output logic         prod_last,
   output logic [38:0]  prod_desc,
 
-  output logic         st_idle
+  output logic         st_idle,
+  output logic         st_clamp
 );
 
   // Capture register
@@ -460,6 +461,7 @@ module cse_ingest (
   logic               part_imag;
   logic               part_open;
   logic               part_close;
+  logic               part_clamp;
 
   assign scaled      = $signed(round_sum) >>> round_shift;
   assign scaled_fits = scaled[27:7] == {21{scaled[27]}};
@@ -474,6 +476,14 @@ module cse_ingest (
   always_ff @(posedge part_clk) begin
     part <= scaled_fits ? scaled[7:0] : (scaled[27] ? 8'h80 : 8'h7f);
   end
+
+  // A clamp is noted in a register of its own, on the free clock, so that the
+  // late range check does not also cross the die to the status registers.
+  always_ff @(posedge clk) begin
+    part_clamp <= (round_real | round_imag) & ~scaled_fits;
+  end
+
+  assign st_clamp = part_clamp;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -70,6 +70,7 @@ module ubedal_cse #(
   logic [4:0]   cfg_soft_shift;
   logic         burst_closed;
   logic         st_idle;
+  logic         st_clamp;
   logic         st_pass_start;
   logic         st_fft_drop;
   logic         st_transform_done;
@@ -106,7 +107,8 @@ module ubedal_cse #(
     .prod_first    (prod_first),
     .prod_last     (prod_last),
     .prod_desc     (prod_desc),
-    .st_idle       (st_idle)
+    .st_idle       (st_idle),
+    .st_clamp      (st_clamp)
   );
 
   // capture buffer to correlator
@@ -450,6 +452,7 @@ module ubedal_cse #(
     .st_transform_cycles(st_transform_cycles),
     .st_pass_start      (st_pass_start),
     .st_idle            (st_idle),
+    .st_clamp           (st_clamp),
     .flushed            (flushed)
   );
 

@@ -148,12 +148,13 @@ result passthrough_stages [expr {![llength $wrong]}] \
 
 # Skew and insertion delay on extracted wires
 # Every register of a clock is held within 5% of its period of the clock's
-# mean arrival, as sign-off holds the registers of port paths.
+# mean arrival, as sign-off holds the registers of port paths. The core clock's
+# period is the grade's that the constraints read (CORE_PERIOD).
 source scripts/scenes.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules {*}$extract_args
 set clock_report [file join $report_dir final_clocks.txt]
 source scripts/clock_tree_report.tcl
-set periods [dict create clk_core 741.0 clk_ring 10000.0]
+set periods [dict create clk_core [expr {double($::env(CORE_PERIOD))}] clk_ring 10000.0]
 foreach scene {func_ss func_ff} {
   foreach clock {clk_core clk_ring} {
     if {![dict exists $clock_figures $scene $clock]} {

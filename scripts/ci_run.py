@@ -9,7 +9,7 @@ import time
 LOG_DIR = "build/ci"
 MAKE = os.environ.get("MAKE", "make")
 SIGNOFF = ["signoff", "run", "signoff/ubedal_cse.toml"]
-SIGNOFF_SATURATED = ["signoff", "run", "signoff/ubedal_cse_saturated.toml"]
+SIGNOFF_1500 = ["signoff", "run", "signoff/ubedal_cse_1500.toml"]
 
 
 def signoff_partial(log):
@@ -24,8 +24,8 @@ def signoff_partial(log):
 
 
 # Steps in three lanes. A lane runs its steps in order, and a step that needs
-# the flow waits for it. The release 1.3 steps apply the ECO's patch to a copy
-# of the sources and judge its model, design and bench. The function lane takes 6 cores and each of the
+# the flow waits for it. The lock is judged for the configuration of each
+# speed grade; the function checks are the same for both. The function lane takes 6 cores and each of the
 # others 4, which keeps the run within 14 of the machine's 15. The bench
 # script's own build carries the probes that time passes and transforms, which
 # sign-off's bench may not have, so it runs here too, first, while the flow is
@@ -38,13 +38,9 @@ STEPS = {
         "judge": signoff_partial,
     },
     "bench": {"command": ["tb/run_bench.sh", "-j", "2", "-t"]},
-    "saturated_src": {"command": [MAKE, "saturated-src"]},
-    "saturated_model": {"command": ["python3", "build/saturated/src/model/check_model.py"], "env": {"OMP_NUM_THREADS": "4"},
-                        "needs": "saturated_src"},
-    "signoff_saturated": {
-        "command": SIGNOFF_SATURATED + ["--only", "lock,design,bench", "--out", f"{LOG_DIR}/signoff_saturated", "-j", "6"],
+    "lock_1500": {
+        "command": SIGNOFF_1500 + ["--only", "lock", "--out", f"{LOG_DIR}/lock_1500", "-j", "2"],
         "judge": signoff_partial,
-        "needs": "saturated_src",
     },
     "flow": {"command": [MAKE, "synth", "floorplan", "pdn", "place", "cts", "route", "eco", "final"]},
     "early": {
@@ -56,7 +52,7 @@ STEPS = {
     "layout": {"command": [MAKE, "ci-layout"], "needs": "flow"},
     "floorplan": {"command": [MAKE, "check"], "needs": "flow"},
 }
-LANES = [["model", "bench", "signoff_function", "saturated_src", "saturated_model", "signoff_saturated"],
+LANES = [["model", "bench", "signoff_function", "lock_1500"],
          ["flow", "equivalence", "layout", "floorplan"], ["early"]]
 
 results = {}

@@ -1,61 +1,18 @@
-# Modes, port budgets, crossings, macros and scan of ubedal_cse, for release 1.2's
-# configuration and the ECO's
+# Port drivers, crossings, macros, scan and faults of ubedal_cse, shared by the
+# configurations of both speed grades; each grade's file holds its modes and
+# budgets
 
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# drivers and loads of every port, and the budgets that the specification
-# sets beyond the locked ones: the candidate stream takes the FFT stream's
-# budget, scan ports 4 ns, and shift mode keeps the functional budgets
+# drivers and loads of every port, and the scan ports' budget of 4 ns
 [[timing.port]]
 name = "*"
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 4
 
 [[timing.port]]
-name = "cand_*"
-modes = ["func", "shift"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
-
-[[timing.port]]
 name = "scan_*"
 modes = ["func", "shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = "cap_*"
-modes = ["shift"]
-input_ns = [0.0, 0.333]
-output_ns = [0.0, 0.333]
-
-[[timing.port]]
-name = "fft_*"
-modes = ["shift"]
-input_ns = [0.0, 0.370]
-output_ns = [0.0, 0.370]
-
-[[timing.port]]
-name = "res_*"
-modes = ["shift"]
-input_ns = [0.0, 0.296]
-output_ns = [0.0, 0.296]
-
-[[timing.port]]
-name = "pt_in_*"
-modes = ["shift"]
-input_ns = [0.0, 0.408]
-
-[[timing.port]]
-name = "pt_out_*"
-modes = ["shift"]
-output_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = "ring_*"
@@ -92,6 +49,14 @@ from = ["u_config.ref_addr", "u_config.ref_word", "u_config.settings", "u_config
 to = ["u_ring.chain"]
 reason = "the capture image is held still while the acknowledge is high, and the ring loads it into the chain only after the synchronized acknowledge"
 
+# The saturation flag (ring image bit 86) is captured with the status fields
+# and crosses into the ring as they do.
+[[crossing]]
+scheme = "qualified"
+from = ["u_config.saturated_frozen"]
+to = ["u_ring.chain"]
+reason = "saturated_frozen is captured with the status fields and held still while the acknowledge is high, and the ring loads it into chain[86] only after the synchronized acknowledge"
+
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.capture_op", "u_ring.chain"]
@@ -123,3 +88,30 @@ reason = "scan flops are swapped in after the floorplan and the chains are stitc
 
 [power]
 workload = "test=workload"
+
+# Faults that the bench catches without the RTL probes
+[[fault]]
+patch = "tests/faults/pass_33_cycles.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/long_burst_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/ring_reset_while_shifting.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/pass_count_high.patch"
+fails = "bench"
+
+# Faults of the saturation flag: a capture that does not clear it, and a range
+# check that flags values of magnitude 64 to 127, which fit
+[[fault]]
+patch = "tests/faults/saturated_capture_kept.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/saturated_fit_bound.patch"
+fails = "bench"

@@ -77,6 +77,9 @@ module ubedal_cse_tb;
   endtask
 
   task automatic finish_run();
+    if (flags_read > 0)
+      $display("saturated read in %0d captures: %0d set, %0d with a clamp in the capture's window", flags_read,
+               flags_set, flags_either);
     if (failures == 0)
       $display("BENCH PASS");
     else
@@ -189,8 +192,10 @@ module ubedal_cse_tb;
     // Fill with markers so that a short file shows
     foreach (meta_mem[i])
       meta_mem[i] = '1;
-    for (int i = 0; i < CAP_DEPTH; i++)
+    for (int i = 0; i < CAP_DEPTH; i++) begin
       cap_mem[i] = '1;
+      beat_due[i] = 0;
+    end
     for (int i = 0; i < FFT_DEPTH; i++)
       fft_mem[i] = '1;
     foreach (req_mem[i])
@@ -369,6 +374,9 @@ module ubedal_cse_tb;
   int segments_done = 0;
   int last_cap_transfer = 0;
 
+  // Earliest cycle in which a beat may be presented, for beats timed by a run
+  int beat_due [CAP_DEPTH];
+
   localparam int SOURCE_FULL = 0;
   localparam int SOURCE_RATE25 = 1;
   localparam int SOURCE_RANDOM = 2;
@@ -411,7 +419,7 @@ module ubedal_cse_tb;
         src_beat = segment.first;
         src_active = 1;
       end
-      if (src_active && src_gap == 0) begin
+      if (src_active && src_gap == 0 && core_cycle >= beat_due[beat_base[src_burst] + src_beat]) begin
         beat = cap_mem[beat_base[src_burst] + src_beat];
         cap_tdata <= beat[95:0];
         cap_tlast <= beat[96];
@@ -864,6 +872,531 @@ module ubedal_cse_tb;
                      ring_core_low_edges, ring_ring_low_edges));
     if (armed && $isunknown({ring_busy, ring_so}))
       fail($sformatf("unknown ring output: ring_busy %b ring_so %b", ring_busy, ring_so));
+  end
+
+  // Saturation flag (image bit 86) from the ports. Every accepted beat of a burst is multiplied
+  // out here, and every capture that is shifted out as far as bit 86 is checked against the
+  // clamps noted since the previous capture. Without the probes, the capture's clk_core edge is
+  // known only to a window, so a clamp in that window may go to either capture, but to one only.
+
+  // Ingest arithmetic of one product part
+  function automatic bit part_clamps(input longint value, input int shift);
+    longint magnitude;
+    longint rounded;
+    magnitude = (value < 0) ? -value : value;
+    rounded = (shift == 0) ? magnitude : (magnitude + (longint'(1) << (shift - 1))) >> shift;
+    return (value < 0) ? rounded > 128 : rounded > 127;
+  endfunction
+
+  function automatic longint sample_part(input logic [95:0] data, input int antenna, input bit quadrature);
+    logic [11:0] field;
+    field = data[24 * antenna + 12 * quadrature +: 12];
+    return longint'($signed(field));
+  endfunction
+
+  // r1 * conj(r0), summed over the antennas
+  task automatic product_parts(input logic [95:0] r0, input logic [95:0] r1, output longint re, output longint im);
+    longint i0;
+    longint q0;
+    longint i1;
+    longint q1;
+    re = 0;
+    im = 0;
+    for (int a = 0; a < 4; a++) begin
+      i0 = sample_part(r0, a, 0);
+      q0 = sample_part(r0, a, 1);
+      i1 = sample_part(r1, a, 0);
+      q1 = sample_part(r1, a, 1);
+      re += i1 * i0 + q1 * q0;
+      im += q1 * i0 - i1 * q0;
+    end
+  endtask
+
+  // Settings as the ports set them, from a copy of the chain
+  logic [RING_BITS-1:0] shadow_chain = '0;
+  logic [RING_BITS-1:0] shadow_known = '1;
+  logic [228:0] model_settings = '0;
+  bit model_settings_known = 1;
+  bit update_running = 0;
+  bit update_cut = 0;
+  logic [RING_BITS-1:0] update_chain;
+  logic [RING_BITS-1:0] update_known;
+
+  function automatic int settings_shift(input logic [228:0] settings, input int context_id);
+    return int'(settings[28 * context_id +: 5]);
+  endfunction
+
+  // An update cut by a reset may or may not have been applied; a core reset then also leaves
+  // either the settings as reset or the new ones.
+  task automatic update_done();
+    logic [228:0] settings;
+    bit known;
+
+    update_running = 0;
+    if (update_known[325] !== 1'b1) begin
+      model_settings_known = 0;
+      return;
+    end
+    if (update_chain[325])
+      return;
+    settings = update_chain[324:96];
+    known = &update_known[324:96];
+    if (!update_cut) begin
+      model_settings = settings;
+      model_settings_known = known;
+    end else if (!(known && model_settings_known && settings == model_settings)) begin
+      model_settings_known = 0;
+    end
+  endtask
+
+  // Clamps by the clk_core edge that notes them, core resets by their first edge with the pin
+  // low and the first with it high again (-1 while low)
+  typedef struct {
+    int cycle;
+    bit maybe;
+  } clamp_t;
+
+  clamp_t clamps[$];
+  int reset_low[$];
+  int reset_high[$];
+  bit core_low = 0;
+  bit model_in_burst = 0;
+  int model_sample = 0;
+  logic [95:0] model_previous;
+  int burst_shift [2];
+  bit burst_shift_known = 0;
+  int last_clamp_cycle = -1;
+  int model_cycle = 0;
+  realtime model_cycle_time = 0.0;
+  int freeze_cycles[$];
+
+  // A part clamps for sure if it does at every shift that the burst may have taken.
+  task automatic note_part(input int cycle, input longint value);
+    bit first;
+    bit second;
+
+    if (!burst_shift_known) begin
+      if (part_clamps(value, 0))
+        clamps.push_back('{cycle, 1'b1});
+      return;
+    end
+    first = part_clamps(value, burst_shift[0]);
+    second = part_clamps(value, burst_shift[1]);
+    if (first || second) begin
+      clamps.push_back('{cycle, !(first && second)});
+      last_clamp_cycle = cycle;
+    end
+  endtask
+
+  // Capture on the ring: 0 none, 1 running, 2 loaded in the chain, 3 cut by a ring reset
+  int capture_state = 0;
+  realtime capture_start = 0.0;
+  int capture_first = 0;
+  int capture_low = 0;
+  int capture_high = 0;
+  realtime capture_high_time = 0.0;
+  bit capture_core_cut = 0;
+  bit capture_reset_at_start = 0;
+  int capture_freeze = -1;
+  int read_count = 0;
+  bit read_pending = 0;
+  int read_after[$];
+  int read_cycles[$];
+  int flag_after[$] = '{0};
+  realtime ring_pin_fall = 0.0;
+  int flags_read = 0;
+  int flags_set = 0;
+  int flags_either = 0;
+  int last_flag_outcomes = 0;
+
+  always @(negedge rst_ring_n) begin
+    ring_pin_fall = $realtime;
+  end
+
+  always @(posedge clk_core) begin
+    longint re;
+    longint im;
+
+    model_cycle = core_cycle;
+    model_cycle_time = $realtime;
+    if (probes_bound && probe_strobes[4] === 1'b1)
+      freeze_cycles.push_back(core_cycle);
+
+    if (rst_core_n !== 1'b1) begin
+      if (!core_low) begin
+        reset_low.push_back(core_cycle);
+        reset_high.push_back(-1);
+      end
+      core_low = 1;
+      model_in_burst = 0;
+      model_settings = '0;
+      model_settings_known = 1;
+      if (update_running)
+        update_cut = 1;
+      if (capture_state == 1)
+        capture_core_cut = 1;
+    end else begin
+      if (core_low)
+        reset_high[reset_high.size() - 1] = core_cycle;
+      core_low = 0;
+
+      // Products of each burst's samples 0 to 32,767; beats outside a burst are dropped.
+      if (cap_tvalid === 1'b1 && cap_tready === 1'b1) begin
+        if (!model_in_burst) begin
+          if (cap_tuser[0]) begin
+            model_in_burst = !cap_tlast;
+            model_sample = 0;
+            model_previous = cap_tdata;
+            burst_shift_known = model_settings_known;
+            burst_shift[0] = settings_shift(model_settings, int'(cap_tid));
+            burst_shift[1] = burst_shift[0];
+
+            // An update in progress at the first beat may or may not apply to the burst.
+            if (update_running) begin
+              if (update_known[325] !== 1'b1 || update_cut)
+                burst_shift_known = 0;
+              else if (!update_chain[325] && !(&update_known[324:96]))
+                burst_shift_known = 0;
+              else if (!update_chain[325])
+                burst_shift[1] = settings_shift(update_chain[324:96], int'(cap_tid));
+            end
+          end
+        end else begin
+          model_sample++;
+          if (model_sample < 32768) begin
+            product_parts(model_previous, cap_tdata, re, im);
+            note_part(core_cycle + 8, re);
+            note_part(core_cycle + 9, im);
+          end
+          model_previous = cap_tdata;
+          if (cap_tlast)
+            model_in_burst = 0;
+        end
+      end
+    end
+  end
+
+  // Outcomes of a capture at edge 'at' after one at edge 'after': bit 0 set if it may read 0,
+  // bit 1 if it may read 1. A core reset clears the flag from its fifth edge on; a capture in
+  // the edges before that may still see the clamps before the reset.
+  function automatic int flag_outcomes(input int after, input int at);
+    bit sure;
+    bit maybe;
+    int cut;
+    int t;
+
+    sure = 0;
+    maybe = 0;
+    foreach (clamps[i]) begin
+      t = clamps[i].cycle;
+      if (t < after || t >= at)
+        continue;
+      cut = 0;
+      foreach (reset_low[r]) begin
+        if (reset_high[r] >= 0 && t >= reset_high[r])
+          continue;
+        if (at > reset_low[r] + 5)
+          cut = 2;
+        else if (at > reset_low[r] && cut == 0)
+          cut = 1;
+      end
+      if (cut == 2)
+        continue;
+      if (cut == 1 || clamps[i].maybe)
+        maybe = 1;
+      else
+        sure = 1;
+    end
+    if (sure)
+      return 2;
+    if (maybe)
+      return 3;
+    return 1;
+  endfunction
+
+  function automatic string cycle_list(input int cycles[$]);
+    string text;
+    int first;
+    int last;
+
+    if (cycles.size() == 0)
+      return "none";
+    first = cycles[0];
+    last = cycles[0];
+    foreach (cycles[i]) begin
+      if (cycles[i] < first)
+        first = cycles[i];
+      if (cycles[i] > last)
+        last = cycles[i];
+    end
+    if (first == last)
+      return $sformatf("%0d", first);
+    return $sformatf("%0d to %0d", first, last);
+  endfunction
+
+  task automatic add_cycle(inout int cycles[$], input int cycle);
+    foreach (cycles[i]) begin
+      if (cycles[i] == cycle)
+        return;
+    end
+    cycles.push_back(cycle);
+  endtask
+
+  // Drop what no later capture can report any more
+  task automatic prune_clamps();
+    int oldest;
+    int kept_low[$];
+    int kept_high[$];
+
+    if (flag_after.size() == 0)
+      return;
+    oldest = flag_after[0];
+    foreach (flag_after[i]) begin
+      if (flag_after[i] < oldest)
+        oldest = flag_after[i];
+    end
+    while (clamps.size() > 0 && clamps[0].cycle < oldest)
+      void'(clamps.pop_front());
+    foreach (reset_low[r]) begin
+      if (reset_high[r] < 0 || reset_high[r] > oldest) begin
+        kept_low.push_back(reset_low[r]);
+        kept_high.push_back(reset_high[r]);
+      end
+    end
+    reset_low = kept_low;
+    reset_high = kept_high;
+  endtask
+
+  task automatic flag_read(input logic value);
+    int outcomes;
+    int outcome;
+    int kept[$];
+    string clamp_text;
+    string expected_text;
+    int shown;
+
+    if (!read_pending)
+      return;
+    read_pending = 0;
+    outcomes = 0;
+    foreach (read_after[i]) begin
+      foreach (read_cycles[j]) begin
+        outcome = flag_outcomes(read_after[i], read_cycles[j]);
+        outcomes |= outcome;
+        if ((value === 1'b1 && outcome[1]) || (value === 1'b0 && outcome[0]))
+          add_cycle(kept, read_cycles[j]);
+      end
+    end
+    flags_read++;
+    if (value === 1'b1)
+      flags_set++;
+    if (outcomes == 3)
+      flags_either++;
+    last_flag_outcomes = outcomes;
+
+    if (kept.size() == 0) begin
+      clamp_text = "";
+      shown = 0;
+      foreach (clamps[i]) begin
+        if (shown < 12) begin
+          clamp_text = {clamp_text, $sformatf(" %0d", clamps[i].cycle)};
+          if (clamps[i].maybe)
+            clamp_text = {clamp_text, "?"};
+        end
+        shown++;
+      end
+      if (shown > 12)
+        clamp_text = {clamp_text, $sformatf(" and %0d more", shown - 12)};
+      if (clamp_text == "")
+        clamp_text = " none";
+      if (outcomes == 1)
+        expected_text = "0";
+      else if (outcomes == 2)
+        expected_text = "1";
+      else
+        expected_text = "0 or 1";
+      fail($sformatf("saturated reads %b, expected %s: capture at edge %s, previous capture at %s, clamps noted at%s",
+                     value, expected_text, cycle_list(read_cycles), cycle_list(read_after), clamp_text));
+      flag_after = read_cycles;
+    end else begin
+      flag_after = kept;
+    end
+    prune_clamps();
+  endtask
+
+  // The capture's edge is the second clk_core edge after the first one that samples the request.
+  // The request may leave the ring at the starting edge or one ring cycle later, and a sample may
+  // fall either side of an edge, which gives the window from capture_low to capture_high.
+  task automatic capture_begin(input bit cut_by_ring);
+    int edges;
+
+    capture_state = cut_by_ring ? 3 : 1;
+    capture_start = $realtime;
+    capture_core_cut = rst_core_n !== 1'b1 || $realtime - core_pin_fall < 6.0 * core_period_ns;
+    capture_reset_at_start = rst_core_n !== 1'b1 && $realtime - core_pin_fall >= 5.0 * core_period_ns;
+    capture_first = (model_cycle_time > $realtime - 0.0005) ? model_cycle : model_cycle + 1;
+    edges = int'($floor(($realtime + ring_period_ns + 0.0005 - model_cycle_time) / core_period_ns)) + 1;
+    capture_low = capture_first + 2;
+    capture_high = model_cycle + edges + 3;
+    capture_high_time = model_cycle_time + (capture_high - model_cycle) * core_period_ns;
+    capture_freeze = -1;
+    read_pending = 0;
+  endtask
+
+  function automatic int last_freeze();
+    int found;
+    found = -1;
+    foreach (freeze_cycles[i]) begin
+      if (freeze_cycles[i] >= capture_first)
+        found = freeze_cycles[i];
+    end
+    return found;
+  endfunction
+
+  // Edges after a core reset that overlapped the capture
+  task automatic add_cycles_after_reset(inout int cycles[$]);
+    for (int r = 0; r < reset_low.size(); r++) begin
+      if (reset_high[r] >= capture_first) begin
+        for (int c = reset_high[r]; c <= model_cycle; c++)
+          add_cycle(cycles, c);
+      end
+    end
+  endtask
+
+  task automatic capture_done();
+    int cycles[$];
+    int top;
+
+    capture_state = 2;
+    read_count = 0;
+    shadow_chain[325:96] = {1'b0, model_settings};
+    shadow_known[325:96] = {1'b1, {229{model_settings_known}}};
+    shadow_known[95:0] = '0;
+    shadow_known[RING_BITS-1:326] = '0;
+
+    if (probes_bound) begin
+      capture_freeze = last_freeze();
+      if (capture_freeze < 0)
+        fail("the probes saw no status freeze during a capture");
+      else
+        cycles.push_back(capture_freeze);
+      if (!capture_core_cut && capture_freeze >= 0 && (capture_freeze < capture_low || capture_freeze > capture_high))
+        fail($sformatf("capture started at %0.3f ns took the status at edge %0d, outside edges %0d to %0d",
+                       capture_start, capture_freeze, capture_low, capture_high));
+    end else begin
+      top = (capture_high < model_cycle) ? capture_high : model_cycle;
+      if (!capture_reset_at_start) begin
+        for (int c = capture_low; c <= top; c++)
+          cycles.push_back(c);
+      end
+      if (capture_core_cut)
+        add_cycles_after_reset(cycles);
+    end
+    freeze_cycles.delete();
+    if (cycles.size() == 0)
+      cycles.push_back(capture_low);
+    read_after = flag_after;
+    read_cycles = cycles;
+    flag_after = cycles;
+    read_pending = 1;
+  endtask
+
+  // A capture cut by a ring reset took the flag if its edge had passed before the pin fell, and
+  // else may or may not have. Its image is lost with the chain.
+  task automatic capture_cut_done();
+    int cycles[$];
+    int freeze;
+
+    capture_state = 0;
+    read_pending = 0;
+    if (probes_bound) begin
+      freeze = last_freeze();
+      if (freeze >= 0)
+        flag_after = '{freeze};
+    end else begin
+      for (int c = capture_low; c <= capture_high; c++)
+        cycles.push_back(c);
+      if (capture_core_cut)
+        add_cycles_after_reset(cycles);
+      if (ring_pin_fall > capture_high_time + 0.01 && !capture_core_cut) begin
+        flag_after = cycles;
+      end else begin
+        foreach (cycles[i])
+          add_cycle(flag_after, cycles[i]);
+      end
+    end
+    freeze_cycles.delete();
+  endtask
+
+  // ring_busy is seen low half a ring cycle after it falls, before the host can start a burst
+  // on the new settings.
+  always @(negedge clk_ring) begin
+    if (update_running && ring_busy === 1'b0 && rst_ring_n === 1'b1)
+      update_done();
+  end
+
+  // The ring's inputs and outputs as they stand before each edge
+  always @(posedge clk_ring) begin
+    bit shifting;
+    bit starting;
+
+    shifting = ring_shift === 1'b1 && ring_busy === 1'b0 && rst_ring_n === 1'b1;
+    starting = ring_busy === 1'b0 && (ring_update === 1'b1 || ring_capture === 1'b1);
+
+    if (rst_ring_n !== 1'b1) begin
+      // An operation taken while the ring's own reset is still on its way is abandoned.
+      if (starting && ring_update === 1'b1) begin
+        update_running = 1;
+        update_cut = 1;
+        update_chain = shadow_chain;
+        update_known = shadow_known;
+      end else if (starting) begin
+        capture_begin(1);
+      end
+      shadow_chain = '0;
+      shadow_known = '1;
+      if (capture_state == 1)
+        capture_state = 3;
+      else if (capture_state == 2)
+        capture_state = 0;
+      read_pending = 0;
+      if (update_running)
+        update_cut = 1;
+    end else begin
+      if (ring_busy === 1'b0) begin
+        if (capture_state == 1)
+          capture_done();
+        else if (capture_state == 3)
+          capture_cut_done();
+      end
+
+      if (capture_state == 2 && shifting) begin
+        if (read_count == 86)
+          flag_read(ring_so);
+        else if (read_count > 86 && read_count < 96 && ring_so !== 1'b0)
+          fail($sformatf("image bit %0d reads %b, bits 95:87 must read 0", read_count, ring_so));
+        read_count++;
+      end
+
+      if (shifting) begin
+        shadow_chain = {ring_si, shadow_chain[RING_BITS-1:1]};
+        shadow_known = {1'b1, shadow_known[RING_BITS-1:1]};
+      end
+
+      if (starting) begin
+        if (capture_state == 2)
+          capture_state = 0;
+        read_pending = 0;
+        if (ring_update === 1'b1) begin
+          update_running = 1;
+          update_cut = 0;
+          update_chain = shadow_chain;
+          update_known = shadow_known;
+        end else begin
+          capture_begin(0);
+        end
+      end
+    end
   end
 
   // Run steps
@@ -1447,12 +1980,36 @@ module ubedal_cse_tb;
   // be scored, and two bursts that must decode normally after it.
   task automatic test_extreme();
     status_t status;
+    logic [RING_BITS-1:0] chain;
+    int start;
 
     test_plain("extreme", 0, 100000);
-    run_case("long", core_cycle + 160000);
+    run_case("long", core_cycle + 200000);
     applied_image = NO_IMAGE;
     load_references();
-    play_range(0, burst_count - 1);
+
+    // Beats past the 32,768th give no products, so their clamps must not count: a capture as the
+    // long burst passes its 32,768th beat, and one after its last beat, which reads 0. The first
+    // capture waits for the burst's passes, which is why the ring runs at 10 ns for it.
+    play(0);
+    start = core_cycle;
+    while (!(src_active && src_burst == 0 && src_beat >= 32768)) begin
+      if (core_cycle - start > 150000) begin
+        fail("the long burst did not reach its 32,768th beat");
+        finish_run();
+      end
+      core_wait(1);
+    end
+    ring_period_ns = RING_NS;
+    ring_wait(1);
+    ring_operation(0, 1);
+    ring_period_ns = FAST_RING_NS;
+    ring_wait(2);
+    ring_transfer('0, 96, chain);
+    wait_source_idle(20000);
+    core_wait(20);
+    expect_flag("capture after the beats past the 32,768th", 0);
+    play_range(1, burst_count - 1);
     wait_drained(160000);
     check_status(status);
   endtask
@@ -1562,13 +2119,19 @@ module ubedal_cse_tb;
     for (int w = 0; w < 13; w++)
       bits[32 * w +: 32] = $urandom;
     image = bits[RING_BITS-1:0];
-    image[95:0] = '0;
     image[325] = 1'b0;
     address = $urandom_range(127);
     while (!ref_known[address])
       address = $urandom_range(127);
     image[332:326] = 7'(address);
     return image;
+  endfunction
+
+  function automatic logic [RING_BITS-1:0] without_flag(input logic [RING_BITS-1:0] chain);
+    logic [RING_BITS-1:0] masked;
+    masked = chain;
+    masked[86] = 1'b0;
+    return masked;
   endfunction
 
   task automatic expect_readback(input string what, input logic [RING_BITS-1:0] chain,
@@ -1728,7 +2291,7 @@ module ubedal_cse_tb;
     ring_operation(0, 1);
     capture_edges = handshake_edges;
     ring_transfer('0, RING_BITS, chain);
-    if (chain !== reference)
+    if (without_flag(chain) !== without_flag(reference))
       fail($sformatf("second capture read %h, the first %h", chain, reference));
 
     // Ring reset in each ring cycle of a capture handshake, then a capture from the first cycle after it
@@ -1748,7 +2311,7 @@ module ubedal_cse_tb;
       #(start_time + delay_ns - $realtime);
       ring_reset_and_capture($sformatf("ring reset %0.2f ns into a capture", delay_ns));
       ring_transfer('0, RING_BITS, chain);
-      if (chain !== reference)
+      if (without_flag(chain) !== without_flag(reference))
         fail($sformatf("capture after a ring reset %0.2f ns into a capture: read %h, expected %h", delay_ns,
                        chain, reference));
     end
@@ -1759,6 +2322,7 @@ module ubedal_cse_tb;
     for (int j = 0; j < RING_BITS; j++) begin
       ring_transfer('0, j, chain);
       mask = (j == 0) ? '0 : ({RING_BITS{1'b1}} >> (RING_BITS - j));
+      mask[86] = 1'b0;
       if (((chain ^ reference) & mask) != '0)
         fail($sformatf("capture after a ring reset, %0d bits shifted out: read %h, expected %h", j, chain & mask,
                        reference & mask));
@@ -1767,7 +2331,7 @@ module ubedal_cse_tb;
       ring_reset_and_capture($sformatf("ring reset at bit %0d of a shift-out", j));
     end
     ring_transfer('0, RING_BITS, chain);
-    if (chain !== reference)
+    if (without_flag(chain) !== without_flag(reference))
       fail($sformatf("capture after the last ring reset of the sweep: read %h, expected %h", chain, reference));
     check_status(status);
   endtask
@@ -1901,6 +2465,12 @@ module ubedal_cse_tb;
     play(SHORT_MIDDLE);
     wait_drained(60000);
     check_status(status);
+    cycle_limit = core_cycle + 150000;
+    if (trace)
+      $display("%t cycle %0d: saturation flag and resets", $realtime, core_cycle);
+    test_saturation_resets();
+    if (trace)
+      $display("%t cycle %0d: done", $realtime, core_cycle);
   endtask
 
   task automatic test_reset_tail();
@@ -1947,6 +2517,509 @@ module ubedal_cse_tb;
     check_status(status);
   endtask
 
+  // Saturation flag runs. Their bursts are built here: 256 samples or fewer, so each gives
+  // only its closing word.
+  int sat_number = 64;
+
+  task automatic add_burst(input int context_id, input logic [95:0] samples [$], output int b);
+    int first_beat;
+    int first_request;
+    int first_word;
+
+    b = burst_count;
+    first_beat = beat_base[b - 1] + burst_beats[b - 1];
+    first_request = req_base[b - 1] + burst_reqs[b - 1];
+    first_word = word_base[b - 1] + burst_words[b - 1];
+    if (b >= BURST_DEPTH || first_beat + samples.size() > CAP_DEPTH || first_word >= WORD_DEPTH) begin
+      fail("the bench holds no more bursts");
+      finish_run();
+    end
+    foreach (samples[i]) begin
+      cap_mem[first_beat + i] = {3'b000, 8'(sat_number), i == 0, 3'(context_id), i == samples.size() - 1,
+                                 samples[i]};
+      beat_due[first_beat + i] = 0;
+    end
+    res_mem[first_word] = {1'b1, 3'(context_id), 8'(sat_number), 4'd0, 16'd0, 32'd0};
+    burst_beats[b] = samples.size();
+    burst_reqs[b] = 0;
+    burst_words[b] = 1;
+    burst_image[b] = NO_IMAGE;
+    effective_image[b] = applied_image;
+    beat_base[b] = first_beat;
+    req_base[b] = first_request;
+    word_base[b] = first_word;
+    burst_first_beat[b] = -1;
+    burst_first_request[b] = -1;
+    burst_count++;
+    sat_number = (sat_number + 1) % 256;
+  endtask
+
+  function automatic logic [95:0] set_antenna(input logic [95:0] sample, input int antenna, input longint i,
+                                              input longint q);
+    logic [95:0] result;
+    result = sample;
+    result[24 * antenna +: 12] = 12'(i);
+    result[24 * antenna + 12 +: 12] = 12'(q);
+    return result;
+  endfunction
+
+  // Two samples whose product has the given parts. Three antennas carry 2047 (or -2047, on I or
+  // on Q) in the first sample and so add multiples of 2047 to both parts; the fourth carries 1
+  // and adds the remainders. Parts up to about 12.5 million can be reached.
+  task automatic product_samples(input longint re, input longint im, output logic [95:0] r0, output logic [95:0] r1);
+    longint big_re;
+    longint big_im;
+    longint share_re [4];
+    longint share_im [4];
+    longint scale;
+    longint check_re;
+    longint check_im;
+    int unit;
+    int big;
+
+    big_re = (re + ((re >= 0) ? 1023 : -1023)) / 2047;
+    big_im = (im + ((im >= 0) ? 1023 : -1023)) / 2047;
+    unit = $urandom_range(3);
+    big = 0;
+    for (int a = 0; a < 4; a++) begin
+      if (a == unit) begin
+        share_re[a] = re - 2047 * big_re;
+        share_im[a] = im - 2047 * big_im;
+      end else begin
+        share_re[a] = (big == 0) ? big_re / 3 : ((big == 1) ? (big_re - big_re / 3) / 2 : big_re - big_re / 3 - (big_re - big_re / 3) / 2);
+        share_im[a] = (big == 0) ? big_im / 3 : ((big == 1) ? (big_im - big_im / 3) / 2 : big_im - big_im / 3 - (big_im - big_im / 3) / 2);
+        big++;
+      end
+    end
+
+    r0 = '0;
+    r1 = '0;
+    for (int a = 0; a < 4; a++) begin
+      scale = (a == unit) ? 1 : 2047;
+      if ($urandom_range(1) == 1)
+        scale = -scale;
+      // first sample (scale, 0): re += scale * I1, im += scale * Q1
+      // first sample (0, scale): re += scale * Q1, im -= scale * I1
+      if ($urandom_range(1) == 0) begin
+        r0 = set_antenna(r0, a, scale, 0);
+        r1 = set_antenna(r1, a, (scale > 0) ? share_re[a] : -share_re[a], (scale > 0) ? share_im[a] : -share_im[a]);
+      end else begin
+        r0 = set_antenna(r0, a, 0, scale);
+        r1 = set_antenna(r1, a, (scale > 0) ? -share_im[a] : share_im[a], (scale > 0) ? share_re[a] : -share_re[a]);
+      end
+    end
+
+    product_parts(r0, r1, check_re, check_im);
+    if (check_re != re || check_im != im)
+      fail($sformatf("bench: samples %h and %h give (%0d, %0d), not (%0d, %0d)", r0, r1, check_re, check_im, re, im));
+  endtask
+
+  // The largest part that still rounds into -128 to 127 at the shift, or the smallest past it
+  function automatic longint bound_value(input int shift, input bit negative, input bit past);
+    longint top;
+    longint magnitude;
+    top = negative ? 128 : 127;
+    if (shift == 0)
+      magnitude = top + past;
+    else
+      magnitude = (top << shift) + (longint'(1) << (shift - 1)) - 1 + past;
+    return negative ? -magnitude : magnitude;
+  endfunction
+
+  // Capture and shift out the status fields. The flag model checks bit 86 on the way; a directed
+  // step also names the value it must have (-1 leaves it to the model).
+  task automatic expect_flag(input string what, input int expected);
+    logic [RING_BITS-1:0] chain;
+    read_ring(96, '0, chain);
+    check_flag(what, chain, expected);
+  endtask
+
+  task automatic check_flag(input string what, input logic [RING_BITS-1:0] chain, input int expected);
+    if (expected < 0)
+      return;
+    if (chain[86] !== 1'(expected))
+      fail($sformatf("%s: saturated reads %b, expected %0d", what, chain[86], expected));
+    else if (last_flag_outcomes != ((expected != 0) ? 2 : 1))
+      fail($sformatf("%s: the flag model allows %0d, not only %0d", what, last_flag_outcomes, expected));
+  endtask
+
+  task automatic play_and_drain(input int b);
+    play(b);
+    wait_drained(20000);
+  endtask
+
+  task automatic pair_burst(input int context_id, input longint re, input longint im, output int b);
+    logic [95:0] samples[$];
+    logic [95:0] r0;
+    logic [95:0] r1;
+    product_samples(re, im, r0, r1);
+    samples.push_back(r0);
+    samples.push_back(r1);
+    add_burst(context_id, samples, b);
+  endtask
+
+  // Every part at a bound of -128 to 127 and none past it, then each part past each bound alone
+  localparam int SAT_CONTEXTS = 8;
+  int sat_shifts [SAT_CONTEXTS] = '{0, 1, 4, 9, 14, 18, 31, 6};
+
+  task automatic test_saturation_arithmetic();
+    logic [RING_BITS-1:0] image;
+    logic [95:0] samples[$];
+    logic [95:0] r0;
+    logic [95:0] r1;
+    longint fit_high;
+    longint fit_low;
+    longint past;
+    longint other;
+    longint re;
+    longint im;
+    int shift;
+    int b;
+    int expected;
+
+    image = random_image();
+    for (int c = 0; c < SAT_CONTEXTS; c++)
+      image[96 + 28 * c +: 5] = 5'(sat_shifts[c]);
+    cfg_mem[image_count] = {3'b000, image};
+    apply_image(image_count);
+    image_count++;
+    expect_flag("capture before the directed bursts", -1);
+
+    for (int c = 0; c < 5; c++) begin
+      shift = sat_shifts[c];
+      fit_high = bound_value(shift, 0, 0);
+      fit_low = bound_value(shift, 1, 0);
+      if (part_clamps(fit_high, shift) || part_clamps(fit_low, shift) || !part_clamps(bound_value(shift, 0, 1), shift)
+          || !part_clamps(bound_value(shift, 1, 1), shift))
+        fail($sformatf("bench: bounds %0d and %0d at shift %0d", fit_low, fit_high, shift));
+
+      // Zero samples between the pairs keep the products between them at zero.
+      samples.delete();
+      for (int k = 0; k < 4; k++) begin
+        product_samples(k[0] ? fit_low : fit_high, k[1] ? fit_low : fit_high, r0, r1);
+        if (k > 0)
+          samples.push_back('0);
+        samples.push_back(r0);
+        samples.push_back(r1);
+      end
+      add_burst(c, samples, b);
+      play_and_drain(b);
+      expect_flag($sformatf("parts of %0d and %0d at shift %0d", fit_low, fit_high, shift), 0);
+
+      for (int k = 0; k < 4; k++) begin
+        past = bound_value(shift, k[0], 1);
+        other = ($urandom_range(1) == 1) ? fit_high : fit_low;
+        re = k[1] ? other : past;
+        im = k[1] ? past : other;
+        pair_burst(c, re, im, b);
+        play_and_drain(b);
+        expect_flag($sformatf("product (%0d, %0d) at shift %0d", re, im, shift), 1);
+      end
+      expect_flag($sformatf("second capture after the clamps at shift %0d", shift), 0);
+    end
+
+    // The largest products: shift 18 still clamps the top of each part, but not the bottom of
+    // the real part; shift 31 clamps nothing.
+    for (int k = 0; k < 6; k++) begin
+      logic [11:0] first_i;
+      logic [11:0] first_q;
+      logic [11:0] second_i;
+      logic [11:0] second_q;
+      first_i = 12'h800;
+      first_q = 12'h800;
+      second_i = (k % 3 == 0) ? 12'h800 : 12'h7ff;
+      second_q = (k % 3 == 2) ? 12'h7ff : 12'h800;
+      samples.delete();
+      samples.push_back({4{first_q, first_i}});
+      samples.push_back({4{second_q, second_i}});
+      product_parts(samples[0], samples[1], re, im);
+      shift = sat_shifts[(k < 3) ? 5 : 6];
+      expected = int'(part_clamps(re, shift) || part_clamps(im, shift));
+      add_burst((k < 3) ? 5 : 6, samples, b);
+      play_and_drain(b);
+      expect_flag($sformatf("product (%0d, %0d) at shift %0d", re, im, shift), expected);
+    end
+    expect_flag("capture after the largest products", 0);
+  endtask
+
+  // One clamping product, its part noted at a chosen edge around the edge of capture A, then
+  // capture B: exactly one of them must report it. Offsets count from the earliest edge that the
+  // capture can have.
+  int window_trials = 0;
+  int window_first = 0;
+  int window_second = 0;
+  int window_offset_min = 1000;
+  int window_offset_max = -1000;
+  int window_misses = 0;
+
+  // The capture runs with the ring at the given period, the shifts with the fast ring.
+  task automatic window_trial(input int b, input bit imaginary, input int offset, input real capture_ns);
+    logic [RING_BITS-1:0] chain;
+    realtime start_time;
+    int lead;
+    int first_edge;
+    int noted;
+    int accept;
+    int reference_edge;
+    bit first;
+    bit second;
+
+    ring_period_ns = capture_ns;
+    ring_wait(2);
+    wait_ring_idle();
+    @(negedge clk_ring);
+    lead = int'($ceil(24.0 * core_period_ns / ring_period_ns));
+    start_time = $realtime + ring_period_ns / 2.0 + lead * ring_period_ns;
+    first_edge = model_cycle + int'($ceil((start_time - 0.0005 - model_cycle_time) / core_period_ns));
+    noted = first_edge + 2 + offset;
+    accept = noted - (imaginary ? 9 : 8);
+    beat_due[beat_base[b]] = accept - 4;
+    beat_due[beat_base[b] + 1] = accept - 1;
+    last_clamp_cycle = -1;
+    play(b);
+
+    repeat (lead)
+      @(negedge clk_ring);
+    if (ring_busy !== 1'b0)
+      fail("ring_busy high before a timed capture");
+    ring_capture = 1'b1;
+    @(negedge clk_ring);
+    ring_capture = 1'b0;
+    while (ring_busy !== 1'b0)
+      @(negedge clk_ring);
+    if (capture_start < start_time - 0.001 || capture_start > start_time + 0.001)
+      fail($sformatf("bench: the timed capture started at %0.3f ns, not %0.3f ns", capture_start, start_time));
+    ring_period_ns = FAST_RING_NS;
+    ring_wait(1);
+    ring_transfer('0, 96, chain);
+    reference_edge = probes_bound ? capture_freeze : capture_low;
+    first = chain[86];
+    read_ring(96, '0, chain);
+    second = chain[86];
+
+    if (last_clamp_cycle != noted)
+      window_misses++;
+    if (first === second)
+      fail($sformatf("clamp at edge %0d, %0d edges from the capture at %0d: the two captures read %b and %b",
+                     last_clamp_cycle, last_clamp_cycle - reference_edge, reference_edge, first, second));
+    window_trials++;
+    if (first === 1'b1)
+      window_first++;
+    else
+      window_second++;
+    if (last_clamp_cycle - reference_edge < window_offset_min)
+      window_offset_min = last_clamp_cycle - reference_edge;
+    if (last_clamp_cycle - reference_edge > window_offset_max)
+      window_offset_max = last_clamp_cycle - reference_edge;
+  endtask
+
+  task automatic test_saturation_window();
+    int b [2];
+    real saved_ring_ns;
+    string reference;
+    string misses;
+
+    pair_burst(0, 300, -20, b[0]);
+    pair_burst(0, 20, -300, b[1]);
+    saved_ring_ns = ring_period_ns;
+    for (int offset = -4; offset <= 6; offset++) begin
+      window_trial(b[0], 0, offset, FAST_RING_NS);
+      window_trial(b[1], 1, offset, FAST_RING_NS);
+    end
+    for (int offset = -3; offset <= 8; offset++)
+      window_trial(b[offset & 1], offset[0], offset, SWEEP_RING_NS);
+    for (int offset = -3; offset <= 17; offset += 2)
+      window_trial(b[(offset >> 1) & 1], offset[1], offset, RING_NS);
+    ring_period_ns = saved_ring_ns;
+    ring_wait(2);
+    wait_drained(20000);
+
+    reference = "earliest edge of the capture";
+    if (probes_bound)
+      reference = "capture's edge";
+    misses = "";
+    if (window_misses > 0)
+      misses = $sformatf(", %0d beats off their edge", window_misses);
+    $display("capture window: %0d trials, clamps %0d to %0d edges from the %s, %0d reported by the first capture, %0d by the second%s",
+             window_trials, window_offset_min, window_offset_max, reference, window_first, window_second, misses);
+    if (window_first == 0 || window_second == 0)
+      fail("the capture window sweep saw only one outcome");
+    if (probes_bound && (window_offset_min >= 0 || window_offset_max < 0))
+      fail("the capture window sweep did not reach both sides of the capture's edge");
+  endtask
+
+  task automatic test_cfg2();
+    status_t status;
+
+    test_plain("cfg2", 0, 100000);
+    cycle_limit = core_cycle + 150000;
+    if (trace)
+      $display("%t cycle %0d: directed bursts", $realtime, core_cycle);
+    test_saturation_arithmetic();
+    if (trace)
+      $display("%t cycle %0d: capture window", $realtime, core_cycle);
+    test_saturation_window();
+    if (trace)
+      $display("%t cycle %0d: done", $realtime, core_cycle);
+    wait_drained(20000);
+    check_status(status);
+  endtask
+
+  // Flag against both resets, from zero settings after a core reset: every context has
+  // cap_shift 0, so any part beyond -128 to 127 clamps. The two cuts of a capture run with the
+  // ring at 10 ns, where the core's side of a handshake is short against one ring cycle; the
+  // rest runs with the fast ring.
+  task automatic test_saturation_resets();
+    status_t status;
+    logic [RING_BITS-1:0] chain;
+    logic [RING_BITS-1:0] image;
+    logic [95:0] samples[$];
+    realtime start_time;
+    realtime delay_ns;
+    int clamp_burst;
+    int long_burst;
+    int capture_edges;
+    int start;
+
+    pulse_reset(1, 0);
+    core_wait(20);
+    pair_burst(0, 300, 0, clamp_burst);
+    for (int k = 0; k < 48; k++)
+      samples.push_back(96'(100 + k));
+    add_burst(1, samples, long_burst);
+
+    // Capture that a core reset interrupts: the pin falls just before the ring edge that takes
+    // the capture, so the core is in reset when the request arrives.
+    play_and_drain(clamp_burst);
+    @(negedge clk_ring);
+    ring_capture = 1'b1;
+    pins_down(1, 0);
+    start_time = $realtime;
+    @(negedge clk_ring);
+    ring_capture = 1'b0;
+    if (capture_start < start_time)
+      fail("bench: the capture did not start before ring_busy rose for the core reset");
+    #(start_time + reset_hold_ns() - $realtime);
+    pins_up(1, 0);
+    wait_ring_idle();
+    ring_period_ns = FAST_RING_NS;
+    ring_wait(2);
+    ring_transfer('0, 96, chain);
+    check_flag("capture interrupted by a core reset", chain, 0);
+    expect_flag("capture after an interrupted capture", 0);
+
+    // Ring reset during a capture, once its clk_core edge has passed: the flag went with the
+    // chain, which reads all zeros.
+    play_and_drain(clamp_burst);
+    ring_period_ns = RING_NS;
+    ring_wait(2);
+    raise_operation(0);
+    @(posedge clk_ring);
+    @(negedge clk_ring);
+    ring_capture = 1'b0;
+    if (capture_state != 1)
+      fail("bench: no capture running for the ring reset");
+    #(capture_high_time - $realtime + 0.2);
+    if (ring_busy !== 1'b1)
+      fail("bench: the capture ended before its ring reset");
+    pulse_reset(0, 1);
+    ring_period_ns = FAST_RING_NS;
+    ring_wait(2);
+    wait_ring_idle();
+    ring_transfer('0, RING_BITS, chain);
+    if (chain !== '0)
+      fail($sformatf("chain after a ring reset during a capture reads %h, not zeros", chain));
+    expect_flag("capture after a ring reset during a capture", 0);
+    play_and_drain(clamp_burst);
+    expect_flag("capture after a new clamp", 1);
+
+    // Core reset in mid-burst with the flag set. The tail is taken and dropped, so its clamps
+    // must not count; a capture from the first cycle after the reset reads 0.
+    play(long_burst);
+    start = core_cycle;
+    while (!(src_active && src_burst == long_burst && src_beat >= 24)) begin
+      if (core_cycle - start > 20000) begin
+        fail("the clamping burst did not reach its middle");
+        finish_run();
+      end
+      core_wait(1);
+    end
+    pulse_reset(1, 0);
+    ring_capture = 1'b1;
+    ring_start_and_finish(0);
+    ring_transfer('0, 96, chain);
+    check_flag("capture from the first cycle after a core reset in mid-burst", chain, 0);
+    wait_drained(20000);
+    expect_flag("capture after the dropped tail", 0);
+
+    // Ring reset alone with the flag set, a capture from the first cycle after it
+    play_and_drain(clamp_burst);
+    pulse_reset(0, 1);
+    ring_capture = 1'b1;
+    ring_start_and_finish(0);
+    ring_transfer('0, 96, chain);
+    check_flag("capture from the first cycle after a ring reset", chain, 1);
+    expect_flag("second capture after a ring reset", 0);
+
+    // Update from the first cycle after a ring reset with the flag set: the flag stays.
+    play_and_drain(clamp_burst);
+    pulse_reset(0, 1);
+    ring_update = 1'b1;
+    ring_start_and_finish(0);
+    expect_flag("capture after an update from the first cycle after a ring reset", 1);
+
+    // An update ignores the status bits, the flag among them.
+    image = '0;
+    image[95:0] = '1;
+    apply_bits(image);
+    read_ring(RING_BITS, '0, chain);
+    check_flag("capture after an update with the status bits set", chain, 0);
+    expect_readback("update with the status bits set", chain, image);
+
+    // Update from the first cycle after a core reset with the flag set
+    play_and_drain(clamp_burst);
+    pulse_reset(1, 0);
+    ring_update = 1'b1;
+    ring_start_and_finish(0);
+    expect_flag("capture after an update from the first cycle after a core reset", 0);
+
+    // Each reset in each ring cycle of a capture handshake with the flag set. The flag model
+    // judges each capture that follows.
+    ring_operation(0, 1);
+    capture_edges = handshake_edges;
+    for (int k = 0; k < 2 * (capture_edges + 2); k++) begin
+      play_and_drain(clamp_burst);
+      raise_operation(0);
+      while (ring_busy !== 1'b0)
+        @(negedge clk_ring);
+      @(posedge clk_ring);
+      start_time = $realtime;
+      fork
+        begin
+          @(negedge clk_ring);
+          ring_capture = 1'b0;
+        end
+      join_none
+      delay_ns = (k / 2) * ring_period_ns + cycle_phase(k);
+      #(start_time + delay_ns - $realtime);
+      pulse_reset(k % 2 == 0, k % 2 == 1);
+      wait_ring_idle();
+
+      // The core completes a capture that a core reset cuts, but a ring reset empties the chain.
+      if (k % 2 == 0) begin
+        ring_transfer('0, 96, chain);
+        expect_flag($sformatf("capture after a core reset %0.2f ns into a capture", delay_ns), 0);
+      end else begin
+        expect_flag($sformatf("capture after a ring reset %0.2f ns into a capture", delay_ns), -1);
+      end
+    end
+    applied_image = NO_IMAGE;
+    wait_drained(20000);
+    check_status(status);
+    ring_period_ns = RING_NS;
+    ring_wait(2);
+  endtask
+
   // Run selection
   initial begin
     trace = $test$plusargs("trace");
@@ -1968,7 +3041,7 @@ module ubedal_cse_tb;
       "extreme":
         test_extreme();
       "cfg2":
-        test_plain("cfg2", 0, 100000);
+        test_cfg2();
       "fft_reset":
         test_fft_reset();
       "ring_reset":
