@@ -11,6 +11,9 @@ set layout [setting CI_LAYOUT_DEF $build_dir/final/$design.def]
 set constraints [setting CI_CONSTRAINTS constraints]
 set drc_report [setting CI_ROUTE_DRC $build_dir/reports/eco_drc.rpt]
 set pending_file [setting CI_PENDING signoff/pending]
+# The flow closes the layout at the grade in the environment, the 1.5 GHz one
+# by default, whose configuration is named ubedal_cse-1500.
+set configuration [setting CI_CONFIGURATION [expr {$::env(CORE_PERIOD) == 741 ? $design : "$design-1500"}]]
 set failures 0
 
 proc result {name count text} {
@@ -254,7 +257,7 @@ foreach mode {func shift} {
     set scene [sta::find_scene ${mode}_[string tolower $corner]]
     foreach {check min_max} {setup max hold min} {
       set slack [expr {[sta::worst_slack_scene $scene $min_max] * 1e12}]
-      set item "$design:slack:$check/$mode/$corner"
+      set item "$configuration:slack:$check/$mode/$corner"
       set text [format "%s %.1f ps" $item $slack]
       puts "ci_layout: slack $text"
       if {$slack >= 0} continue
