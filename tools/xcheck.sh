@@ -3,7 +3,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-# RTL_FILES may name a patched copy's list (build/saturated/src/rtl/files.f).
+# RTL_FILES may name another file list.
 # Its paths are taken from the project root, as in rtl/files.f, so a list
 # written from its own folder stops here with the files it misses.
 files=${RTL_FILES:-rtl/files.f}
