@@ -224,3 +224,107 @@ reviewed before the patch was written, by a reviewer who had no part in them.
      - The ECO script stops unless that term is a NOR2 of ``chain[87]``'s QN
        and the reset-or-load select, which reads 0 on a load.
      - equivalence (s09)
+
+Release 1.4: the 1.5 GHz grade
+------------------------------
+
+The plan's section on the grade was reviewed against the requirements and both
+grades' limits by a reviewer who had no part in it. The reviewer recomputed
+its budgets, which agreed except where a row below says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - G1
+     - The 33.35 ps port skew limit binds late registers too. Release 1.2's
+       tree put its latest register 34 ps after the mean, and the rule of
+       moving port registers bounds only how early they go.
+     - serious
+     - The plan states that the tree, built and evened out, must keep every
+       register within 33.35 ps of the mean at every corner. The own checks
+       hold all registers to that window at SS and FF.
+     - sign-off's clocks check (port skew) in both configurations; own checks
+       ``skew_func_ss_clk_core`` and ``skew_func_ff_clk_core``
+   * - G2
+     - Release 1.4 rebuilds the layout from changed RTL, against the plan's
+       freeze, and the ECO of release 1.3 would apply the flag twice.
+     - minor
+     - The freeze section now says that release 1.4 takes the ECO's change
+       into the tree and freezes again. The ECO's patch, script and
+       configuration leave main and stay in release 1.3's commit d83faf5,
+       which still builds them.
+     - lock (RTL equal to the locked copy); release rebuilds in
+       ``doc/release.rst``
+   * - G3
+     - ``cand_*`` has no entry in either locked limits file, so its budget
+       seemed unjudged.
+     - remark
+     - No fault: each grade's configuration sets ``cand_*`` to the FFT
+       stream's budget (370 and 333 ps) in its own ``[[timing.port]]``
+       entries, which sign-off holds the constraints to.
+     - sign-off's sdc check in both configurations
+   * - G4
+     - The power of the 667 ps layout was claimed, not shown: 5.8 mW of
+       headroom against up to 4.9 mW more leakage at 18% SLVT, and smaller
+       leaf clusters and hold buffers not estimated.
+     - serious
+     - Measured on the workload at TT on the candidate layouts before the
+       tree settings were chosen, and judged by sign-off's goal.
+     - ``power_mw`` goal of ``ubedal_cse-1500``; run records of the grade
+   * - G5
+     - An FFT input register moved early for hold would lose that time from
+       a path with about 200 ps of logic.
+     - remark
+     - No fault: only registers that an input reaches through buffers and
+       inverters alone are moved. The plan now says so.
+     - setup at SS of ``ubedal_cse-1500`` (input-port class)
+   * - G6
+     - "33 to 41 ps more on each port path at 741 ps" is 44 ps for
+       ``res_*``.
+     - remark
+     - Corrected to 33 to 44 ps.
+     - setup at SS of ``ubedal_cse``
+   * - G7
+     - The SRAM input budget was given as 430 ps, where the figures give
+       522 ps. The write-enable path was said to have logic, though SRAM
+       inputs come straight from flip-flops.
+     - remark
+     - Corrected. The write enable's flip-flop drives the pin straight, and
+       the slack came from the tree clocking that macro 136 ps early.
+     - run m01 (SRAM write class)
+   * - G8
+     - The SRAM read budget of 360 ps derates the 240 ps twice. It is 387 ps.
+     - remark
+     - Corrected.
+     - run m01 (SRAM read class)
+   * - G9
+     - Paths with 25 ps to spare at 741 ps would miss by 49 ps at 667 ps, not
+       41.4 ps.
+     - remark
+     - The worst register path at 667 ps had about 33 ps at 741 ps; the
+       worst path at 741 ps was a port path, which loses less. Reworded.
+     - run m01
+   * - G10
+     - The port budgets were given after the data derate for register paths
+       but before it for port paths.
+     - remark
+     - Both forms are given now.
+     - none needed
+   * - G11
+     - The 3,500 hold buffers and the 30 ps that SLVT buffers take off the
+       tree had no source.
+     - remark
+     - The bound is release 1.1's. The 28 ps is the mean insertion delay at
+       SS of runs g01 and g02 on the same placement.
+     - own check ``hold_buffers``; runs g01 and g02
+   * - G12
+     - The interface gave only the 741 ps period and budgets.
+     - remark
+     - The interface's port timing table gives both grades.
+     - sign-off's sdc check in both configurations

@@ -28,7 +28,7 @@ Ports
      - 1
      - west
      - 
-     - core clock, 741 ps
+     - core clock, 741 ps or 667 ps by grade
    * - ``clk_ring``
      - in
      - 1
@@ -233,50 +233,71 @@ Port timing
 
 Budgets count from the mean clock arrival at the registers, as external delay
 that the block must leave to the outside. The minimum external delay of every
-port is 0.
+port is 0. The block comes in two speed grades with the same ports: the core
+clock runs at 741 ps (1.35 GHz) or at 667 ps (1.5 GHz), and each core-clock
+budget keeps its share of the period.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
      - mode
-     - input delay
-     - output delay
+     - input, 741 ps
+     - output, 741 ps
+     - input, 667 ps
+     - output, 667 ps
    * - ``cap_*``
      - func
      - 333 ps
      - 333 ps
+     - 300 ps
+     - 300 ps
    * - ``pt_in_*``
      - func
      - 408 ps
+     - 
+     - 367 ps
      - 
    * - ``pt_out_*``
      - func
      - 
      - 370 ps
+     - 
+     - 333 ps
    * - ``fft_*``
      - func
      - 370 ps
      - 370 ps
+     - 333 ps
+     - 333 ps
    * - ``cand_*``
      - func
      - 370 ps
      - 370 ps
+     - 333 ps
+     - 333 ps
    * - ``res_*``
      - func
      - 296 ps
      - 296 ps
+     - 266 ps
+     - 266 ps
    * - ``ring_*``
      - func
+     - 4 ns
+     - 4 ns
      - 4 ns
      - 4 ns
    * - ``scan_*``
      - shift
      - 4 ns
      - 4 ns
+     - 4 ns
+     - 4 ns
 
 The candidate stream goes to the same FFT as the response stream and takes its
-budget. Scan ports are timed in shift mode only, at 10 ns on both clocks.
+budget. Scan ports are timed in shift mode only, at 10 ns on both clocks, and
+shift mode keeps each grade's functional budgets.
 
 Capture stream
 --------------

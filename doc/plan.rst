@@ -1113,10 +1113,14 @@ so that the base layers stay as released. The sign-off configuration's
 RTL freeze and outline
 ----------------------
 
-The RTL is frozen at commit 19f0207. The first whole sign-off run (s01) met
+The RTL was frozen at commit 19f0207. The first whole sign-off run (s01) met
 setup and hold at every mode and corner, and its failures were all in the
-layout and the configuration, so no run called for a further RTL change. From
-here on a change of function is made as an ECO on the frozen design.
+layout and the configuration, so no run called for a further RTL change.
+Release 1.3 changed the function as an ECO on that frozen design. Release 1.4
+takes the ECO's change of RTL, model and bench into the tree itself and builds
+a new layout from it, so its RTL is frozen again with the saturation flag in
+it. The ECO's patch, script and configuration stay in release 1.3's commit
+(d83faf5), which still builds release 1.2's database and the ECO on it.
 
 The outline of the frozen design is the die of s01, and the limits hold it as
 a goal on the die area: 199.26 x 132.84 um, 26,470 um2, 3:2 and wider than
@@ -1126,7 +1130,8 @@ and the repair after routing.
 
 Once routed, the design goes through an ECO stage (``make eco``). It reads the
 routed database, applies any fix written as a script in ``eco/``, repairs setup
-and hold on extracted wires with 24 ps and 11 ps of margin, and routes again
+and hold on extracted wires with 10 ps (24 ps up to release 1.3, at 741 ps)
+and 11 ps of margin, and routes again
 only what it changed. The hold margin keeps 10 ps at FF for chip-level timing
 and 1 ps for the difference between the router's extraction and sign-off's,
 which run e01 measured on the scan links (0.4 ps in the median). The input-port
@@ -1134,5 +1139,145 @@ registers are repaired against 5 ps more, because the router prices their
 long wires from the pins with more capacitance than sign-off and read their
 hold up to 4.1 ps better (run e02). The clock-tree and routing steps repair
 hold to 5 ps and keep nothing in hand above that, so that the ECO stage sets
-the final margin (run b02). A change after the freeze is made there, never by
-placing again.
+the final margin (run b02). A change after a freeze is made there, never by
+placing again. The 1.5 GHz grade's layout has no script in ``eco/``: the two
+named fixes of release 1.2's layout were made for its own tree.
+
+The 1.5 GHz grade
+-----------------
+
+Release 1.4 adds a faster grade of the same block: one layout, built from the
+same RTL with the same outline, pins and pin order, is signed off at 741 ps
+(1.35 GHz) and at 667 ps (1.5 GHz). The chip can take either grade without a
+change of its floorplan. No cycle count changes, so the grade is reached in
+the implementation alone: threshold flavours, the clock tree, sizing and
+placement. The saturation flag, an ECO in release 1.3, is plain RTL from here
+on.
+
+Each core-clock port budget keeps its share of the period:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - 741 ps grade
+     - 667 ps grade
+   * - ``cap_*``
+     - 333 ps
+     - 300 ps
+   * - ``fft_*``, ``cand_*``
+     - 370 ps
+     - 333 ps
+   * - ``res_*``
+     - 296 ps
+     - 266 ps
+   * - ``pt_in_*``
+     - 408 ps
+     - 367 ps
+   * - ``pt_out_*``
+     - 370 ps
+     - 333 ps
+
+The ring ports keep 4 ns and the scan ports 4 ns at 10 ns, and shift mode keeps
+each grade's functional budgets. The constraints read the period and these
+budgets from the mode's variables (``constraints/grade.sdc``), and the flow
+closes the layout at 667 ps. A layout that meets 667 ps has 33 to 44 ps more
+on each core-clock port path at 741 ps (33 ps from ``pt_in``, 44 ps to
+``res_*``) and 74 ps more on every other core-clock path, which covers the
+24.1 ps of setup that the 741 ps grade has kept since release 1.0.
+
+Where release 1.2 falls short
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run m01 timed release 1.2's layout at 667 ps. Setup at SS misses by 41.4 ps
+at 1,295 endpoints (21.5 ns in all), and every other item of the slack check
+passes, hold at FF included. The misses are register-to-register logic in the
+peak unit, the correlator lanes and the soft-value unit. Their worst path met
+741 ps with about 33 ps to spare, not the 28 ps of the worst path there, since
+the port paths lose less than 74 ps at the shorter period. The clock tree
+reaches the registers 223 to 290 ps after the source at SS, around a mean of
+256 ps. Because the 5% derate applies to the clock paths that two registers do
+not share, it costs a register-to-register path about 15 ps and a port path,
+which has no shared clock path with its reference register, about 25 ps. The
+port skew of that layout was 34.7 ps, over this grade's limit of 33.35 ps.
+
+Budgets at 667 ps
+~~~~~~~~~~~~~~~~~
+
+Setup uncertainty takes 25 ps and the clock derate about 15 ps of a
+register-to-register path, which leaves about 627 ps for clock-to-output,
+logic, wire and setup, or 597 ps of delay before the 5% data derate. The
+figures below are after that derate unless they say otherwise.
+
+* SRAM read data come 240 ps after the clock with the 10% derate of the
+  typical-only view (218 ps in the kit's view), so the path into the
+  flip-flop at the macro's pin edge has 667 - 25 - 15 - 240 = 387 ps for wire
+  and setup. Release 1.2's layout kept 364 ps there at 667 ps.
+* SRAM inputs need 55 ps of setup with the same derate, and the macro is
+  clocked up to about 50 ps before the flip-flops that feed it, so a path from
+  a flip-flop beside the pins has 667 - 25 - 15 - 55 - 50 = 522 ps for
+  clock-to-output and wire. Release 1.2's tightest kept 195 ps: its write
+  enable's flip-flop drives the pin straight, but the tree clocked that
+  macro 136 ps before the flip-flop.
+* An input port has its budget less 25 ps of uncertainty and about 25 ps of
+  clock derate: 317 ps from a capture input, 284 ps from an FFT response or
+  ``cand_ready``, 351 ps from ``res_ready`` and 250 ps from a pass-through
+  input to the first register, for the port buffer, the wire, any logic and
+  setup (302, 270, 334 and 238 ps before the data derate). An output keeps
+  351 ps from its register to ``res_*``, 284 ps to ``fft_ready``,
+  ``cand_*`` and ``pt_out_*``, and 317 ps to ``cap_tready``. A register of a
+  port path that is clocked before the mean gives an input path that much
+  less. The FFT response paths into ``u_sss_rx`` are the tightest, with about
+  200 ps of logic after the port buffer, and their registers stay where the
+  tree puts them, since only registers that an input reaches through buffers
+  and inverters alone are moved for hold.
+* The pass-through's crossing from stage 1 at the south pins to stage 2 at the
+  north pins is 130 um of wire in a whole cycle. Buffered on M5 and M7 it
+  takes about 100 ps of the 627 ps.
+* The transform's register-file read runs through a bank's 32-to-1
+  multiplexer into a butterfly's input register, and its write-back from a
+  butterfly's register through the adder and the write-data select into an
+  entry. At 741 ps they kept 164 and 92 ps at SS, so at 667 ps the write-back
+  keeps only about 18 ps (run m01) and the read about 90 ps. Both are reported
+  at SS and FF by the own checks.
+
+SLVT
+~~~~
+
+The limits allow SLVT on at most 35% of the cells, and release 1.2 used 3.2%.
+Synthesis at 667 ps takes about 6% where it runs short, and after the tree
+the setup repair may now use SLVT on the paths that miss: without it, the
+repair after the tree left 50 ps missed at 667 ps, and with it the same
+placement met its 15 ps aim (runs g01 and g02). The clock tree's buffers are
+SLVT as well, which took 28 ps off the mean insertion delay at SS on the same
+placement (264 ps in g01, 236 ps in g02) and so about 3 ps of derate off
+every port path. SLVT leaks about ten times as much as LVT, but
+leakage is about 1% of the block's power at TT, so the 16 to 18% of SLVT
+cells that the flow ends with stay well inside the power goal. The own checks
+count the share on every layout.
+
+Clock tree
+~~~~~~~~~~
+
+The tree keeps its structure (the root at the lanes' centre, the SRAMs hung on
+copies of leaf buffers, the late gated branches moved up, the port registers
+on earlier leaves) and is built for a shorter insertion delay and a narrower
+spread:
+
+* SLVT buffers for every level.
+* Leaf clusters of at most 30 sinks within 25 um, in place of the builder's 64,
+  for sharper edges at the registers. At 667 ps this brought the mean arrival
+  at SS from 236 to 223 ps and the spread at FF from 65 to 48 ps (runs g02 and
+  g04).
+* The builder leaves gated branches up to 70 ps apart. The tree is evened out
+  by skew before the SRAMs are hung on it, which took 10 ps off the spread at
+  SS and about 900 buffers off hold repair (run g03).
+* The port registers that are moved for hold go at most 5% of the period
+  less 4 ps before the mean, 29.35 ps at 667 ps. The port skew limit also
+  binds the late side, where nothing is moved: the tree as built and evened
+  out must keep every register within 33.35 ps of the mean at every corner,
+  and the own checks hold every register, not only those of port paths, to
+  that window at SS and FF. No named move is used.
+
+Hold buffers follow the spread: the 667 ps layouts with the builder's own tree
+needed about 3,450, against the bound of 3,500 set for release 1.1.
