@@ -32,20 +32,16 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The die is 3:2 and wider than tall, and its core less the macros holds the
-# cells at the starting utilization.
-set core_area [expr {$cell_area / $utilization + $macro_area}]
+# The die is the outline fixed at RTL freeze (3:2), which both speed grades
+# keep so that the chip takes either one. Its core less the macros was sized
+# to hold the cells at the starting utilization.
+lassign $die_size die_width die_height
 set margin $core_margin
-set height [expr {(5 * $margin + sqrt(25 * $margin * $margin - 6 * (4 * $margin * $margin - $core_area))) / 3}]
 set row_height 0.27
-set site_width 0.054
-set core_rows [expr {int(ceil(($height - 2 * $margin) / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
-set die_width [expr {round($die_height * $aspect / $site_width) * $site_width}]
 set core_width [expr {$die_width - 2 * $margin}]
-puts [format "floorplan: cells with scan %.0f um2, macros %.0f um2, die %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "floorplan: cells with scan %.0f um2, macros %.0f um2, die %.3f x %.3f um, utilization %.1f %%" \
+  $cell_area $macro_area $die_width $die_height [expr {100 * $cell_area / ($core_width * $core_height - $macro_area)}]]
 initialize_floorplan -site $site \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

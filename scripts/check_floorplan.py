@@ -25,6 +25,7 @@ FACING = {
 }
 ASPECT = 1.5
 ASPECT_TOLERANCE = 0.005
+OUTLINE = (199.26, 132.84)
 UTILIZATION_TOLERANCE = 0.01
 HALO_TOLERANCE = 0.01
 
@@ -145,7 +146,10 @@ def main():
     check(width > height and abs(width / height - ASPECT) <= ASPECT * ASPECT_TOLERANCE,
           f"outline {width:.3f} x {height:.3f} um, aspect {width / height:.4f} against {ASPECT} wider than tall")
     check(floorplan["die"] == placed["die"], "outline unchanged since the floorplan")
-    check(float(settings["aspect"]) == ASPECT, f"settings aspect {settings['aspect']}")
+    check(abs(width - OUTLINE[0]) < 0.001 and abs(height - OUTLINE[1]) < 0.001,
+          f"outline {width:.3f} x {height:.3f} um against the RTL freeze's {OUTLINE[0]} x {OUTLINE[1]} um")
+    die_size = tuple(float(value) for value in settings["die_size"].split())
+    check(die_size == OUTLINE, f"settings die_size {settings['die_size']}")
 
     # Starting utilization
     rows = floorplan["rows"]

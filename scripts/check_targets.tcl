@@ -25,7 +25,9 @@ set die [$block getDieArea]
 set width [expr {double([$die dx]) / $dbu}]
 set height [expr {double([$die dy]) / $dbu}]
 set ratio [expr {$width / $height}]
-result outline [expr {abs($ratio - 1.5) <= 0.015}] [format "%.3f x %.3f um, %.3f to 1" $width $height $ratio]
+# The outline fixed at RTL freeze, which both speed grades keep
+result outline [expr {abs($width - 199.26) < 0.001 && abs($height - 132.84) < 0.001}] \
+  [format "%.3f x %.3f um, %.3f to 1" $width $height $ratio]
 
 # Starting utilization
 # The cells of the floorplan (scan flip-flops in, no taps) over the core less
@@ -100,7 +102,7 @@ proc follow {net} {
     set pin [[$iterm getMTerm] getName]
     if {[$inst findITerm SI] ne "NULL"} {
       if {$pin eq "D"} { lappend loads [list register $inst] }
-    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]]} {
       lappend loads [list buffer $inst]
     } else {
       lappend loads [list other $inst]

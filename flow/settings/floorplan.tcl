@@ -1,7 +1,7 @@
 # Floorplan settings
 
+set die_size {199.26 132.84}
 set utilization 0.62
-set aspect 1.5
 set core_margin 1.08
 set macro_halo 2.0
 set macro_stack_gap 1.0
