@@ -99,7 +99,7 @@ $(BUILD_DIR)/place_%.def: $(SUMS)/place_%.sum
 	PLACE_STEP=$* $(ROUTER) flow/place.tcl 2>&1 | tee $(BUILD_DIR)/place_$*.log
 
 # Clock trees, routing, the ECO stage on the routed database and the final views
-INPUTS_cts = $(BUILD_DIR)/place_detail.def $(PLACE_COMMON) $(HOLD_REPAIR) flow/cts.tcl flow/port_leaves.tcl flow/scan_order.tcl scripts/scenes.tcl scripts/clock_tree_report.tcl
+INPUTS_cts = $(BUILD_DIR)/place_detail.def $(PLACE_COMMON) $(HOLD_REPAIR) $(CLOCK_TREE_REPAIR) flow/cts.tcl flow/port_leaves.tcl flow/scan_order.tcl scripts/scenes.tcl scripts/clock_tree_report.tcl
 INPUTS_route = $(BUILD_DIR)/cts.def $(PLACE_COMMON) $(HOLD_REPAIR) flow/route.tcl scripts/scenes.tcl
 INPUTS_eco = $(BUILD_DIR)/route.def $(PLACE_COMMON) flow/eco.tcl scripts/scenes.tcl $(ROUTED_REPAIR) $(wildcard eco/*.tcl)
 INPUTS_final = $(BUILD_DIR)/eco.def $(FLOW_COMMON) flow/finish.tcl
@@ -200,6 +200,14 @@ $(VIEWS_DIR)/$(DESIGN)_spares.txt: $(BUILD_DIR)/final/$(DESIGN).def scripts/chec
 	@mkdir -p $(VIEWS_DIR)
 	$(SPARE_CHECK) --report $@
 
+# Design description of the 1.5 GHz grade
+# design.json with clk_core at 667 ps, so that sign-off runs the bench and the
+# power workload of that configuration at its own period.
+.PHONY: grade-design
+grade-design: $(BUILD_DIR)/grade_1500/design.json
+$(BUILD_DIR)/grade_1500/design.json: design.json scripts/grade_design.py
+	scripts/grade_design.py design.json $@ --period-ns 0.667
+
 # Release 1.2's floorplan, the reference of the 1.5 GHz grade's frozen pins,
 # pin order and outline
 # Its commit's sources are taken from git into build/ and built to the
@@ -225,7 +233,7 @@ clean:
 SIGNOFF_1500 := signoff run signoff/$(DESIGN)_1500.toml
 SIGNOFF_OUT = $(BUILD_DIR)/signoff_run
 SIGNOFF_FLAGS = --record
-signoff: gds views reference
+signoff: gds views reference grade-design
 	@status=0; \
 	$(MAKE) own-checks || status=1; \
 	$(SIGNOFF) -D build=$(BUILD_DIR) -j 8 --out $(SIGNOFF_OUT) $(SIGNOFF_FLAGS) || status=1; \

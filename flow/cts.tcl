@@ -20,8 +20,10 @@ set dbu [$block getDefUnits]
 # above the SRAMs, which block M1 to M4.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal M2-M7 -clock M5-M7
-set clock_buffers {BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set root_buffer BUFx16f_ASAP7_75t_L
+# The buffers are SLVT: they shorten every stage of the tree, and so the
+# insertion delay whose unshared part the 5% derate charges to each path.
+set clock_buffers {BUFx12_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set root_buffer BUFx16f_ASAP7_75t_SL
 set max_skew 30
 set_cts_config -buf_list $clock_buffers -root_buf $root_buffer
 
@@ -82,7 +84,14 @@ insert_buffer -net [$core_clock getName] -buffer_cell $root_buffer -location [li
 puts [format "cts: clk_core root at %.1f %.1f um" $root_x $root_y]
 
 # Trees
-clock_tree_synthesis -max_skew $max_skew
+# Leaf clusters of at most 30 sinks within 25 um give leaves with sharper
+# edges than the builder's own 64 sinks: at 667 ps the tree then arrived 14 ps
+# earlier on average and spread 17 ps less at FF (runs g02 and g04). The
+# builder leaves the gated branches up to 70 ps apart, so the tree is evened
+# out again before the SRAMs are hung on it (run g03: 10 ps less spread at SS
+# and 900 fewer hold buffers).
+clock_tree_synthesis -max_skew $max_skew -sink_clustering_size 30 -sink_clustering_max_diameter 25
+source $::env(CLOCK_TREE_REPAIR)
 
 # SRAMs onto the register tree
 # A macro clock pin loads a leaf as much as twenty registers, so each SRAM gets
@@ -204,6 +213,56 @@ for {set pass 0} {$pass < 3} {incr pass} {
   estimate_parasitics -placement
 }
 
+# Late leaves
+# Inside a gated branch the tree can still leave single leaves late: at 667 ps
+# three leaves of a soft-value gate arrived 47 ps after the mean at SS and
+# 44 ps at FF (run g05), past the 5% window. Such a leaf buffer moves one level
+# up, onto the input net of the buffer that drives it, when all its registers
+# arrive more than the margin after the mean and the earliest stays within the
+# margin before it. A leaf driven straight by a clock gate stays.
+set late_leaf_margin 25
+for {set pass 0} {$pass < 3} {incr pass} {
+  set latencies {}
+  foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
+    set latency [register_latency $pin]
+    if {$latency ne ""} { dict set latencies [get_name [$pin instance]] $latency }
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
+  set moved 0
+  foreach leaf [$block getInsts] {
+    if {![string match BUF* [[$leaf getMaster] getName]]} continue
+    set leaf_input [$leaf findITerm A]
+    set leaf_output [$leaf findITerm Y]
+    if {[$leaf_input getNet] eq "NULL" || [$leaf_output getNet] eq "NULL" || [[$leaf_output getNet] getSigType] ne "CLOCK"} continue
+    set leaf_latencies {}
+    foreach sink [[$leaf_output getNet] getITerms] {
+      set name [string map {\\ {}} [[$sink getInst] getName]]
+      if {[$sink isInputSignal] && [[$sink getMTerm] getName] eq "CLK" && [dict exists $latencies $name]} {
+        lappend leaf_latencies [dict get $latencies $name]
+      }
+    }
+    if {![llength $leaf_latencies]} continue
+    set earliest [tcl::mathfunc::min {*}$leaf_latencies]
+    if {$earliest <= $mean + $late_leaf_margin} continue
+    set parent [[$leaf_input getNet] getFirstOutput]
+    if {$parent eq "NULL" || ![string match BUF* [[[$parent getInst] getMaster] getName]]} continue
+    set parent_input [[$parent getInst] findITerm A]
+    if {$parent_input eq "NULL" || [$parent_input getNet] eq "NULL"} continue
+    set leaf_arrival [register_latency [sta::find_pin [$leaf getName]/A]]
+    set parent_arrival [register_latency [sta::find_pin [[$parent getInst] getName]/A]]
+    if {$leaf_arrival eq "" || $parent_arrival eq ""} continue
+    set step [expr {$leaf_arrival - $parent_arrival}]
+    if {$earliest - $step < $mean - $late_leaf_margin} continue
+    $leaf_input disconnect
+    $leaf_input connect [$parent_input getNet]
+    incr moved
+    puts [format "cts: leaf %s moved onto %s, its registers from %.1f ps against a mean of %.1f ps, %.1f ps earlier" \
+      [$leaf getName] [[$parent_input getNet] getName] $earliest $mean $step]
+  }
+  if {!$moved} break
+  estimate_parasitics -placement
+}
+
 # Port register leaves
 source [file join [file dirname [info script]] port_leaves.tcl]
 
@@ -244,9 +303,10 @@ source [file join [file dirname [info script]] scan_order.tcl]
 estimate_parasitics -placement
 
 # Threshold flavours
-# At most 35% of the cells may be SLVT, and the placed design has taken its
-# share already. Repairs from here on use LVT and RVT cells only.
-set_dont_use {*_ASAP7_75t_SL}
+# At most 35% of the cells may be SLVT. At 667 ps the placed design holds about
+# 6% (run g01), and repairs that could not use SLVT after the tree left 50 ps
+# of setup missed, so the repairs from here on may use it too; the own checks
+# count the share.
 
 # Delay cells
 # Hold repair may use the kit's delay cells, which setup.tcl bars with the

@@ -9,7 +9,6 @@ source scripts/scenes.tcl
 hold_cells
 set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
-set_dont_use {*_ASAP7_75t_SL}
 
 # Delay cells
 # Hold repair may use the kit's delay cells, which setup.tcl bars with the

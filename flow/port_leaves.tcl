@@ -11,13 +11,13 @@ set block [ord::get_db_block]
 # and the repair that follows keeps a margin of 12 ps on top. The port buffer
 # and its wire give 11 to 30 ps, and the early and late derates alone put about
 # 15 ps between two registers that share the mean arrival, so these registers
-# miss hold by up to 55 ps before the margin. The port skew limit allows 37 ps
-# (5% of the period) from the mean at SS. Less 3 ps kept in hand and 1 ps for
-# legalization and repair that leaves 33 ps, about 20 ps at FF, which closes
-# none of the larger misses. The target is therefore as early as the window
-# allows, as far as the paths that the register launches can give up the same
-# shift.
-set port_window 33.0
+# miss hold by up to 55 ps before the margin. The port skew limit allows 5% of
+# the period from the mean at SS (33.35 ps at 667 ps). Less 3 ps kept in hand
+# and 1 ps for legalization and repair that leaves about 29 ps, about 17 ps at
+# FF, which closes none of the larger misses. The target is therefore as early
+# as the window allows, as far as the paths that the register launches can give
+# up the same shift.
+set port_window [expr {0.05 * $::env(CORE_PERIOD) - 4.0}]
 set hold_margin 12.0
 set group_limit 24
 

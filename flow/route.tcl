@@ -15,9 +15,10 @@ set_routing_layers -signal M2-M7 -clock M5-M7
 set_wire_rc -clock -layer M5
 
 # Threshold flavours
-# At most 35% of the cells may be SLVT, and the placed design has taken its
-# share already. Repairs from here on use LVT and RVT cells only.
-set_dont_use {*_ASAP7_75t_SL}
+# At most 35% of the cells may be SLVT. At 667 ps the placed design holds about
+# 6% (run g01), and repairs that could not use SLVT after the tree left 50 ps
+# of setup missed, so the repairs from here on may use it too; the own checks
+# count the share.
 
 # Delay cells
 # Hold repair may use the kit's delay cells, which setup.tcl bars with the
