@@ -1,8 +1,10 @@
 # Repair on extracted wires, with the router's own rounds
 # Each round repairs, routes the changed nets again, extracts and keeps the
-# round only if it gained. Setup aims 24 ps over zero: release 1.2 must keep
-# the +24.1 ps at SS of release 1.0, and with 20 ps aimed a layout with spare
-# cells came out at +23.7 ps at sign-off, on an input-port path. Hold
+# round only if it gained. Setup aims 10 ps over zero at the 1.5 GHz grade's
+# 667 ps, where sign-off asks for 0: with 20 ps aimed at 741 ps a layout came
+# out 3.7 ps under its aim at sign-off, on an input-port path. The 1.35 GHz
+# grade then keeps at least 33 ps more than at 667 ps on every path (its
+# budgets leave the registers 33 to 41 ps more of the period). Hold
 # aims 11 ps over zero: the block must keep 10 ps at FF for flat chip timing,
 # which has read hold inside a block 4 to 6 ps worse than the block alone.
 # With the fast scenes timing every arc, the router reads the scan links' hold
@@ -10,6 +12,6 @@
 # them (388 links under 16 ps, at most 2.2 ps), so 11 ps covers all but the
 # rare outlier, which sign-off itself then judges. The caller names the
 # router's marker report in drc_report.
-repair_routed_timing -setup_margin 24 -hold_margin 11 \
+repair_routed_timing -setup_margin 10 -hold_margin 11 \
   -extract_args "-ext_model_file $platform/rcx_patterns.rules" \
   -route_args "-bottom_routing_layer M2 -top_routing_layer M7 -output_drc $drc_report"
