@@ -38,9 +38,11 @@ STEPS = {
         "judge": signoff_partial,
     },
     "bench": {"command": ["tb/run_bench.sh", "-j", "2", "-t"]},
+    "grade_design": {"command": [MAKE, "grade-design"]},
     "lock_1500": {
         "command": SIGNOFF_1500 + ["--only", "lock", "--out", f"{LOG_DIR}/lock_1500", "-j", "2"],
         "judge": signoff_partial,
+        "needs": "grade_design",
     },
     "flow": {"command": [MAKE, "synth", "floorplan", "pdn", "place", "cts", "route", "eco", "final"]},
     "early": {
@@ -52,7 +54,7 @@ STEPS = {
     "layout": {"command": [MAKE, "ci-layout"], "needs": "flow"},
     "floorplan": {"command": [MAKE, "check"], "needs": "flow"},
 }
-LANES = [["model", "bench", "signoff_function", "lock_1500"],
+LANES = [["model", "bench", "signoff_function", "grade_design", "lock_1500"],
          ["flow", "equivalence", "layout", "floorplan"], ["early"]]
 
 results = {}

@@ -2,7 +2,9 @@
 # judged at 667 ps with budgets that keep their share of the period
 include = ["signoff/ubedal_cse_1500.limits.toml", "signoff/ubedal_cse_common.toml"]
 name = "ubedal_cse-1500"
-design = "design.json"
+# design.json with the core clock at 667 ps, so that the bench and the
+# workload for power run at this grade's period (make grade-design)
+design = "$build/grade_1500/design.json"
 patience = 3
 
 [vars]
