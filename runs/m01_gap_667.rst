@@ -11,7 +11,8 @@ is the gap that a layout built for 667 ps has to close, not a layout of the
 new grade.
 
 Sign-off reads setup at SS, func, at -41.4 ps: 1,295 of 33,182 endpoints miss,
-by 21.53 ns in all. Every other slack item passes, hold at FF included.
+by 21.53 ns in all. Every other slack item passes, hold at FF included
+(+10.1 ps).
 
 ::
 
@@ -125,5 +126,16 @@ What the record shows:
   clock arrives 77 ps before its enable's launch register.
 * The register-file write-back keeps 18.4 ps, the read path 100.1 ps, and the
   SRAM paths keep 195 ps or more.
-* The port skew of release 1.2 (34.7 ps at 741 ps, held by a named move) is
-  over the 1.5 GHz grade's limit of 33.35 ps.
+* Sign-off's clocks check reads a port skew of 34.7 ps, over the 1.5 GHz
+  grade's limit of 33.35 ps, at three port registers that arrive late, the
+  worst ``u_passthrough.stage1_data[157]`` at 290.2 ps against a mean of
+  255.5 ps. Release 1.2 kept that register inside its own window of 37.05 ps
+  only by a named move. The late side of the window binds as well as the
+  early one.
+
+::
+
+    FAIL  clocks       15 of 16 items passed, 3716 s
+          fail port_skew/func/SS/clk_core: 0.034744 ns (at most 0.03335),
+          u_passthrough.stage1_data[157]$_DFF_P_/CLK at 0.2902, mean 0.2555;
+          3 of 1032 port registers over

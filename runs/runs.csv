@@ -49,3 +49,4 @@ s10_saturated_signoff,2026-12-26,sign-off of the ECO (GDS),25.0,0.0,10.1,0,0,136
 s11_signoff,2026-12-26,sign-off of release 1.2 (GDS),28.1,0.0,10.1,0,0,13625
 s11_signoff_saturated,2026-12-26,sign-off of the ECO (GDS),25.0,0.0,10.1,0,0,13625
 v04_release,2026-12-27,release 1.3, both configurations (GDS),25.0,0.0,10.1,0,0,13625
+m01_gap_667,2026-12-27,release 1.2's layout timed at 667 ps (slack and clocks),-41.4,-21530,10.1,0,0,13625
