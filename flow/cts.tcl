@@ -298,10 +298,6 @@ foreach copy $sram_copies {
     [$inst getName] [llength $launch_pins] $lead $level]
 }
 
-# Scan order from the tree
-source [file join [file dirname [info script]] scan_order.tcl]
-estimate_parasitics -placement
-
 # Threshold flavours
 # At most 35% of the cells may be SLVT. At 667 ps the placed design holds about
 # 6% (run g01), and repairs that could not use SLVT after the tree left 50 ps
@@ -314,14 +310,22 @@ estimate_parasitics -placement
 # so the chains of buffers in front of port registers and SRAM inputs shrink.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L */HB*xp67_ASAP7_75t_R}]
 
-# Repair
-# SRAM inputs need 50 ps of hold at every corner, which the fast corner's
-# short paths into the macros do not give by themselves. Setup aims 15 ps
-# over zero here and after global routing, since the ECO stage, which aims
-# 24 ps, recovered no more than 8 ps on extracted wires when it started at
+# Setup repair
+# Setup aims 15 ps over zero here and after global routing, since the ECO
+# stage recovered no more than 8 ps on extracted wires when it started at
 # 6.6 ps (run e02).
 detailed_placement
 repair_timing -setup -setup_margin 15
+
+# Scan order from the tree
+# The chains are ordered against the flip-flops that the setup repair leaves,
+# since a resized flip-flop launches its scan link sooner or later.
+source [file join [file dirname [info script]] scan_order.tcl]
+estimate_parasitics -placement
+
+# Hold repair
+# SRAM inputs need 50 ps of hold at every corner, which the fast corner's
+# short paths into the macros do not give by themselves.
 source $::env(HOLD_REPAIR)
 detailed_placement
 check_placement

@@ -60,6 +60,21 @@ foreach fix [lsort [glob -nocomplain eco/*.tcl]] {
   source $fix
 }
 
+# Scan enable slew
+# scan_en is held constant in both modes, so the timer sees no edge on its tree
+# and no repair looks at its slew, while sign-off holds its pins to Liberty's
+# limit all the same. At 667 ps placement's setup repair left a chain of
+# inverters on one branch with 485 ps of slew at a clock gate's test enable
+# (run g07). The case analysis is lifted for one design repair, whose cells
+# the routed repair below then routes.
+foreach mode {func shift} {
+  sta::set_cmd_mode $mode
+  unset_case_analysis [get_ports scan_en]
+}
+repair_design -slew_margin $repair_slew_margin -cap_margin $repair_cap_margin
+read_sdc -mode func constraints/func.sdc
+read_sdc -mode shift constraints/shift.sdc
+
 # Repair on extracted wires
 # Routing moves hold at the fast corner by a few picoseconds, mostly at the
 # SRAM inputs, so the routed design gets its own rounds of repair. Each round

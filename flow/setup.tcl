@@ -37,7 +37,10 @@ foreach macro {fakeram_256x128 fakeram_256x64 fakeram_32x46 fakeram7_128x64} {
 }
 
 # Same barred cells as synthesis. The scan flops are placed by the swap script.
-set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+# No repair may make a flip-flop SLVT: an SLVT flip-flop launches its scan link
+# so early that half of such links needed a hold buffer, which put 820 on scan
+# links where 500 are allowed (run g08). Synthesis keeps its own few.
+set_dont_use {DFFHQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* SDFH*_ASAP7_75t_SL}
 
 # Wire parasitics
 source $platform/setRC.tcl
