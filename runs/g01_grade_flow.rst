@@ -1,4 +1,4 @@
-g01 to g07: a flow for 667 ps
+g01 to g10: a flow for 667 ps
 ==============================
 
 The first layout of the 1.5 GHz grade, g01, was release 1.2's flow run with
@@ -68,6 +68,27 @@ checks; g01, g05 and g07 were also sorted by ``scripts/gap_report.tcl``.
      - 3,120
      - 15.3%
      - 198 to 258, mean 225
+   * - g08
+     - g07 with the chains ordered after the tree step's setup repair
+     - +11.3
+     - +11.0
+     - 2,913
+     - 15.6%
+     - 199 to 256, mean 226
+   * - g09
+     - g08 and the scan_en tree's slew repaired at the ECO stage
+     - +10.7
+     - +11.0
+     -
+     -
+     -
+   * - g10
+     - g09 with no repair making a flip-flop SLVT
+     - +12.3
+     - +11.0
+     - 2,380
+     -
+     -
 
 Hold buffers are the cells that hold repair named, counted in the final
 layout. The tree figures are the own checks' latencies of the registers,
@@ -95,6 +116,21 @@ What decided each step:
   registers arrive more than 25 ps late and its earliest stays within 25 ps
   of the mean. Seven leaves moved, 43 to 57 ps earlier, and every register
   then lies within 33 ps of the mean at SS and FF.
+* g07 kept 3,120 hold buffers in all, but 829 of them on scan links, over the
+  bound of 500. Ordering the chains after the tree step's setup repair (g08)
+  changed little (820). By launch flip-flop, half of the links launched by an
+  SLVT flip-flop had a hold buffer (408 of 866 ``SDFHx1`` and 157 of 175
+  ``SDFHx4``), against 1.2% of those launched by RVT ones, and the repairs had
+  made 1,454 flip-flops SLVT, most of them in the correlator lanes. With no
+  repair allowed to do that (g10) the chains need 375 buffers on 362 links,
+  and setup still met the tree step's aim (+16.4 ps) and closed at +12.3 ps.
+* Sign-off's electrical check on g07 (run t07) read 485 ps of slew at the test
+  enable of ``u_correlator.u_window_gate`` against Liberty's 320 ps, with 23
+  pins over on one branch of the scan_en tree. Placement's setup repair had
+  left a chain of inverters there, and since scan_en is constant in both
+  modes no repair saw its slew. The ECO stage now repairs it with the case
+  analysis lifted: 13 buffers on 12 nets in g09. The same sign-off run found
+  setup at SS met at 667 ps on g07, so the pending row for it was removed.
 * A first g02 own check failed the pass-through stages on a clock inverter
   (``CKINVDCx16``) that the repair had used as a data inverter. The check now
   counts it as an inverter.
@@ -105,7 +141,10 @@ tightest are the FFT response into ``u_sss_rx`` (+15.5 ps), register paths
 +115.6 ps at SS and +60.7 ps of hold at FF, the write-back +81.8 ps and
 +37.0 ps.
 
-Not checked in these runs: sign-off itself, power (the first power run was
-refused because the bench ran at 741 ps; the 1.5 GHz configuration now reads
-a design description at 667 ps), and the scan-link share of the hold buffers
-before g07.
+Power on g07 at 667 ps (run p07, sign-off's power check alone, the workload
+at TT): 116.9 mW against the goal of 123 mW, of it 1.4 mW leakage, 60.6 mW in
+the SRAMs as configured and 12.5 mW in the clock tree; an estimate, since the
+SRAM views are typical only. A first power run (p04, on g04) was refused
+because the bench ran at 741 ps; the 1.5 GHz configuration now reads a design
+description at 667 ps. Not checked in these runs: the whole sign-off, which
+run s12 makes on g10's flow from a clean checkout.

@@ -50,3 +50,13 @@ s11_signoff,2026-12-26,sign-off of release 1.2 (GDS),28.1,0.0,10.1,0,0,13625
 s11_signoff_saturated,2026-12-26,sign-off of the ECO (GDS),25.0,0.0,10.1,0,0,13625
 v04_release,2026-12-27,release 1.3, both configurations (GDS),25.0,0.0,10.1,0,0,13625
 m01_gap_667,2026-12-27,release 1.2's layout timed at 667 ps (slack and clocks),-41.4,-21530,10.1,0,0,13625
+g01_grade_flow,2026-12-27,release 1.2's flow at 667 ps (ECO stage),-54.8,-8675,11.1,0,0,
+g02_grade_flow,2026-12-27,SLVT after the tree (ECO stage),13.7,0.0,10.9,0,0,
+g03_grade_flow,2026-12-27,tree evened out (ECO stage),14.0,0.0,11.0,0,0,
+g04_grade_flow,2026-12-27,leaf clusters of 30 (ECO stage),13.8,0.0,11.0,0,0,
+g05_grade_flow,2026-12-27,fixed outline (ECO stage),19.8,0.0,11.0,0,0,
+g06_grade_flow,2026-12-27,fixed outline without evening (ECO stage),12.5,0.0,11.0,0,0,
+g07_grade_flow,2026-12-27,late leaves (ECO stage),11.4,0.0,11.0,0,0,
+g08_grade_flow,2026-12-27,chains ordered after setup repair (ECO stage),11.3,0.0,11.0,0,0,
+g09_grade_flow,2026-12-27,scan_en slew repair (ECO stage),10.7,0.0,11.0,0,0,
+g10_grade_flow,2026-12-27,no SLVT flip-flops from repairs (ECO stage),12.3,0.0,11.0,0,0,

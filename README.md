@@ -1,33 +1,61 @@
 # Ubedal-CSE
 
 Ubedal-CSE is the 5G NR cell-search engine of a handset modem, built as one flat
-ASAP7 hard macro at 741 ps (1.35 GHz at SS, 0.63 V, 100 C). It takes capture
+ASAP7 hard macro in two speed grades: 741 ps (1.35 GHz) and 667 ps (1.5 GHz) at
+SS, 0.63 V, 100 C, with the same outline, pins and function. It takes capture
 bursts of four antennas, finds the PSS by differential correlation on 10 lanes,
 asks the modem's FFT for the PSS and SSS subcarriers of each promising timing,
 decodes the SSS with a 128-point fast Hadamard transform and reports cell ID,
-timing and metric. It holds nine SRAM macros and, in the current layout (run
-s08), 84,025 placed cells, 1,278 of them spare cells.
+timing and metric. It holds nine SRAM macros and about 85,000 placed cells,
+1,278 of them spare cells.
 
 ![Routed layout](doc/layout_routed.png)
 
 The placed layout without wires is [doc/layout_placed.png](doc/layout_placed.png).
-Both pictures are drawn from the release layout (run v03); the spare-cell
-islands are the green marks.
+Both pictures are still drawn from release 1.2's layout (run v03); the
+spare-cell islands are the green marks.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), the review record is
 [doc/design_review.rst](doc/design_review.rst), and chip-level use is in
 [doc/integration.rst](doc/integration.rst).
 
-**Status: signed off and released as 1.3 (run v04, commit d83faf5).** One
-`make release` from a clean checkout of commit d83faf5 built release 1.2's
-layout and, on it, the metal-only ECO of ring image bit 86 (`saturated`),
-passed every own check of both layouts and gave `SIGNOFF PASS` for both
-configurations with the release bars: `ubedal_cse` (release 1.2's layout,
-30 checks) and `ubedal_cse-saturated` (the ECO, 31 checks). Release 1.2's database
-rebuilt with its checksum (18def6d5...), and a clean checkout of 2813533
-gave it again. Run s11 (a clean `make signoff --record`) gave the same
-figures and left `runs/signoff.csv` unchanged. `signoff/pending` is empty.
+**Status: released as 1.3 (run v04, commit d83faf5). Release 1.4, the 1.5 GHz
+grade, is in progress and not signed off.** Release 1.3 is the 741 ps grade
+with the saturation flag as a metal-only ECO on release 1.2's layout. From
+release 1.4 on the flag is plain RTL, and one new layout is to be signed off at
+both periods by `signoff/ubedal_cse.toml` (741 ps) and
+`signoff/ubedal_cse_1500.toml` (`ubedal_cse-1500`, 667 ps). What stands is
+listed under "Release 1.4" below; `signoff/pending` is empty.
+
+## Release 1.4 (in progress)
+
+The RTL, model and bench now hold release 1.3's change, so ring image bit 86
+(`saturated`) is RTL and no longer a patch; the ECO's patch, script and
+configuration stay in release 1.3's commit d83faf5, which still builds them.
+The flag's two faults and its crossing are in the shared configuration
+(`signoff/ubedal_cse_common.toml`). The constraints read the core period and
+the port budgets from each configuration's mode variables
+(`constraints/grade.sdc`, `constraints/ports.sdc`), and the flow closes the
+layout at 667 ps. The plan's "The 1.5 GHz grade" derives the budgets, the use
+of SLVT and the clock tree from run m01, which timed release 1.2's layout at
+667 ps (-41.4 ps at SS on 1,295 endpoints, port skew 34.7 ps). Runs g01 to
+g10 built the flow for the grade one change at a time
+([runs/g01_grade_flow.rst](runs/g01_grade_flow.rst)).
+
+| target of release 1.4 | release 1.3 | state (run) |
+|---|---|---|
+| setup at SS, func, 667 ps: slack at least 0 (`ubedal_cse-1500`) | not built for it; -41.4 ps on release 1.2's layout (m01) | met by sign-off on g07 (t07); +12.3 ps by the router on g10's flow; sign-off run s12 pending |
+| setup at SS, func, 741 ps: at least +24.1 ps (`ubedal_cse`) | +25.0 ps | follows from 667 ps with 33 ps or more on every path; s12 pending |
+| hold at FF, func and shift: at least +10.0 ps, no named fix | +10.1 ps | +11.0 ps by the router (g10); the ECO's named fixes are gone; s12 pending |
+| port skew, clk_core: at most 33.35 ps at every corner, from the tree's rules | 34.7 ps (named move) | every register within 33 ps of the mean at SS and FF (own check, g07); s12 pending |
+| power on the workload, TT: at most 123 mW at 667 ps | 105.5 mW at 741 ps | 116.9 mW on g07 (p07, estimate); s12 pending |
+| SLVT share: at most 35% | 3.2% | 15.3% (g07); g10 pending |
+| hold-repair buffers: at most 3,500, at most 500 on scan links | 3,287, 450 | 2,380, 375 (g10) |
+| spares, outline, pins, pin order | 43 islands; 199.26 x 132.84 um | spare check passed, outline kept (g07); frozen pins pending (s12) |
+| function: flag in the RTL | flag by ECO | bench 16 of 16 at both periods, faults 6 of 6, coverage 99.7/99.3%, mutants 96.7/95% (run f01); equivalence pending (s12) |
+| register-file read and write-back, SS and FF, 667 ps | +164.0 / +65.7, +92.4 / +59.7 ps at 741 ps | +115.6 / +60.7, +81.8 / +37.0 ps (g07) |
+| sign-off: PASS for both on one layout, clean checkout, release bars | PASS (v04) | not yet run |
 
 ## Release 1.3
 
@@ -115,7 +143,8 @@ with the release bars, the faults and the record). Its notes stay in
 
 ## Targets and results
 
-This table is release 1.2's layout, which release 1.3 keeps as its base;
+This table is release 1.2's layout, which release 1.3 keeps as its base, at
+741 ps; release 1.4's targets and their state are in the table above;
 the ECO's figures are in the release 1.3 table above. Layout figures come
 from run s08 (commit b215974, RTL frozen at 19f0207) and the project's own
 checks on the same layout; the release runs v03 (commit 2813533) and v04
@@ -166,17 +195,28 @@ the spare list), and sign-off of the block inside the frozen outline with its
 own checks, from one `make signoff` on a clean checkout (s08 for release
 1.2's layout, s11 for both configurations), release 1.0 (v01), release 1.1
 (v02), release 1.2 (v03) and release 1.3 (v04). Release 1.3's ring image bit
-86 (`saturated`) is a metal-only ECO on the spare cells with its own sign-off
-configuration, patch, bench cases, faults and own checks. In
+86 (`saturated`) was a metal-only ECO on the spare cells with its own sign-off
+configuration, patch, bench cases, faults and own checks, kept in its commit
+d83faf5; from release 1.4 on it is RTL, with the same bench cases and faults.
+For release 1.4: the flag in the RTL with bench, faults, coverage and mutants
+passing (run f01), both grades' configurations and constraints, the plan's
+section on the grade with its review, the gap record m01 and the flow runs
+g01 to g10. In
 release 1.2 the spare cells are in the flow and met their targets in runs s08
 and v03: 43 islands with every kind, 1.27% of the
 placed standard-cell area, every flip-flop within 22.3 um of an island, the
 spare check in the own checks and the islands in the CI floorplan check; the
 functional hold buffers are split by cause (run b02). The design review's findings are each
-covered by a run. The RTL is frozen at commit 19f0207, and the outline (199.26
-x 132.84 um) is a goal of the limits.
+covered by a run. The RTL was frozen at commit 19f0207 and again, with the
+saturation flag, for release 1.4; the outline (199.26 x 132.84 um) is a goal
+of the limits of both grades.
 
-Open: nothing that release 1.3 or 1.2 must reach; release 1.3's thin
+Open: release 1.4 (the 1.5 GHz grade), whose state is in its table above.
+Its sign-off from a clean checkout (s12) and its release run have not been
+made, the layout pictures and the hand-off notes are still release 1.2's and
+1.3's, and the tree's late-gate and late-leaf moves leave up to 110 ps of
+slew at a few clock-gate clock pins at SS (the registers' worst is 44 ps). Nothing
+else is open that release 1.3 or 1.2 must reach; release 1.3's thin
 margins are listed under "Release 1.3" above. For release 1.2's layout, the thinnest margins
 are hold at FF (+10.1 ps, on
 `u_sss_soft.high_q[25]`; the router's margin of 11 ps rests on a measured
@@ -216,17 +256,15 @@ routing or supply pins, which sign-off's placement, DRC and LVS checks cover.
 | `make final gds` | fill, final DEF and netlist, GDS |
 | `make views` | abstract, Liberty at SS, TT and FF, SPEF, SDC, netlist, GDS, scan chain order and spare list in `build/views` |
 | `make picture` | the placed and routed layout pictures in `doc/` |
-| `make signoff` | release 1.2's layout and the ECO's through GDS and views, the project's own checks on each and the whole sign-off run of both configurations, whose figures go to `runs/signoff.csv` |
+| `make signoff` | the layout through GDS and views, release 1.2's floorplan as the reference of the frozen pins (`make reference`, from commit 2813533), the 1.5 GHz grade's design description (`make grade-design`), the project's own checks and the whole sign-off run of both grades' configurations one after the other, whose figures go to `runs/signoff.csv` |
 | `make release` | the same with the release bars, under which nothing may be open |
-| `make saturated-src`, `make saturated-synth` | release 1.3: the patched RTL, model and bench in `build/saturated/src`, and their synthesis |
-| `make saturated`, `make saturated-layout` | release 1.3: the ECO script on release 1.2's final layout, then fill, GDS and views in `build/saturated` |
-| `make own-checks-saturated` | release 1.3: the own checks on the ECO's layout, with the spares it used |
 | `make ci` | what CI runs (see below) |
 
 The test command is `make ci` (CI calls it through `.ci/run`). It runs the
 reference model's self-check, the bench script's own runs (with the probes
 that time passes and transforms), the sign-off command's lock, design, bench,
-mutation and coverage checks, the flow at full size through detailed routing
+mutation and coverage checks of the 741 ps configuration and the lock check of
+the 1.5 GHz one, the flow at full size at 667 ps through detailed routing
 and the ECO stage, the early sign-off run on the placed design, the equivalence check of the
 routed netlist against the RTL, the layout checks and the floorplan check (spare islands
 included), and
