@@ -74,7 +74,7 @@ $(SYNTH_DIR)/cells_by_unit.txt: $(SUMS)/units.sum
 	flow/cells_by_unit.py $(SYNTH_DIR)/$(DESIGN).v --lib-dir $(PLATFORM_DIR)/lib/NLDM --output $@
 
 # Floorplan, with macros, pins, taps, cluster region and scan flip-flops
-INPUTS_floorplan = $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/settings/floorplan.tcl flow/floorplan.tcl flow/scan_swap.tcl $(CONSTRAINTS)
+INPUTS_floorplan = $(SYNTH_DIR)/$(DESIGN).v $(FLOW_COMMON) flow/settings/floorplan.tcl flow/settings/pins.tcl flow/floorplan.tcl flow/scan_swap.tcl $(CONSTRAINTS)
 $(SUMS)/floorplan.sum: $(INPUTS_floorplan)
 $(BUILD_DIR)/floorplan.def: $(SUMS)/floorplan.sum
 	$(ROUTER) flow/floorplan.tcl 2>&1 | tee $(BUILD_DIR)/floorplan.log

@@ -197,14 +197,17 @@ for {set bit 0} {$bit < $bits} {incr bit} {
   place_pin -pin_name $out -layer $pin_layer_vertical -location [list $x [expr {$die_height - 0.1}]] -force_to_die_boundary
 }
 
-# Other pins by edge
-set capture_ports [get_ports {cap_tdata[*] cap_tuser[*] cap_tid[*] cap_tlast cap_tvalid cap_tready}]
-set_io_pin_constraint -pin_names $capture_ports -region [format "bottom:%.3f-%.3f" $core_left $capture_right]
-set east_ports [get_ports {fft_* cand_*}]
-set_io_pin_constraint -pin_names $east_ports -region [format "right:%.3f-%.3f" $core_bottom [expr {$lower_y - $macro_halo}]]
-set west_ports [get_ports {res_* ring_* clk_* rst_* scan_*}]
-set_io_pin_constraint -pin_names $west_ports -region left:*
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+# Other pins
+# They keep release 1.2's places, so that either grade drops into the chip's
+# floorplan. Those were placed by edge from release 1.2's netlist, which the
+# saturation flag changed, so they are taken from a table of that floorplan.
+source [file join [file dirname [info script]] settings pins.tcl]
+foreach entry $release_pins {
+  lassign $entry name layer x y width height
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+}
+set unplaced [lmap bterm [$block getBTerms] { expr {[llength [$bterm getBPins]] ? [continue] : [$bterm getName]} }]
+if {[llength $unplaced]} { error "floorplan: [llength $unplaced] pins without a place, first [lindex $unplaced 0]" }
 
 # Scan flip-flops
 source [file join [file dirname [info script]] scan_swap.tcl]
