@@ -393,6 +393,32 @@ the change shows in three places.
   marks them. Islands 05 and 06 have no ``BUFx2`` left, so a later fix near
   them takes its buffers from the next island.
 
+Release 1.4: the 1.5 GHz grade
+------------------------------
+
+Release 1.4 is one new layout that serves both speed grades. The chip takes
+it in place of release 1.3 without a change of its floorplan: the outline, the
+pins, their shapes and their order are release 1.2's, and sign-off of the
+1.5 GHz configuration holds them against release 1.2's floorplan.
+
+* The grades. The core clock runs at 741 ps (1.35 GHz) or at 667 ps (1.5 GHz)
+  at SS, and every core-clock port budget keeps its share of the period
+  (``doc/interface.rst``, "Port timing"). The ring and scan ports keep their
+  4 ns at 10 ns. The written SDC of the views is that of the 1.5 GHz grade,
+  which the flow closes, and a chip at 1.35 GHz reads the same constraints
+  with the period and budgets of its grade (``constraints/grade.sdc``).
+* The flag. Ring image bit 86, ``saturated``, is now RTL, with the behaviour
+  that release 1.3 gave it by ECO. Its two faults and its crossing into the
+  ring are judged as for every other status field.
+* Power. The workload at TT takes at most 123 mW at 667 ps by the goal, and
+  its figure at each grade comes from the release run.
+* The scan chains and the spares. The layout is new, so the chain order and
+  the spare list are new too, and the test program and any later metal fix
+  must take them from this layout's views (``ubedal_cse_scan_chains.txt``,
+  ``ubedal_cse_spares.txt``), not from release 1.3's. The chains keep their
+  count, ports and balance (1,042 or 1,043 flip-flops on each core chain,
+  16,045 in all), and every spare is unused again.
+
 Neighbours
 ----------
 

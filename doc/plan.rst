@@ -1186,6 +1186,15 @@ on each core-clock port path at 741 ps (33 ps from ``pt_in``, 44 ps to
 ``res_*``) and 74 ps more on every other core-clock path, which covers the
 24.1 ps of setup that the 741 ps grade has kept since release 1.0.
 
+The outline is the RTL freeze's and no longer sized from the netlist. The
+pass-through pins are placed by rule as before. The other pins had been placed
+by edge from release 1.2's netlist, and the flag's few cells were enough to
+move 341 of them, so they now take release 1.2's places from a table
+(``flow/settings/pins.tcl``, written from release 1.2's floorplan by
+``scripts/pin_table.py``). Sign-off of the 1.5 GHz configuration holds the
+ports, pins, pin order and outline against release 1.2's floorplan, which make
+builds from that release's commit.
+
 Where release 1.2 falls short
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
