@@ -141,6 +141,28 @@ tightest are the FFT response into ``u_sss_rx`` (+15.5 ps), register paths
 +115.6 ps at SS and +60.7 ps of hold at FF, the write-back +81.8 ps and
 +37.0 ps.
 
+Sign-off's own checks on g07 at 667 ps (run t07: slack, clocks and electrical
+of ``ubedal_cse-1500``; run p07: power; run t09: electrical on g09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - setup at SS, func
+     - +15.1 ps (the router read +11.4 ps)
+   * - hold at FF, func and shift
+     - +10.3 ps
+   * - port skew, clk_core, func
+     - 25.4 ps at SS, 25.0 ps at TT, 25.9 ps at FF (at most 33.35 ps)
+   * - clock slew at the registers, TT
+     - 38.1 ps (at most 60 ps)
+   * - mean clock arrival at SS
+     - 225.9 ps
+   * - electrical
+     - failed on g07 (the scan_en branch, 23 pins over), passed on g09 with
+       the ECO stage's repair (13 of 13)
+
 Power on g07 at 667 ps (run p07, sign-off's power check alone, the workload
 at TT): 116.9 mW against the goal of 123 mW, of it 1.4 mW leakage, 60.6 mW in
 the SRAMs as configured and 12.5 mW in the clock tree; an estimate, since the

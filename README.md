@@ -45,10 +45,10 @@ g10 built the flow for the grade one change at a time
 
 | target of release 1.4 | release 1.3 | state (run) |
 |---|---|---|
-| setup at SS, func, 667 ps: slack at least 0 (`ubedal_cse-1500`) | not built for it; -41.4 ps on release 1.2's layout (m01) | met by sign-off on g07 (t07); +12.3 ps by the router on g10's flow; sign-off run s12 pending |
+| setup at SS, func, 667 ps: slack at least 0 (`ubedal_cse-1500`) | not built for it; -41.4 ps on release 1.2's layout (m01) | +15.1 ps by sign-off on g07 (t07); +12.3 ps by the router on g10; sign-off run s12 pending |
 | setup at SS, func, 741 ps: at least +24.1 ps (`ubedal_cse`) | +25.0 ps | follows from 667 ps with 33 ps or more on every path; s12 pending |
-| hold at FF, func and shift: at least +10.0 ps, no named fix | +10.1 ps | +11.0 ps by the router (g10); the ECO's named fixes are gone; s12 pending |
-| port skew, clk_core: at most 33.35 ps at every corner, from the tree's rules | 34.7 ps (named move) | every register within 33 ps of the mean at SS and FF (own check, g07); s12 pending |
+| hold at FF, func and shift: at least +10.0 ps, no named fix | +10.1 ps | +10.3 ps by sign-off on g07 (t07); the ECO's named fixes are gone; s12 pending |
+| port skew, clk_core: at most 33.35 ps at every corner, from the tree's rules | 34.7 ps (named move) | 25.4 / 25.0 / 25.9 ps at SS / TT / FF by sign-off on g07 (t07); s12 pending |
 | power on the workload, TT: at most 123 mW at 667 ps | 105.5 mW at 741 ps | 116.9 mW on g07 (p07, estimate); s12 pending |
 | SLVT share: at most 35% | 3.2% | 15.3% (g07); g10 pending |
 | hold-repair buffers: at most 3,500, at most 500 on scan links | 3,287, 450 | 2,380, 375 (g10) |
