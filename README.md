@@ -12,8 +12,8 @@ timing and metric. It holds nine SRAM macros and about 85,000 placed cells,
 ![Routed layout](doc/layout_routed.png)
 
 The placed layout without wires is [doc/layout_placed.png](doc/layout_placed.png).
-Both pictures are still drawn from release 1.2's layout (run v03); the
-spare-cell islands are the green marks.
+Both pictures are drawn from release 1.4's layout as run s12 built it from
+commit 92adebb; the spare-cell islands are the green marks.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), the review record is
@@ -213,8 +213,7 @@ of the limits of both grades.
 
 Open: release 1.4 (the 1.5 GHz grade), whose state is in its table above.
 Its sign-off from a clean checkout (s12) and its release run have not been
-made, the layout pictures and the hand-off notes are still release 1.2's and
-1.3's, and the tree's late-gate and late-leaf moves leave up to 110 ps of
+made, the release notes (`doc/release.rst`) have no 1.4 section yet, and the tree's late-gate and late-leaf moves leave up to 110 ps of
 slew at a few clock-gate clock pins at SS (the registers' worst is 44 ps). Nothing
 else is open that release 1.3 or 1.2 must reach; release 1.3's thin
 margins are listed under "Release 1.3" above. For release 1.2's layout, the thinnest margins
