@@ -274,9 +274,12 @@ its budgets, which agreed except where a row below says otherwise.
        headroom against up to 4.9 mW more leakage at 18% SLVT, and smaller
        leaf clusters and hold buffers not estimated.
      - serious
-     - Measured on the workload at TT on the candidate layouts before the
-       tree settings were chosen, and judged by sign-off's goal.
-     - ``power_mw`` goal of ``ubedal_cse-1500``; run records of the grade
+     - Measured by sign-off's power check on the workload at TT at 667 ps on
+       layout g07: 116.9 mW, of it 1.4 mW leakage at 15.3% SLVT (an
+       estimate, with typical-only SRAM views), and judged by sign-off's goal
+       on every layout.
+     - ``power_mw`` goal of ``ubedal_cse-1500``; run p07 in the record of
+       runs g01 to g10
    * - G5
      - An FFT input register moved early for hold would lose that time from
        a path with about 200 ps of logic.
