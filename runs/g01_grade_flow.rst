@@ -1,4 +1,4 @@
-g01 to g10: a flow for 667 ps
+g01 to g11: a flow for 667 ps
 ==============================
 
 The first layout of the 1.5 GHz grade, g01, was release 1.2's flow run with
@@ -89,6 +89,13 @@ checks; g01, g05 and g07 were also sorted by ``scripts/gap_report.tcl``.
      - 2,380
      -
      -
+   * - g11
+     - run s12's layout with the ECO stage's hold margin at 12.5 ps
+     - +18.2
+     - +12.5
+     - 2,988
+     -
+     -
 
 Hold buffers are the cells that hold repair named, counted in the final
 layout. The tree figures are the own checks' latencies of the registers,
@@ -131,6 +138,11 @@ What decided each step:
   modes no repair saw its slew. The ECO stage now repairs it with the case
   analysis lifted: 13 buffers on 12 nets in g09. The same sign-off run found
   setup at SS met at 667 ps on g07, so the pending row for it was removed.
+* g11 took the ECO stage alone again on run s12's layout with the hold
+  margin raised from 11 to 12.5 ps, because sign-off had read one endpoint at
+  +9.3 ps (see run s12). The router then read +12.5 ps, but 702 of the 2,988
+  hold buffers sat on scan links, over the bound of 500, so the margin went
+  back to 11 ps.
 * A first g02 own check failed the pass-through stages on a clock inverter
   (``CKINVDCx16``) that the repair had used as a data inverter. The check now
   counts it as an inverter.

@@ -60,3 +60,6 @@ g07_grade_flow,2026-12-27,late leaves (ECO stage),11.4,0.0,11.0,0,0,
 g08_grade_flow,2026-12-27,chains ordered after setup repair (ECO stage),11.3,0.0,11.0,0,0,
 g09_grade_flow,2026-12-27,scan_en slew repair (ECO stage),10.7,0.0,11.0,0,0,
 g10_grade_flow,2026-12-27,no SLVT flip-flops from repairs (ECO stage),12.3,0.0,11.0,0,0,
+g11_grade_flow,2026-12-27,ECO hold margin 12.5 ps on s12's layout (ECO stage),18.2,0.0,12.5,0,0,
+s12_signoff,2026-12-27,sign-off of the 1.5 GHz grade's layout at 741 ps (GDS),51.3,0.0,9.3,0,0,13620
+s12_signoff_1500,2026-12-27,sign-off of the same layout at 667 ps (GDS),18.3,0.0,9.3,0,0,13620

@@ -21,12 +21,16 @@ The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/integration.rst](doc/integration.rst).
 
 **Status: released as 1.3 (run v04, commit d83faf5). Release 1.4, the 1.5 GHz
-grade, is in progress and not signed off.** Release 1.3 is the 741 ps grade
-with the saturation flag as a metal-only ECO on release 1.2's layout. From
-release 1.4 on the flag is plain RTL, and one new layout is to be signed off at
-both periods by `signoff/ubedal_cse.toml` (741 ps) and
-`signoff/ubedal_cse_1500.toml` (`ubedal_cse-1500`, 667 ps). What stands is
-listed under "Release 1.4" below; `signoff/pending` is empty.
+grade, is in progress and not released.** Release 1.3 is the 741 ps grade with
+the saturation flag as a metal-only ECO on release 1.2's layout. From release
+1.4 on the flag is plain RTL, and one new layout is signed off at both periods
+by `signoff/ubedal_cse.toml` (741 ps) and `signoff/ubedal_cse_1500.toml`
+(`ubedal_cse-1500`, 667 ps). Run s12, one clean-checkout `make signoff
+--record` of commit 92adebb, gave `SIGNOFF PASS` for both configurations on
+that layout and renewed both rows of `runs/signoff.csv`. Hold at FF came out
+at +9.3 ps against the release's +10.0 ps, so the release run has not been
+made; the table below gives the state of every target. Later commits change
+documents and comments only, and a hook's comment. `signoff/pending` is empty.
 
 ## Release 1.4 (in progress)
 
@@ -40,22 +44,25 @@ the port budgets from each configuration's mode variables
 layout at 667 ps. The plan's "The 1.5 GHz grade" derives the budgets, the use
 of SLVT and the clock tree from run m01, which timed release 1.2's layout at
 667 ps (-41.4 ps at SS on 1,295 endpoints, port skew 34.7 ps). Runs g01 to
-g10 built the flow for the grade one change at a time
-([runs/g01_grade_flow.rst](runs/g01_grade_flow.rst)).
+g11 built the flow for the grade one change at a time
+([runs/g01_grade_flow.rst](runs/g01_grade_flow.rst)), and run s12 signed the
+layout off for both grades from a clean checkout
+([runs/s12_signoff.rst](runs/s12_signoff.rst)).
 
-| target of release 1.4 | release 1.3 | state (run) |
+| target of release 1.4 | release 1.3 | state (run s12, commit 92adebb, unless named) |
 |---|---|---|
-| setup at SS, func, 667 ps: slack at least 0 (`ubedal_cse-1500`) | not built for it; -41.4 ps on release 1.2's layout (m01) | +15.1 ps by sign-off on g07 (t07); +12.3 ps by the router on g10; sign-off run s12 pending |
-| setup at SS, func, 741 ps: at least +24.1 ps (`ubedal_cse`) | +25.0 ps | follows from 667 ps with 33 ps or more on every path; s12 pending |
-| hold at FF, func and shift: at least +10.0 ps, no named fix | +10.1 ps | +10.3 ps by sign-off on g07 (t07); the ECO's named fixes are gone; s12 pending |
-| port skew, clk_core: at most 33.35 ps at every corner, from the tree's rules | 34.7 ps (named move) | 25.4 / 25.0 / 25.9 ps at SS / TT / FF by sign-off on g07 (t07); s12 pending |
-| power on the workload, TT: at most 123 mW at 667 ps | 105.5 mW at 741 ps | 116.9 mW on g07 (p07, estimate); s12 pending |
-| SLVT share: at most 35% | 3.2% | 15.3% (g07); g10 pending |
-| hold-repair buffers: at most 3,500, at most 500 on scan links | 3,287, 450 | 2,380, 375 (g10) |
-| spares, outline, pins, pin order | 43 islands; 199.26 x 132.84 um | spare check passed, outline kept (g07); frozen pins pending (s12) |
-| function: flag in the RTL | flag by ECO | bench 16 of 16 at both periods, faults 6 of 6, coverage 99.7/99.3%, mutants 96.7/95% (run f01); equivalence pending (s12) |
-| register-file read and write-back, SS and FF, 667 ps | +164.0 / +65.7, +92.4 / +59.7 ps at 741 ps | +115.6 / +60.7, +81.8 / +37.0 ps (g07) |
-| sign-off: PASS for both on one layout, clean checkout, release bars | PASS (v04) | not yet run |
+| setup at SS, func, 667 ps: slack at least 0 (`ubedal_cse-1500`) | not built for it; -41.4 ps on release 1.2's layout (m01) | +18.3 ps (`pt_in_data[94]` into stage 1) |
+| setup at SS, func, 741 ps: at least +24.1 ps (`ubedal_cse`) | +25.0 ps | +51.3 ps |
+| hold at FF, func and shift: at least +10.0 ps, no named fix | +10.1 ps | **+9.3 ps, missed** at one endpoint (`u_ingest.prev_data[37]`), no named fix; open |
+| port skew, clk_core: at most 33.35 ps at every corner, from the tree's rules | 34.7 ps (named move) | 28.3 / 22.9 / 20.3 ps at SS / TT / FF |
+| power on the workload, TT: at most 123 mW at 667 ps | 105.5 mW at 741 ps | 117.3 mW at 667 ps, 108.4 mW at 741 ps (estimates) |
+| SLVT share: at most 35% | 3.2% | 17.6% of 84,422 cells |
+| hold-repair buffers: at most 3,500, at most 500 on scan links | 3,287, 450 | 2,564, 358 on 343 links |
+| spares: every kind per island, 1% to 2%, every flip-flop within 25 um, spare check | 43 islands, 1.27%, 22.3 um | spare check 16 of 16 |
+| outline, pins, pin order: unchanged, `[frozen]` passes | 199.26 x 132.84 um | frozen 4 of 4 against release 1.2's floorplan |
+| function: flag in the RTL | flag by ECO | bench 16 of 16 and gatesim 24 of 24 at each grade, equivalence proved, faults 6 of 6, coverage 99.7/99.3%, mutants 96.7/95% |
+| register-file read and write-back, SS and FF, 667 ps | +164.0 / +65.7, +92.4 / +59.7 ps at 741 ps | read +134.2 / +43.0 ps, write-back +43.5 / +59.4 ps |
+| sign-off: PASS for both on one layout, clean checkout, release bars | PASS (v04) | PASS for both without the release bars (s12); the release run has not been made |
 
 ## Release 1.3
 
@@ -200,8 +207,9 @@ configuration, patch, bench cases, faults and own checks, kept in its commit
 d83faf5; from release 1.4 on it is RTL, with the same bench cases and faults.
 For release 1.4: the flag in the RTL with bench, faults, coverage and mutants
 passing (run f01), both grades' configurations and constraints, the plan's
-section on the grade with its review, the gap record m01 and the flow runs
-g01 to g10. In
+section on the grade with its review, the gap record m01, the flow runs
+g01 to g11 and the clean sign-off of both configurations on one layout (s12).
+In
 release 1.2 the spare cells are in the flow and met their targets in runs s08
 and v03: 43 islands with every kind, 1.27% of the
 placed standard-cell area, every flip-flop within 22.3 um of an island, the
@@ -212,9 +220,14 @@ saturation flag, for release 1.4; the outline (199.26 x 132.84 um) is a goal
 of the limits of both grades.
 
 Open: release 1.4 (the 1.5 GHz grade), whose state is in its table above.
-Its sign-off from a clean checkout (s12) and its release run have not been
-made, the release notes (`doc/release.rst`) have no 1.4 section yet, and the tree's late-gate and late-leaf moves leave up to 110 ps of
-slew at a few clock-gate clock pins at SS (the registers' worst is 44 ps). Nothing
+Hold at FF is +9.3 ps at one endpoint against the +10.0 ps target: the router
+reads the ingest's short gated copies up to 2.4 ps better than sign-off, and
+a margin of 12.5 ps for every endpoint broke the scan-link bound (702 against
+500, run g11), so a rule for such copies is still to be made. The release run
+(`make release` from a clean checkout, run v05) and the release notes' 1.4
+section wait for it. The tree's late-gate and late-leaf moves leave up to
+110 ps of slew at a few clock-gate clock pins at SS, where the registers'
+worst is 46 ps; no limit applies there. Nothing
 else is open that release 1.3 or 1.2 must reach; release 1.3's thin
 margins are listed under "Release 1.3" above. For release 1.2's layout, the thinnest margins
 are hold at FF (+10.1 ps, on
