@@ -39,9 +39,12 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_core] -to
 set_false_path -hold -from [get_clocks clk_core] -to $ring_sync_inputs
 
 # Configuration image into the core
-# The ring holds its image still from the request until the acknowledge, and the
-# core loads it two synchronizer stages after the request. One core period
-# keeps the data settled well before that load.
+# The ring holds its image and operation still from the request until the
+# acknowledge, and at a ring reset until a ring cycle after the request falls.
+# The core loads them only at a start, which needs the synchronized request
+# high, so two synchronizer stages or more after the request rises and less
+# than three core cycles after it falls. One core period keeps the data settled
+# well before that load.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk_ring] -to [get_clocks clk_core]
 # Held data are sampled only while stable, so there is no hold requirement.
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]

@@ -63,7 +63,11 @@ module cse_ring (
       active     <= 1'b0;
       request    <= 1'b0;
       closing    <= 1'b0;
-      capture_op <= 1'b0;
+      // The operation stays until the request has been low for a ring cycle, as the
+      // chain does: the core can still start on the request until its synchronizer
+      // has seen it fall.
+      if (!request)
+        capture_op <= 1'b0;
     end else begin
       closing <= 1'b0;
       if (start) begin
@@ -94,16 +98,20 @@ module cse_ring (
   logic [RING_BITS-1:0] chain_next;
   logic                 shift_now;
   logic                 load_image;
+  logic                 chain_clear;
   logic                 chain_enable;
   logic                 chain_clk;
 
   assign shift_now  = ring_shift & ~ring_busy;
   assign load_image = acked & capture_op;
 
-  // The ring reset clears the chain in the cycle in which the request falls. The request
-  // has then been high for at least a ring cycle, and the core takes the image within
-  // three core cycles of it rising.
-  assign chain_enable = rst | shift_now | load_image;
+  // The ring reset clears the chain one ring cycle after the request has fallen, and the
+  // chain is otherwise still while the ring is busy. The core starts an operation only
+  // while its synchronized request is high, which ends within three core cycles of the
+  // request falling, so the image and the operation it reads at a start are still, also
+  // at a start that waits behind a reference access or a core reset.
+  assign chain_clear  = rst & ~request;
+  assign chain_enable = chain_clear | (~rst & (shift_now | load_image));
 
   always_comb begin
     if (rst)

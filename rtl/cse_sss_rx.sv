@@ -128,13 +128,14 @@ module cse_sss_rx (
   assign flushed = flushed_q;
 
   // Admission
-  // The first beat of a response waits while a candidate is outstanding and
-  // the decoder is not ready for it. The slot states are checked here as well
-  // as dec_admit, because dec_admit can only follow a completion a cycle or
-  // two later.
+  // The first stored beat of a response waits while a candidate is
+  // outstanding and the decoder is not ready for it, and so does every beat
+  // outside a response, a dropped one included. Only stored beats start or end
+  // a response. The slot states are checked here as well as dec_admit,
+  // because dec_admit can only follow a completion a cycle or two later.
   logic in_response_d;
 
-  assign in_response_d = beat ? ~fft_last : in_response_q;
+  assign in_response_d = store ? ~fft_last : in_response_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -60,7 +60,7 @@ reason = "saturated_frozen is captured with the status fields and held still whi
 [[crossing]]
 scheme = "qualified"
 from = ["u_ring.capture_op", "u_ring.chain"]
-reason = "the ring image and the operation are held still while the request is high, and the core takes them only after the synchronized request"
+reason = "the ring image and the operation are held still while the request is high and, at a ring reset, for a ring cycle after it falls; the core takes them only at a start, while its synchronized request is high, which ends within three core cycles of the request falling"
 
 # SRAM macros: the kit's views, with behavioural models of our own that
 # overwrite on a write (the kit's models OR the new word into the old one)
