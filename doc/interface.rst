@@ -322,8 +322,10 @@ until ``cap_tlast``. The source must leave at least one cycle between beats
 cycle after each transfer.
 
 ``cap_tready`` is also low while the capture ring is full, while four bursts
-are in the engine (from their first beat to their closing word, the one being
-received included), and during a core reset. So with four bursts open, even the
+are in the engine (from their first beat to the transfer of their closing word,
+the one being received included), after a burst's last beat until the burst's
+last product words have left the ingest (with room in the capture ring, at most
+the 10 cycles after the edge that takes that beat), and during a core reset. So with four bursts open, even the
 remaining beats of the fourth wait until the oldest burst closes.
 
 Ingest arithmetic
@@ -421,13 +423,15 @@ outstanding candidate request: beats with another tag, every beat from a core
 reset until the flush response, and a flush response when none is awaited.
 Such beats are counted in ``fft_dropped``; the awaited flush response is not. A
 flush response counts as awaited only once the engine's own flush request has
-been taken. A response that ends after more or
+been taken (from the edge that takes it). A response that ends after more or
 fewer than 254 beats keeps the stream in step and still gives exactly one result
 word, but the content of that word (bit 63 aside) is undefined, and beats past the 254th are neither stored elsewhere nor counted.
 
 ``fft_ready`` is low during a core reset. At the first beat of a candidate
 response it can stay low until the decoder can take the candidate's soft values
-as soon as its last beat is in; within a response it is high.
+as soon as its last beat is in; within a response it is high. Outside a
+response, while a candidate request is outstanding, it can stay low in the same
+way at any beat, one that is dropped included.
 
 SSS decoding
 ~~~~~~~~~~~~
@@ -496,7 +500,8 @@ candidates gives only its closing word.
    * - 51:48
      - number of result words of the burst (0 to 12)
    * - 47:32
-     - number of offsets scored (``S-256``, or 0)
+     - number of offsets scored (``S-256``, or 0, with ``S`` the samples kept, at
+       most 32,768)
    * - 31:0
      - 0
 
@@ -508,7 +513,7 @@ Latency
 
 A candidate's result word is presented (``res_valid`` high) at most 1,000
 ``clk_core`` cycles after the cycle in which the last beat of its response was
-accepted, when ``res_ready`` has been high.
+accepted, when ``res_ready`` has been high since that cycle.
 
 Register ring
 -------------
@@ -523,14 +528,14 @@ the next bit.
 
 ``ring_update`` and ``ring_capture`` are sampled at ``clk_ring`` edges; a
 sample high while ``ring_busy`` is low starts the operation. If both are high in
-that cycle, only the update is done. ``ring_busy`` rises at the next edge and
+that cycle, only the update is done. ``ring_busy`` rises just after the edge
+that samples the start, so the host samples it high at the next edge, and
 stays high until the operation is complete in ``clk_core`` and acknowledged
 back. While ``ring_busy`` is high, ``ring_shift``, ``ring_update`` and
 ``ring_capture`` are ignored and the chain holds still, so a copy can never mix
 two images. A shift sampled at the same edge as an update or capture
 is still made, and the operation then takes the shifted chain. ``ring_busy`` is also high while either reset is in effect: from at
-most three ``clk_ring`` cycles after either reset pin falls (with the ring at
-10 ns; a faster ring clock sees the core reset a few core cycles later) until the core and
+most three ``clk_ring`` cycles after either reset pin falls until the core and
 the ring have both left reset.
 
 An update with the reference write bit clear copies the configuration fields
@@ -553,7 +558,7 @@ at least one cycle before it rises for the reset.
      - field
      - reset
    * - 15:0
-     - ``bursts_closed``: closing words sent since reset, wrapping
+     - ``bursts_closed``: closing words transferred since reset, wrapping
      - 0
    * - 23:16
      - ``fft_dropped``: beats dropped, stops at 255
@@ -568,7 +573,7 @@ at least one cycle before it rises for the reset.
      - ``pass_span``: cycles from the first pass start since reset to the latest, stops at the top
      - 0
    * - 84
-     - ``idle``: no burst in the engine between its first beat and its closing word
+     - ``idle``: no burst in the engine between its first beat and the transfer of its closing word
      - 1
    * - 85
      - ``flushed``: the flush response since the last core reset has arrived
@@ -626,7 +631,8 @@ at the ports. Bit 86 of the ring image, ``saturated``, shows it.
   ingest, so a capture made after a burst's closing word reports every clamp
   of that burst.
 - A capture takes the status fields at one ``clk_core`` edge, the second after
-  the first edge that samples the ring's request high. The captured bit 86 is
+  the first edge that samples the ring's request high, or later behind an
+  access that a ring reset cut (see "Resets"). The captured bit 86 is
   the flag as it stood before that edge, and at the same edge the flag is
   cleared. A clamp noted at the very edge of a capture goes into the cleared
   flag and is reported by the next capture. So every clamp is reported by
@@ -660,7 +666,8 @@ Reference memory
 Reference set ``s`` (0 to 3) is words ``32s`` to ``32s+31``. Word ``w`` of a set
 holds window positions ``8w`` to ``8w+7``: position ``p`` (0 to 7) and
 hypothesis ``h`` use bit ``6p+2h`` (sign of I, 1 for negative) and bit
-``6p+2h+1`` (sign of Q). Bits 63:48 are 0. A reference write or read waits until
+``6p+2h+1`` (sign of Q). Bits 63:48 are unused: they are stored and read back, and play no part in
+scoring. A reference write or read waits until
 no pass is running or due, and ``ring_busy`` stays high meanwhile, so a write
 never meets a pass. References are loaded at boot, one word an update.
 
@@ -703,14 +710,19 @@ synchronizers, the ring's view of the core reset and the handshakes.
 While the core is in reset, ``cap_tready``, ``fft_ready``, ``cand_valid`` and
 ``res_valid`` are low and ``ring_busy`` is high. Up to the fourth
 ``clk_core`` edge after ``rst_core_n`` falls, transfers may still happen and
-their data are lost; the order is free. From the fifth edge the ports are closed.
-After the pin rises, the ports open by the fifth ``clk_core`` edge. A result, request or beat in flight at a reset is lost,
+their data are lost; the order is free. The same holds for the first four
+``clk_core`` edges after power-up. From the fifth edge the ports are closed.
+After the pin rises, the ports open by the fifth ``clk_core`` edge (a transfer
+can happen at the fifth edge). A result, request or beat in flight at a reset is lost,
 and a word that was being presented is withdrawn. A burst cut by the reset gets
 no closing word, and its remaining beats are discarded as described above.
 
 A ring reset alone clears the chain and abandons a handshake on the ring side.
 The core completes its side: an update whose request it has already seen is
-applied in full, and otherwise not at all.
+applied in full, and otherwise not at all, and a reference read or write that
+the reset cut is finished once no pass is running or due. The core starts no
+new operation until it has. A capture then takes its status fields when it
+starts.
 
 Pass-through
 ------------

@@ -185,7 +185,7 @@ release 1.1 (run s06).
 | scan | 16 chains, shift through each | 16 passed | s08 own checks |
 | DRC, LVS | no marker beyond a stock block's | passed (the deck ran on a sample of windows; 48,545 markers in rules that stock blocks break) | s08 |
 | electrical (slew, capacitance, port buffers) | Liberty and SDC limits | passed | s08 |
-| clock slew | 60 ps at registers (SDC) | 49.4 ps at TT; own check at every corner and mode, 109.6 ps worst at a buffer input | s08 |
+| clock slew | 60 ps at registers' clock pins at TT (sign-off's clocks check) | 49.4 ps at TT; own check at every corner and mode, 109.6 ps worst at a buffer input | s08 |
 | port skew, clk_core | 5% of the period (37.05 ps) | 34.7 ps at SS (1.1: 28.2; s07: 37.3, failed) | s08 |
 | clock skew, clk_core | every register within 37 ps of the mean (own check); release 1.2: latest at most 36.2 ps after it | 223.2 to 289.8 ps around 255.9 ps at SS (latest +33.9 ps, 1.1: +31.1) | s08 own checks |
 | power on the workload | release 1.2: below 106.3 mW, with the spares' own share | 105.5 mW at TT (1.1: 105.2; SRAM power as configured, an estimate); the spares leak 0.18 uW | s08 |
