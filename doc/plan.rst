@@ -488,7 +488,8 @@ the ring sends the request again.
    * - ``ring_image``
      - 301
      - ring, configuration
-     - chain bits 396:96, held while the request is high
+     - chain bits 396:96, held while the request is high and, at a ring
+       reset, for a ring cycle after it falls
    * - ``cfg_ack``
      - 1
      - configuration, ring
@@ -553,7 +554,9 @@ Clocks and resets
 
 The clocks are asynchronous. The crossings are the ring's update and capture
 handshakes (a request and an acknowledge through two-flop synchronizers, with
-the data held still while they are high), the core's reset state into the ring
+the data held still while they are high, and the ring's image for a ring cycle
+after a ring reset drops the request, because the core can still start on it
+until its synchronizer has seen the fall), the core's reset state into the ring
 for ``ring_busy``, and the two reset pins. Each reset pin goes through
 ``cse_reset_sync`` in its own domain and is then a synchronous reset. The
 pass-through stages have no reset.
@@ -1281,6 +1284,10 @@ spread:
 * The builder leaves gated branches up to 70 ps apart. The tree is evened out
   by skew before the SRAMs are hung on it, which took 10 ps off the spread at
   SS and about 900 buffers off hold repair (run g03).
+* A clock gate whose registers arrive more than 25 ps after the mean moves one
+  level up the tree, once, and a net takes at most four such gates. Each moved
+  gate loads the net above it, and on a leaf net of 16 sinks every added gate
+  made the other registers beneath it about 4 ps later (run c01).
 * The port registers that are moved for hold go at most 5% of the period
   less 4 ps before the mean, 29.35 ps at 667 ps. The port skew limit also
   binds the late side, where nothing is moved: the tree as built and evened

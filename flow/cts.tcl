@@ -176,41 +176,92 @@ proc gate_registers {net} {
   return $registers
 }
 
-set late_gate_margin 25
-set gate_step 45
-for {set pass 0} {$pass < 3} {incr pass} {
+proc clock_latencies {} {
   set latencies {}
   foreach pin [all_registers -clock clk_core -rise_clock clk_core -edge_triggered -clock_pins] {
     set latency [register_latency $pin]
     if {$latency ne ""} { dict set latencies [get_name [$pin instance]] $latency }
   }
+  return $latencies
+}
+
+proc gate_latest {gate latencies} {
+  set found {}
+  foreach name [gate_registers [[$gate findITerm GCLK] getNet]] {
+    if {[dict exists $latencies $name]} { lappend found [dict get $latencies $name] }
+  }
+  if {![llength $found]} { return "" }
+  return [list [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
+}
+
+# A move loads the net above, so a gate moves once, the latest go first, a
+# net above takes at most four moved gates and never more sinks than a leaf
+# cluster holds, and a move that leaves the gate's registers no earlier is
+# taken back. Without these limits the register file's entry gates, about
+# 25 ps late under one leaf net of 16 sinks, went up the tree in three passes
+# and their registers came out up to 180 ps late; each gate added to that net
+# made its other registers about 4 ps later.
+set late_gate_margin 25
+set gate_step 45
+set leaf_sinks 30
+set gates_per_net 4
+set moved_gates {}
+set gates_added {}
+set latencies [clock_latencies]
+for {set pass 0} {$pass < 3} {incr pass} {
   set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
-  set moved 0
+  set candidates {}
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} continue
+    if {![string match ICG* [[$gate getMaster] getName]] || [dict exists $moved_gates [$gate getName]]} continue
     set gate_clock [$gate findITerm CLK]
-    set gate_output [$gate findITerm GCLK]
-    if {[$gate_clock getNet] eq "NULL" || [$gate_output getNet] eq "NULL"} continue
-    set gate_latencies {}
-    foreach name [gate_registers [$gate_output getNet]] {
-      if {[dict exists $latencies $name]} { lappend gate_latencies [dict get $latencies $name] }
-    }
-    if {![llength $gate_latencies]} continue
-    set latest [tcl::mathfunc::max {*}$gate_latencies]
-    set earliest [tcl::mathfunc::min {*}$gate_latencies]
+    if {[$gate_clock getNet] eq "NULL" || [[$gate findITerm GCLK] getNet] eq "NULL"} continue
+    set span [gate_latest $gate $latencies]
+    if {$span eq ""} continue
+    lassign $span earliest latest
     if {$latest <= $mean + $late_gate_margin || $earliest - $gate_step < $mean - $late_gate_margin} continue
     set driver [[$gate_clock getNet] getFirstOutput]
     if {$driver eq "NULL"} continue
     set driver_input [[$driver getInst] findITerm A]
     if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL"} continue
-    $gate_clock disconnect
-    $gate_clock connect [$driver_input getNet]
-    incr moved
-    puts [format "cts: %s moved onto %s, its registers %.1f to %.1f ps against a mean of %.1f ps" \
-      [$gate getName] [[$driver_input getNet] getName] $earliest $latest $mean]
+    lappend candidates [list $latest $earliest $gate $driver_input]
   }
-  if {!$moved} break
+  set moves {}
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate latest earliest gate driver_input
+    set target [$driver_input getNet]
+    set sinks [llength [lsearch -all -inline -not [lmap iterm [$target getITerms] { $iterm isOutputSignal }] 1]]
+    if {$sinks >= $leaf_sinks} continue
+    if {[dict exists $gates_added [$target getName]] && [dict get $gates_added [$target getName]] >= $gates_per_net} continue
+    dict incr gates_added [$target getName]
+    set gate_clock [$gate findITerm CLK]
+    set source [$gate_clock getNet]
+    $gate_clock disconnect
+    $gate_clock connect $target
+    dict set moved_gates [$gate getName] 1
+    lappend moves [list $gate $source $latest]
+    puts [format "cts: %s moved onto %s, its registers %.1f to %.1f ps against a mean of %.1f ps" \
+      [$gate getName] [$target getName] $earliest $latest $mean]
+  }
+  if {![llength $moves]} break
   estimate_parasitics -placement
+  set latencies [clock_latencies]
+  set kept 0
+  foreach move $moves {
+    lassign $move gate source latest
+    set span [gate_latest $gate $latencies]
+    if {$span ne "" && [lindex $span 1] < $latest} {
+      incr kept
+      continue
+    }
+    set gate_clock [$gate findITerm CLK]
+    $gate_clock disconnect
+    $gate_clock connect $source
+    puts [format "cts: %s back onto %s, its registers came no earlier than %.1f ps" [$gate getName] [$source getName] $latest]
+  }
+  if {$kept < [llength $moves]} {
+    estimate_parasitics -placement
+    set latencies [clock_latencies]
+  }
 }
 
 # Late leaves
