@@ -1284,9 +1284,10 @@ spread:
 * The builder leaves gated branches up to 70 ps apart. The tree is evened out
   by skew before the SRAMs are hung on it, which took 10 ps off the spread at
   SS and about 900 buffers off hold repair (run g03).
-* A clock gate whose registers arrive more than 25 ps after the mean moves one
-  level up the tree, once, and a net takes at most four such gates. Each moved
-  gate loads the net above it, and on a leaf net of 16 sinks every added gate
+* A clock gate whose registers arrive more than 25 ps after the mean is hung
+  on a small buffer of its own beside the buffer above its driver, which skips
+  one stage. Moving the gate itself onto the net above, as before, loaded that
+  net with its 5.9 fF clock pin, and on a leaf net of 16 sinks every such gate
   made the other registers beneath it about 4 ps later (run c01).
 * The port registers that are moved for hold go at most 5% of the period
   less 4 ps before the mean, 29.35 ps at 667 ps. The port skew limit also

@@ -194,25 +194,29 @@ proc gate_latest {gate latencies} {
   return [list [tcl::mathfunc::min {*}$found] [tcl::mathfunc::max {*}$found]]
 }
 
-# A move loads the net above, so a gate moves once, the latest go first, a
-# net above takes at most four moved gates and never more sinks than a leaf
-# cluster holds, and a move that leaves the gate's registers no earlier is
-# taken back. Without these limits the register file's entry gates, about
-# 25 ps late under one leaf net of 16 sinks, went up the tree in three passes
-# and their registers came out up to 180 ps late; each gate added to that net
-# made its other registers about 4 ps later.
+# A gate moved onto the net above loads that net: on a leaf net of 16 sinks
+# every ICGx8DC clock pin added made the other registers beneath it about 4 ps
+# later, and the old rule then moved the rest of the register file's entry
+# gates in two more passes, up to 180 ps late (run c01). So a late gate is
+# hung on a buffer of its own beside the buffer above its driver, fed from
+# that buffer's input, which skips the driver's stage as the move did. The
+# buffer is a small SLVT one, since its input loads the net above: 0.54 fF
+# against 2.34 fF for a tree buffer and 5.94 fF for an ICGx8DC clock pin. A
+# gate is hung so once, the latest first, at most four on one net, and a buffer
+# that brings its registers no earlier is taken out again.
+set gate_buffer BUFx4_ASAP7_75t_SL
 set late_gate_margin 25
 set gate_step 45
-set leaf_sinks 30
 set gates_per_net 4
-set moved_gates {}
-set gates_added {}
+set hung_gates {}
+set copies_on_net {}
+set gate_copy_index 0
 set latencies [clock_latencies]
 for {set pass 0} {$pass < 3} {incr pass} {
   set mean [expr {[tcl::mathop::+ {*}[dict values $latencies]] / [dict size $latencies]}]
   set candidates {}
   foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]] || [dict exists $moved_gates [$gate getName]]} continue
+    if {![string match ICG* [[$gate getMaster] getName]] || [dict exists $hung_gates [$gate getName]]} continue
     set gate_clock [$gate findITerm CLK]
     if {[$gate_clock getNet] eq "NULL" || [[$gate findITerm GCLK] getNet] eq "NULL"} continue
     set span [gate_latest $gate $latencies]
@@ -223,31 +227,41 @@ for {set pass 0} {$pass < 3} {incr pass} {
     if {$driver eq "NULL"} continue
     set driver_input [[$driver getInst] findITerm A]
     if {$driver_input eq "NULL" || [$driver_input getNet] eq "NULL"} continue
-    lappend candidates [list $latest $earliest $gate $driver_input]
+    set above [[$driver_input getNet] getFirstOutput]
+    if {$above eq "NULL" || ![string match BUF* [[[$above getInst] getMaster] getName]]} continue
+    set above_input [[$above getInst] findITerm A]
+    if {$above_input eq "NULL" || [$above_input getNet] eq "NULL"} continue
+    lappend candidates [list $latest $earliest $gate [$above getInst] [$above_input getNet]]
   }
-  set moves {}
+  set hung {}
   foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-    lassign $candidate latest earliest gate driver_input
-    set target [$driver_input getNet]
-    set sinks [llength [lsearch -all -inline -not [lmap iterm [$target getITerms] { $iterm isOutputSignal }] 1]]
-    if {$sinks >= $leaf_sinks} continue
-    if {[dict exists $gates_added [$target getName]] && [dict get $gates_added [$target getName]] >= $gates_per_net} continue
-    dict incr gates_added [$target getName]
+    lassign $candidate latest earliest gate above source
+    if {[dict exists $copies_on_net [$source getName]] && [dict get $copies_on_net [$source getName]] >= $gates_per_net} continue
+    dict incr copies_on_net [$source getName]
+    set copy [odb::dbInst_create $block [[ord::get_db] findMaster $gate_buffer] clk_gate_buffer_$gate_copy_index]
+    set copy_net [odb::dbNet_create $block clk_gate_leaf_$gate_copy_index]
+    incr gate_copy_index
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $source
+    [$copy findITerm Y] connect $copy_net
+    lassign [$above getLocation] copy_x copy_y
+    $copy setLocation $copy_x $copy_y
+    $copy setPlacementStatus PLACED
     set gate_clock [$gate findITerm CLK]
-    set source [$gate_clock getNet]
+    set old_net [$gate_clock getNet]
     $gate_clock disconnect
-    $gate_clock connect $target
-    dict set moved_gates [$gate getName] 1
-    lappend moves [list $gate $source $latest]
-    puts [format "cts: %s moved onto %s, its registers %.1f to %.1f ps against a mean of %.1f ps" \
-      [$gate getName] [$target getName] $earliest $latest $mean]
+    $gate_clock connect $copy_net
+    dict set hung_gates [$gate getName] 1
+    lappend hung [list $gate $old_net $copy $copy_net $latest]
+    puts [format "cts: %s hung on a buffer beside %s, its registers %.1f to %.1f ps against a mean of %.1f ps" \
+      [$gate getName] [$above getName] $earliest $latest $mean]
   }
-  if {![llength $moves]} break
+  if {![llength $hung]} break
   estimate_parasitics -placement
   set latencies [clock_latencies]
   set kept 0
-  foreach move $moves {
-    lassign $move gate source latest
+  foreach entry $hung {
+    lassign $entry gate old_net copy copy_net latest
     set span [gate_latest $gate $latencies]
     if {$span ne "" && [lindex $span 1] < $latest} {
       incr kept
@@ -255,10 +269,12 @@ for {set pass 0} {$pass < 3} {incr pass} {
     }
     set gate_clock [$gate findITerm CLK]
     $gate_clock disconnect
-    $gate_clock connect $source
-    puts [format "cts: %s back onto %s, its registers came no earlier than %.1f ps" [$gate getName] [$source getName] $latest]
+    $gate_clock connect $old_net
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $copy_net
+    puts [format "cts: %s back onto %s, its registers came no earlier than %.1f ps" [$gate getName] [$old_net getName] $latest]
   }
-  if {$kept < [llength $moves]} {
+  if {$kept < [llength $hung]} {
     estimate_parasitics -placement
     set latencies [clock_latencies]
   }
