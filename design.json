@@ -67,6 +67,7 @@
       "+test=short",
       "+test=extreme",
       "+test=fft_reset",
+      "+test=fft_stray",
       "+test=ring_reset",
       "+test=cand_stall",
       "+test=resets",

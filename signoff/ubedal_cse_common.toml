@@ -115,3 +115,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/saturated_fit_bound.patch"
 fails = "bench"
+
+# A dropped FFT beat with fft_last low lets the next response skip admission
+[[fault]]
+patch = "tests/faults/fft_stray_beat_response.patch"
+fails = "bench"

@@ -472,6 +472,7 @@ module ubedal_cse_tb;
   localparam int JOB_CANDIDATE = 0;
   localparam int JOB_FLUSH = 1;
   localparam int JOB_UNSOLICITED = 2;
+  localparam int JOB_STRAY = 3;
 
   job_t jobs[$];
   job_t fft_job;
@@ -485,11 +486,20 @@ module ubedal_cse_tb;
   int flush_delay = 0;
   int cand_ready_percent = 100;
   bit cand_hold = 0;
+  bit fft_one_request = 0;
   int requests_taken = 0;
   int last_request = 0;
   bit cand_pending = 0;
   logic [29:0] cand_pending_data;
   bit cand_pending_pin = 0;
+
+  // Beats of another tag put in before beat stray_beat of the response to request stray_index
+  int stray_index = -1;
+  int stray_beat = 0;
+  int stray_count = 0;
+  logic [1:0] stray_tag = 2'b11;
+  bit stray_last = 0;
+  bit stray_presenting = 0;
 
   // Responses cut short, by request index, and the result words that they leave undefined
   int short_beats[int];
@@ -566,20 +576,24 @@ module ubedal_cse_tb;
     end
     cand_pending_data = cand_data;
     cand_pending_pin = rst_core_n;
-    cand_ready <= !cand_hold && ($urandom_range(99) < cand_ready_percent);
+    cand_ready <= !cand_hold && !(fft_one_request && !fft_idle()) && ($urandom_range(99) < cand_ready_percent);
 
     // responses
     if (fft_valid && fft_ready === 1'b1) begin
       if (rst_core_n) begin
         beats_since_release++;
-        if (job_live(fft_job))
+        if (job_live(fft_job) && !stray_presenting)
           live_beats_since_release++;
         if (fft_tag == 2'b10) begin
           flush_beats_since_release++;
           flush_answered = 1;
         end
       end
-      fft_beat++;
+      if (stray_presenting)
+        stray_count--;
+      else
+        fft_beat++;
+      stray_presenting = 0;
       fft_presenting = 0;
       if (fft_beat == fft_job.beats) begin
         fft_active = 0;
@@ -606,12 +620,14 @@ module ubedal_cse_tb;
           fft_wait += flush_delay;
       end
       if (fft_active && fft_wait == 0) begin
-        if (fft_job.kind == JOB_CANDIDATE && fft_job.index >= 0)
+        stray_presenting = job_live(fft_job) && fft_job.index == stray_index && fft_beat == stray_beat
+                           && stray_count > 0;
+        if (fft_job.kind == JOB_CANDIDATE && fft_job.index >= 0 && !stray_presenting)
           fft_data <= fft_mem[fft_job.index * RESPONSE_BEATS + fft_beat];
         else
           fft_data <= {$urandom, $urandom, $urandom, $urandom};
-        fft_tag <= fft_job.tag;
-        fft_last <= (fft_beat == fft_job.beats - 1);
+        fft_tag <= stray_presenting ? stray_tag : fft_job.tag;
+        fft_last <= stray_presenting ? stray_last : fft_beat == fft_job.beats - 1 && fft_job.kind != JOB_STRAY;
         fft_valid <= 1'b1;
         fft_presenting = 1;
       end else begin
@@ -625,10 +641,10 @@ module ubedal_cse_tb;
     end
   end
 
-  // An answer that no request asked for
-  task automatic inject_response(input logic [1:0] tag, input int beats);
+  // An answer that no request asked for. A stray one has fft_last low on every beat.
+  task automatic inject_response(input logic [1:0] tag, input int beats, input bit stray = 0);
     job_t job;
-    job.kind = JOB_UNSOLICITED;
+    job.kind = stray ? JOB_STRAY : JOB_UNSOLICITED;
     job.tag = tag;
     job.index = -1;
     job.generation = -1;
@@ -2111,6 +2127,66 @@ module ubedal_cse_tb;
     check_status(status);
   endtask
 
+  // The burst of twelve candidates twice, with stray FFT beats that must be dropped and counted.
+  // The FFT takes a request only with none in hand and answers within 0 to 2 cycles, so every
+  // response after the first comes while the decoder still reads the one before it.
+  task automatic test_fft_stray();
+    logic [1:0] tags [3];
+    status_t status;
+    int strays;
+    int index;
+    int start;
+
+    run_case("short", 60000);
+    fft_latency_min = 0;
+    fft_latency_max = 2;
+    fft_one_request = 1;
+    boot(FAST_RING_NS);
+    strays = 0;
+
+    for (int round = 0; round < 2; round++) begin
+      play(SHORT_TWELVE);
+      for (int i = 0; i < burst_reqs[SHORT_TWELVE]; i++) begin
+        index = req_base[SHORT_TWELVE] + i;
+        start = core_cycle;
+        while (!(fft_active && job_live(fft_job) && fft_job.index == index)) begin
+          if (core_cycle - start > 5000) begin
+            fail($sformatf("candidate request %0d did not reach the FFT", index));
+            finish_run();
+          end
+          core_wait(1);
+        end
+        if (stray_count != 0)
+          fail($sformatf("bench: %0d stray beats were not sent", stray_count));
+        tags = '{2'b11, 2'b10, {1'b0, ~fft_job.tag[0]}};
+
+        // First round: one beat with fft_last low after each response. Second round: one or two
+        // beats inside the response, then one with fft_last high and one with it low.
+        if (round == 0) begin
+          inject_response(tags[i % 3], 1, 1);
+          strays++;
+        end else begin
+          stray_index = index;
+          stray_beat = (i % 4 == 0) ? 127 : $urandom_range(1, RESPONSE_BEATS - 1);
+          stray_count = 1 + i % 2;
+          stray_tag = tags[i % 3];
+          stray_last = i % 4 >= 2;
+          inject_response(tags[(i + 1) % 3], 1);
+          inject_response(tags[(i + 2) % 3], 1, 1);
+          strays += stray_count + 2;
+        end
+      end
+      wait_drained(30000);
+    end
+
+    check_status(status);
+    if (status.fft_dropped != strays)
+      fail($sformatf("status fft_dropped %0d after %0d stray beats", status.fft_dropped, strays));
+    if (results_seen != 2 * burst_reqs[SHORT_TWELVE] || latency_count != results_seen)
+      fail($sformatf("%0d result words checked and %0d timed, for %0d candidates", results_seen, latency_count,
+                     2 * burst_reqs[SHORT_TWELVE]));
+  endtask
+
   // Random configuration with a loaded reference address
   function automatic logic [RING_BITS-1:0] random_image();
     logic [415:0] bits;
@@ -3044,6 +3120,8 @@ module ubedal_cse_tb;
         test_cfg2();
       "fft_reset":
         test_fft_reset();
+      "fft_stray":
+        test_fft_stray();
       "ring_reset":
         test_ring_reset();
       "cand_stall":
