@@ -67,7 +67,6 @@
       "+test=short",
       "+test=extreme",
       "+test=fft_reset",
-      "+test=fft_stray",
       "+test=ring_reset",
       "+test=cand_stall",
       "+test=resets",

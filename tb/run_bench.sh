@@ -29,7 +29,6 @@ runs=(
   "+test=short"
   "+test=extreme"
   "+test=fft_reset"
-  "+test=fft_stray"
   "+test=ring_reset"
   "+test=cand_stall"
   "+test=resets"

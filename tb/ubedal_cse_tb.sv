@@ -2130,18 +2130,32 @@ module ubedal_cse_tb;
   // The burst of twelve candidates twice, with stray FFT beats that must be dropped and counted.
   // The FFT takes a request only with none in hand and answers within 0 to 2 cycles, so every
   // response after the first comes while the decoder still reads the one before it.
-  task automatic test_fft_stray();
+  // It follows the FFT reset sweeps in the same run, since sign-off takes twelve runs at most, and
+  // starts from a core reset so that fft_dropped counts its own beats alone.
+  task automatic fft_stray_beats();
     logic [1:0] tags [3];
     status_t status;
     int strays;
     int index;
     int start;
+    int first_result;
+    int first_timed;
 
-    run_case("short", 60000);
+    cycle_limit = core_cycle + 60000;
     fft_latency_min = 0;
     fft_latency_max = 2;
     fft_one_request = 1;
-    boot(FAST_RING_NS);
+    pulse_reset(1, 0);
+    start = core_cycle;
+    while (!(flush_requested && flush_answered && fft_idle())) begin
+      if (core_cycle - start > 5000) begin
+        fail("no flush handshake after the core reset");
+        finish_run();
+      end
+      core_wait(1);
+    end
+    first_result = results_seen;
+    first_timed = latency_count;
     strays = 0;
 
     for (int round = 0; round < 2; round++) begin
@@ -2182,9 +2196,10 @@ module ubedal_cse_tb;
     check_status(status);
     if (status.fft_dropped != strays)
       fail($sformatf("status fft_dropped %0d after %0d stray beats", status.fft_dropped, strays));
-    if (results_seen != 2 * burst_reqs[SHORT_TWELVE] || latency_count != results_seen)
-      fail($sformatf("%0d result words checked and %0d timed, for %0d candidates", results_seen, latency_count,
-                     2 * burst_reqs[SHORT_TWELVE]));
+    if (results_seen - first_result != 2 * burst_reqs[SHORT_TWELVE] || latency_count - first_timed != results_seen - first_result)
+      fail($sformatf("%0d result words checked and %0d timed, for %0d candidates", results_seen - first_result,
+                     latency_count - first_timed, 2 * burst_reqs[SHORT_TWELVE]));
+    fft_one_request = 0;
   endtask
 
   // Random configuration with a loaded reference address
@@ -3118,10 +3133,10 @@ module ubedal_cse_tb;
         test_extreme();
       "cfg2":
         test_cfg2();
-      "fft_reset":
+      "fft_reset": begin
         test_fft_reset();
-      "fft_stray":
-        test_fft_stray();
+        fft_stray_beats();
+      end
       "ring_reset":
         test_ring_reset();
       "cand_stall":
