@@ -115,3 +115,8 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/saturated_fit_bound.patch"
 fails = "bench"
+
+# A ring reset that clears the ring's operation and chain while the core can still start on the request
+[[fault]]
+patch = "tests/faults/ring_reset_image_cleared.patch"
+fails = "bench"

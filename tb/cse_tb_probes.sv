@@ -1,19 +1,20 @@
 `timescale 1ns/1ps
 
-// RTL probes for the testbench's own pass and transform timing
+// RTL probes for the testbench's own pass and transform timing and ring operation starts
 module cse_tb_probes (
   input  logic       reset,
   input  logic       pass_start,
   input  logic       first_read,
   input  logic       last_write,
   input  logic       status_freeze,
-  output logic [4:0] strobes
+  input  logic       config_start,
+  output logic [5:0] strobes
 );
 
   // Set after time 0 so that the bench's own initial value cannot overwrite it.
   initial #(1.0) ubedal_cse_tb.probes_bound = 1'b1;
 
-  assign strobes = {status_freeze, last_write, first_read, pass_start, reset};
+  assign strobes = {config_start, status_freeze, last_write, first_read, pass_start, reset};
 
 endmodule
 
@@ -25,5 +26,6 @@ bind ubedal_cse_tb cse_tb_probes u_probes (
   .first_read   (dut.u_fht.r_valid & dut.u_fht.r_load),
   .last_write   (dut.u_fht.b_valid & dut.u_fht.b_peak),
   .status_freeze(dut.u_config.start_capture),
+  .config_start (dut.u_config.start),
   .strobes      (probe_strobes)
 );

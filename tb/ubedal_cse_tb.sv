@@ -732,7 +732,7 @@ module ubedal_cse_tb;
   // tb/cse_tb_probes.sv, which sets probes_bound and drives probe_strobes from the design's internal
   // strobes. Sign-off and netlist builds have no probes, so they print the status registers' figures.
   bit probes_bound = 1'b0;
-  logic [4:0] probe_strobes;
+  logic [5:0] probe_strobes;
 
   int probe_passes = 0;
   int probe_first_pass = 0;
@@ -807,6 +807,17 @@ module ubedal_cse_tb;
         end
       end
       probe_writing = probe_strobes[3] === 1'b1;
+    end
+  end
+
+  // Starts of ring operations in the core, by edge, and whether each was a capture
+  int probe_start_cycles[$];
+  bit probe_start_captures[$];
+
+  always @(posedge clk_core) begin
+    if (probes_bound && probe_strobes[5] === 1'b1) begin
+      probe_start_cycles.push_back(core_cycle);
+      probe_start_captures.push_back(probe_strobes[4] === 1'b1);
     end
   end
 
@@ -2469,6 +2480,10 @@ module ubedal_cse_tb;
     if (trace)
       $display("%t cycle %0d: saturation flag and resets", $realtime, core_cycle);
     test_saturation_resets();
+    cycle_limit = core_cycle + 100000;
+    if (trace)
+      $display("%t cycle %0d: ring resets at delayed starts", $realtime, core_cycle);
+    ring_delayed_start();
     if (trace)
       $display("%t cycle %0d: done", $realtime, core_cycle);
   endtask
@@ -2492,6 +2507,340 @@ module ubedal_cse_tb;
     play_range(1, burst_count - 1);
     wait_drained(100000);
     check_status(status);
+  endtask
+
+  // Ring resets at a start that waits. A capture cut by a ring reset still finishes its reference
+  // read in the core, so a request raised after that reset starts only behind it, and a request
+  // pending across a core reset starts a few core edges after the core leaves it. The ring's
+  // request, operation and chain must not change under such a start, so the ring reset is put at
+  // each core cycle around it.
+  // Burst 7 of the short case (269 beats, context 7, no candidates), its last eight beats one every
+  // 25 cycles so that its passes wait for them
+  localparam int WAIT_BURST = 7;
+  localparam int WAIT_TAIL = 8;
+  localparam int WAIT_TAIL_GAP = 25;
+
+  // The core acknowledges a capture at the edge that ends its reference read, and a capture waiting
+  // behind a cut one starts at the next edge. ring_busy falls five ring cycles after the first ring
+  // edge that sees the acknowledge, and the host sees it half a cycle later: 55 to 65 ns after the
+  // acknowledge with the ring at 10 ns. The sweep covers that with 1.5 ns to spare either side,
+  // and the edge after it.
+  localparam real WAIT_LEAD_MIN_NS = 53.5;
+  localparam real WAIT_LEAD_MAX_NS = 66.5;
+
+  // Ring reset offsets from a core reset's release
+  localparam int RELEASE_FIRST = -1;
+  localparam int RELEASE_LAST = 9;
+
+  // A ring edge from 'after' on that keeps clear of the core edges, and the number of core edges
+  // from the last one to the first one after it. With some core periods every ring edge falls at
+  // the same point of the core cycle, so the search stops at the best of 64.
+  task automatic pick_ring_edge(input realtime after, output realtime ring_edge, output int core_edges);
+    realtime candidate;
+    real position;
+    real distance;
+    real best;
+
+    candidate = last_ring_rise;
+    while (candidate < after)
+      candidate += ring_period_ns;
+    best = -1.0;
+    for (int i = 0; i < 64 && best < 0.1; i++) begin
+      position = (candidate - last_core_rise) / core_period_ns;
+      distance = position - $floor(position);
+      if (distance > 0.5)
+        distance = 1.0 - distance;
+      if (distance > best) begin
+        best = distance;
+        ring_edge = candidate;
+        core_edges = int'($floor(position)) + 1;
+      end
+      candidate += ring_period_ns;
+    end
+  endtask
+
+  // The ring's reset acts three ring edges after its pin falls, and the ring's flops clear at the
+  // next one, so the pin falls in the middle of the cycle three and a half cycles before that edge.
+  task automatic ring_reset_at(input realtime ring_edge);
+    #(ring_edge - 3.5 * ring_period_ns - $realtime);
+    pulse_reset(0, 1);
+  endtask
+
+  // Configuration fields in which a read-back differs from the image
+  function automatic string config_differences(input logic [RING_BITS-1:0] chain,
+                                                input logic [RING_BITS-1:0] image);
+    string shifts;
+    string thresholds;
+    string sets;
+    string text;
+
+    shifts = "";
+    thresholds = "";
+    sets = "";
+    for (int c = 0; c < 8; c++) begin
+      if (chain[96 + 28 * c +: 5] !== image[96 + 28 * c +: 5])
+        shifts = {shifts, $sformatf(" %0d", c)};
+      if (chain[101 + 28 * c +: 21] !== image[101 + 28 * c +: 21])
+        thresholds = {thresholds, $sformatf(" %0d", c)};
+      if (chain[122 + 28 * c +: 2] !== image[122 + 28 * c +: 2])
+        sets = {sets, $sformatf(" %0d", c)};
+    end
+    text = "";
+    if (shifts != "")
+      text = {text, ", cap_shift of contexts", shifts};
+    if (thresholds != "")
+      text = {text, ", threshold of contexts", thresholds};
+    if (sets != "")
+      text = {text, ", ref_set of contexts", sets};
+    if (chain[324:320] !== image[324:320])
+      text = {text, ", soft_shift"};
+    if (chain[325] !== 1'b0)
+      text = {text, ", ref_write"};
+    if (chain[332:326] !== image[332:326])
+      text = {text, ", ref_addr"};
+    else if (ref_known[image[332:326]] && chain[396:333] !== ref_word[image[332:326]])
+      text = {text, ", the reference word"};
+    if (text == "")
+      return "no field";
+    return text.substr(2, text.len() - 1);
+  endfunction
+
+  // Starts seen by the probes from entry 'first' on: bit 0 an update, bit 1 a capture, bit 2 one
+  // at edge 'window' or the edge after it
+  function automatic int starts_since(input int first, input int after, input int window);
+    int found;
+    found = 0;
+    for (int i = first; i < probe_start_cycles.size(); i++) begin
+      if (probe_start_cycles[i] <= after)
+        continue;
+      found |= probe_start_captures[i] ? 2 : 1;
+      if (probe_start_cycles[i] == window || probe_start_cycles[i] == window + 1)
+        found |= 4;
+    end
+    return found;
+  endfunction
+
+  task automatic ring_delayed_start();
+    status_t status;
+    logic [RING_BITS-1:0] image;
+    logic [RING_BITS-1:0] chain;
+    logic [RING_BITS-1:0] expected;
+    realtime ring_edge;
+    realtime core_fall;
+    realtime core_rise;
+    int edges;
+    int base;
+    int tail;
+    int last_due;
+    int first_after;
+    int first_offset;
+    real busy_ns;
+    int positions;
+    realtime last_time;
+    int release_edge;
+    int first_start;
+    int starts;
+    int hits;
+    int update_hits;
+    int capture_hits;
+    int start;
+    bit update;
+    int offset;
+    string what;
+
+    applied_image = OTHER_IMAGE;
+
+    // Case image 1 with every field nonzero: contexts 4 and 6, which the burst does not use, get a
+    // reference set, and the address register a loaded word.
+    image = cfg_mem[1][RING_BITS-1:0];
+    image[96 + 28 * 4 + 26 +: 2] = 2'd2;
+    image[96 + 28 * 6 + 26 +: 2] = 2'd1;
+    image[332:326] = 7'd101;
+    if (!ref_known[101])
+      fail("bench: reference word 101 is not loaded");
+    ring_period_ns = SHIFT_SWEEP_RING_NS;
+    ring_wait(2);
+    apply_bits(image);
+
+    // Second ring reset at each core cycle around the start of a capture that waits behind a cut
+    // one. A first round with a plain capture finds the end of the reference read from the ports,
+    // since ring_busy falls some ring cycles after the core's acknowledge.
+    base = beat_base[WAIT_BURST];
+    tail = burst_beats[WAIT_BURST] - WAIT_TAIL;
+    hits = 0;
+    first_offset = 0;
+    positions = 0;
+    for (int position = -1; position < positions; position++) begin
+      // The first round has no second ring reset, and its offset only times the tail.
+      offset = (position < 0) ? 100 : first_offset + position;
+      ring_period_ns = RING_NS;
+      ring_wait(2);
+
+      // The burst up to its tail, so that its first pass is due
+      for (int i = tail; i < burst_beats[WAIT_BURST]; i++)
+        beat_due[base + i] = 32'h7fffffff;
+      segments.push_back('{WAIT_BURST, 0});
+      start = core_cycle;
+      while (!(src_active && src_burst == WAIT_BURST && src_beat >= tail)) begin
+        if (core_cycle - start > 5000) begin
+          fail("the burst did not reach its tail");
+          finish_run();
+        end
+        core_wait(1);
+      end
+
+      // A capture that waits for the pass, a ring reset 20 to 200 cycles later, and a second capture
+      raise_operation(0);
+      ring_wait_start();
+      if (position >= 0) begin
+        core_wait(20 + (offset * 37) % 181);
+        if (ring_busy !== 1'b1)
+          fail("capture with a pass due: ring_busy fell before the burst's last beat");
+        pulse_reset(0, 1);
+        wait_ring_idle();
+        raise_operation(0);
+        ring_wait_start();
+        if (ring_busy !== 1'b1)
+          fail("capture after a ring reset: ring_busy did not rise");
+      end
+
+      // The tail, one beat every 25 cycles, timed so that the ring edge that clears the request
+      // comes 'offset' core edges after the edge that takes the last beat
+      core_wait(1);
+      pick_ring_edge($realtime + (WAIT_TAIL * WAIT_TAIL_GAP + offset + 10) * core_period_ns
+                     + 4.0 * ring_period_ns, ring_edge, edges);
+      last_due = core_cycle - 2 + edges - offset;
+      last_time = last_core_rise + (edges - offset) * core_period_ns;
+      first_after = core_cycle - 1 + edges;
+      for (int i = 0; i < WAIT_TAIL; i++)
+        beat_due[base + tail + i] = last_due - (WAIT_TAIL - 1 - i) * WAIT_TAIL_GAP;
+      first_start = probe_start_cycles.size();
+      if (position >= 0)
+        ring_reset_at(ring_edge);
+      wait_ring_idle();
+      busy_ns = $realtime - last_time;
+      if (last_cap_transfer != last_due + 1)
+        fail($sformatf("bench: the last beat went at edge %0d, not %0d", last_cap_transfer, last_due + 1));
+      starts = starts_since(first_start, last_due + 1, first_after);
+
+      // The first round reads the capture's own image. In the others the second capture was cut
+      // and no update asked for, and a new capture must show the image as written.
+      ring_period_ns = SHIFT_SWEEP_RING_NS;
+      ring_wait(2);
+      if (position < 0) begin
+        if (busy_ns <= 0.0) begin
+          fail("capture with a pass due: ring_busy fell before the burst's last beat");
+          finish_run();
+        end
+        first_offset = int'($ceil((busy_ns - WAIT_LEAD_MAX_NS) / core_period_ns));
+        positions = int'($floor((busy_ns - WAIT_LEAD_MIN_NS) / core_period_ns)) + 2 - first_offset;
+        if (trace)
+          $display("%t ring_busy seen low %0.3f ns after the last beat", $realtime, busy_ns);
+        ring_transfer('0, RING_BITS, chain);
+        what = "capture with a pass due";
+      end else begin
+        if (starts[2])
+          hits++;
+        if (trace)
+          $display("%t ring edge %0d core edges after the last beat: starts %b", $realtime, offset, starts);
+        read_ring(RING_BITS, '0, chain);
+        what = $sformatf("ring reset %0d core cycles after the last beat, at a capture waiting behind a cut one",
+                         offset);
+      end
+      if (!readback_matches(chain, image)) begin
+        fail($sformatf("%s: read back %h, written %h (%s differ)", what, chain[396:96], image[396:96],
+                       config_differences(chain, image)));
+        apply_bits(image);
+      end
+    end
+    if (probes_bound && hits == 0)
+      fail("bench: no ring reset of the sweep came in the two core cycles before the waiting capture's start");
+
+    // Ring reset at each core cycle around a core reset's release, with an update or a capture
+    // pending. The request starts at the ring edge after the core's pin falls, when the core is
+    // already in reset. The core then applies an update in full or not at all, and a capture
+    // changes nothing, so the settings read back are the image or the reset state. With the probes
+    // the bench also knows whether the core started the request.
+    update_hits = 0;
+    capture_hits = 0;
+    ring_shift_in(image, RING_BITS);
+    for (int step = 0; step < 2 * (RELEASE_LAST - RELEASE_FIRST + 1); step++) begin
+      update = step <= RELEASE_LAST - RELEASE_FIRST;
+      offset = RELEASE_FIRST + step % (RELEASE_LAST - RELEASE_FIRST + 1);
+      what = $sformatf("ring reset %0d core cycles after a core reset's release, with %s pending", offset,
+                       update ? "an update" : "a capture");
+      ring_period_ns = RING_NS;
+      ring_wait(2);
+      raise_operation(update);
+      pins_down(1, 0);
+      core_fall = $realtime;
+      @(negedge clk_ring);
+      ring_update = 1'b0;
+      ring_capture = 1'b0;
+      if (update ? !update_running : capture_state != 1)
+        fail($sformatf("bench: %s: the request did not start before the core reset", what));
+
+      // The core's pin rises in the middle of the core cycle before the edge that the offset
+      // counts from.
+      core_wait(1);
+      pick_ring_edge(core_fall + reset_hold_ns() + (offset + 2) * core_period_ns + 3.5 * ring_period_ns,
+                     ring_edge, edges);
+      core_rise = last_core_rise + (edges - offset - 0.5) * core_period_ns;
+      release_edge = core_cycle - 1 + edges - offset;
+      first_after = core_cycle - 1 + edges;
+      first_start = probe_start_cycles.size();
+      fork
+        begin
+          #(core_rise - $realtime);
+          pins_up(1, 0);
+        end
+        ring_reset_at(ring_edge);
+      join
+      wait_ring_idle();
+      starts = starts_since(first_start, release_edge - 1, first_after);
+      if (starts[2] && update)
+        update_hits++;
+      else if (starts[2])
+        capture_hits++;
+      if (trace)
+        $display("%t %s: starts %b", $realtime, what, starts);
+
+      ring_period_ns = SHIFT_SWEEP_RING_NS;
+      ring_wait(2);
+      read_ring(RING_BITS, image, chain);
+      if (!update) begin
+        if (starts[0])
+          fail($sformatf("%s: the core took it as an update", what));
+        if (!readback_matches(chain, '0))
+          fail($sformatf("%s: read back %h, not the reset state (%s differ)", what, chain[396:96],
+                         config_differences(chain, '0)));
+      end else if (probes_bound || offset < 0) begin
+        // A request cleared before the core's pin rose cannot have been seen.
+        expected = starts[0] ? image : '0;
+        if (starts[1])
+          fail($sformatf("%s: the core took it as a capture", what));
+        if (!readback_matches(chain, expected))
+          fail($sformatf("%s: read back %h, expected %s %h (%s differ)", what, chain[396:96],
+                         starts[0] ? "the update, started by the core," : "the reset state", expected[396:96],
+                         config_differences(chain, expected)));
+      end else if (!readback_matches(chain, image) && !readback_matches(chain, '0)) begin
+        fail($sformatf("%s: read back %h, neither the update %h nor the reset state", what, chain[396:96],
+                       image[396:96]));
+      end
+    end
+    if (probes_bound && (update_hits == 0 || capture_hits == 0))
+      fail($sformatf("bench: %0d updates and %0d captures had the ring reset in the two core cycles before their start",
+                     update_hits, capture_hits));
+    wait_drained(20000);
+    check_status(status);
+  endtask
+
+  // Sign-off takes twelve runs at most, so the resets run ends with these sweeps, and this run
+  // has them alone.
+  task automatic test_ring_delayed_start();
+    run_case("short", 100000);
+    boot(FAST_RING_NS);
+    ring_delayed_start();
   endtask
 
   // The first ten bursts of the random case hold its stray first-beat flag and every image.
@@ -3052,6 +3401,8 @@ module ubedal_cse_tb;
         test_resets();
       "reset_tail":
         test_reset_tail();
+      "ring_delayed_start":
+        test_ring_delayed_start();
       "random":
         test_random();
       default: begin
