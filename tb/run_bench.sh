@@ -51,9 +51,9 @@ fi
 # The kit's clock gate is modelled here; sign-off brings its own. The probes reach into the RTL,
 # so sign-off's bench, which also runs on netlists, leaves them out.
 files=$(cat rtl/files.f)
-files="$files $(ls tb/models/*.sv) $(ls tb/cse_tb_*.sv 2>/dev/null | grep -v cse_tb_probes.sv) tb/ubedal_cse_tb.sv"
+files="$files $(ls tb/models/*.sv) $(ls tb/cse_tb_*.sv 2>/dev/null | grep -v -e cse_tb_probes.sv -e cse_tb_start_probe.sv) tb/ubedal_cse_tb.sv"
 if [ "$probes" = 1 ]; then
-  files="$files tb/cse_tb_probes.sv"
+  files="$files tb/cse_tb_probes.sv tb/cse_tb_start_probe.sv"
 fi
 
 # Sign-off's build: unknowns start random, and the model is compiled at -O1, which runs about
