@@ -4,8 +4,8 @@ Integration notes
 ``ubedal_cse`` is delivered as a flat ASAP7 hard macro of 199.26 x 132.84 um
 with 10 correlator lanes. Ten is the default of ``LANES`` in the RTL frozen at
 commit 19f0207, and synthesis takes it as it is. The macro holds nine SRAMs and
-84,422 placed cells in release 1.4's layout, runs its core clock at 741 ps
-or 667 ps by grade, and was signed off for both grades in run s12. This page covers what the chip level receives and what it must provide.
+84,865 placed cells in release 1.4's layout, runs its core clock at 741 ps
+or 667 ps by grade, and was signed off for both grades in run s13. This page covers what the chip level receives and what it must provide.
 Port behaviour and the register ring are specified in ``doc/interface.rst``,
 and the floorplan, grid and clock tree are derived in ``doc/plan.rst``.
 
@@ -264,9 +264,9 @@ were. The pass-through has no reset. ``pt_out_*`` follows ``pt_in_*`` two
 the resets do, so the demodulator loses no word when the engine alone is reset.
 
 ``clk_core`` enters at the west edge and drives a root buffer near the middle
-of the correlator lanes. In release 1.4's layout (run s12) its registers see
-the clock 204.4 to 251.8 ps after the pin at SS (mean 224.6 ps) and 133.6 to
-169.7 ps after it at FF (mean 146.0 ps). The models include this insertion delay in their arcs. The
+of the correlator lanes. In release 1.4's layout (run s13) its registers see
+the clock 201.2 to 260.9 ps after the pin at SS (mean 230.8 ps) and 130.9 to
+179.4 ps after it at FF (mean 151.9 ps). The models include this insertion delay in their arcs. The
 SRAM clock pins hang on the register tree two levels above their neighbours'
 leaf, so the macros are clocked before the flip-flops that feed them. ``clk_ring`` gets a separate small tree.
 
@@ -276,8 +276,8 @@ Port budgets
 The block leaves the budgets of ``doc/interface.rst`` ("Port timing") to the
 outside, counted from the mean clock arrival at the block's registers. A
 neighbour that times its side against the ``clk_core`` pin must therefore add
-the mean insertion delay above. In s12 the clock skew at the port registers was
-28.3 ps at SS, against a limit of 5% of the period (37.05 ps at 741 ps,
+the mean insertion delay above. In s13 the clock skew at the port registers was
+21.8 ps at SS, against a limit of 5% of the period (37.05 ps at 741 ps,
 33.35 ps at 667 ps). The input-port
 registers are clocked up to that much before the mean, which saves hold
 buffers behind the port buffers. Each switching
@@ -411,8 +411,8 @@ pins, their shapes and their order are release 1.2's, and sign-off of the
 * The flag. Ring image bit 86, ``saturated``, is now RTL, with the behaviour
   that release 1.3 gave it by ECO. Its two faults and its crossing into the
   ring are judged as for every other status field.
-* Power. The workload at TT took 108.4 mW at 741 ps and 117.3 mW at 667 ps
-  in run s12 (estimates, with typical-only SRAM views and their configured
+* Power. The workload at TT took 107.9 mW at 741 ps and 116.7 mW at 667 ps
+  in run s13 (estimates, with typical-only SRAM views and their configured
   power), against the goal of 123 mW at 667 ps.
 * The scan chains and the spares. The layout is new, so the chain order and
   the spare list are new too, and the test program and any later metal fix

@@ -63,3 +63,6 @@ g10_grade_flow,2026-12-27,no SLVT flip-flops from repairs (ECO stage),12.3,0.0,1
 g11_grade_flow,2026-12-27,ECO hold margin 12.5 ps on s12's layout (ECO stage),18.2,0.0,12.5,0,0,
 s12_signoff,2026-12-27,sign-off of the 1.5 GHz grade's layout at 741 ps (GDS),51.3,0.0,9.3,0,0,13620
 s12_signoff_1500,2026-12-27,sign-off of the same layout at 667 ps (GDS),18.3,0.0,9.3,0,0,13620
+c01_late_gates,2026-12-27,late-gate rule variants on the mended RTL's placement (tree step; H through the ECO stage),13.5,0.0,11.0,0,0,
+s13_signoff,2026-12-27,sign-off of the rebuilt layout on the mended RTL at 741 ps (GDS),44.6,0.0,10.2,0,0,13664
+s13_signoff_1500,2026-12-27,sign-off of the same layout at 667 ps (GDS),8.5,0.0,10.2,0,0,13664

@@ -12,8 +12,8 @@ timing and metric. It holds nine SRAM macros and about 85,000 placed cells,
 ![Routed layout](doc/layout_routed.png)
 
 The placed layout without wires is [doc/layout_placed.png](doc/layout_placed.png).
-Both pictures are drawn from release 1.4's layout as run s12 built it from
-commit 92adebb; the spare-cell islands are the green marks.
+Both pictures are drawn from release 1.4's layout as run s13 built it from
+commit ad12576; the spare-cell islands are the green marks.
 
 The specification is [doc/plan.rst](doc/plan.rst) with
 [doc/interface.rst](doc/interface.rst), the review record is
@@ -25,12 +25,13 @@ grade, is in progress and not released.** Release 1.3 is the 741 ps grade with
 the saturation flag as a metal-only ECO on release 1.2's layout. From release
 1.4 on the flag is plain RTL, and one new layout is signed off at both periods
 by `signoff/ubedal_cse.toml` (741 ps) and `signoff/ubedal_cse_1500.toml`
-(`ubedal_cse-1500`, 667 ps). Run s12, one clean-checkout `make signoff
---record` of commit 92adebb, gave `SIGNOFF PASS` for both configurations on
-that layout and renewed both rows of `runs/signoff.csv`. Hold at FF came out
-at +9.3 ps against the release's +10.0 ps, so the release run has not been
-made; the table below gives the state of every target. Later commits change
-documents and comments only, and a hook's comment. `signoff/pending` is empty.
+(`ubedal_cse-1500`, 667 ps). After run s12 two RTL faults at the ring and
+FFT ports were mended, and the layout was built again. Run s13, one `make
+signoff --record` of commit ad12576 from a clean checkout, gave `SIGNOFF PASS`
+for both configurations on that layout and renewed both rows of
+`runs/signoff.csv`; the table below gives the state of every target. The
+release run (`make release`) has not been made. Later commits change documents
+only. `signoff/pending` is empty.
 
 ## Release 1.4 (in progress)
 
@@ -49,20 +50,41 @@ g11 built the flow for the grade one change at a time
 layout off for both grades from a clean checkout
 ([runs/s12_signoff.rst](runs/s12_signoff.rst)).
 
-| target of release 1.4 | release 1.3 | state (run s12, commit 92adebb, unless named) |
+Two faults of that RTL changed data at the ports, and are mended in the RTL
+of the current layout. A ring reset that fell just before a start that the
+core makes late (behind a reference read or write that an earlier ring reset
+cut, or right after a core reset) cleared the ring's chain and operation bit
+while the core still took them, so the core applied an update of zeros to
+every configuration field. The ring now keeps both for a ring cycle after a
+ring reset drops the request (`rtl/cse_ring.sv`). A dropped FFT beat without
+`fft_last` marked a response as running, so the next response skipped the
+admission check and was stored while the decoder still read the one before.
+Only stored beats now start or end a response (`rtl/cse_sss_rx.sv`). The
+bench's resets run ends with ring resets at each core cycle around such late
+starts, and its fft_reset run with stray beats after and inside each
+response. Both fail on the RTL before the mends, and
+`tests/faults/ring_reset_image_cleared.patch` and
+`tests/faults/fft_stray_beat_response.patch` put the faults back for
+sign-off's fault check. On the mended RTL's placement the tree step's rule
+for late clock gates overloaded one leaf net under the register file, so a
+late gate now hangs on a small buffer of its own
+([runs/c01_late_gates.rst](runs/c01_late_gates.rst)). Run s13 signed the new
+layout off for both grades ([runs/s13_signoff.rst](runs/s13_signoff.rst)).
+
+| target of release 1.4 | release 1.3 | state (run s13, commit ad12576, unless named) |
 |---|---|---|
-| setup at SS, func, 667 ps: slack at least 0 (`ubedal_cse-1500`) | not built for it; -41.4 ps on release 1.2's layout (m01) | +18.3 ps (`pt_in_data[94]` into stage 1) |
-| setup at SS, func, 741 ps: at least +24.1 ps (`ubedal_cse`) | +25.0 ps | +51.3 ps |
-| hold at FF, func and shift: at least +10.0 ps, no named fix | +10.1 ps | **+9.3 ps, missed** at one endpoint (`u_ingest.prev_data[37]`), no named fix; open |
-| port skew, clk_core: at most 33.35 ps at every corner, from the tree's rules | 34.7 ps (named move) | 28.3 / 22.9 / 20.3 ps at SS / TT / FF |
-| power on the workload, TT: at most 123 mW at 667 ps | 105.5 mW at 741 ps | 117.3 mW at 667 ps, 108.4 mW at 741 ps (estimates) |
-| SLVT share: at most 35% | 3.2% | 17.6% of 84,422 cells |
-| hold-repair buffers: at most 3,500, at most 500 on scan links | 3,287, 450 | 2,564, 358 on 343 links |
+| setup at SS, func, 667 ps: slack at least 0 (`ubedal_cse-1500`) | not built for it; -41.4 ps on release 1.2's layout (m01) | +8.5 ps (`fft_tag[1]` into `u_sss_rx.beat_index_q[5]`) |
+| setup at SS, func, 741 ps: at least +24.1 ps (`ubedal_cse`) | +25.0 ps | +44.6 ps |
+| hold at FF, func and shift: at least +10.0 ps, no named fix | +10.1 ps | +10.2 ps in both modes (`u_sss_soft.high_q[0]`), no named fix |
+| port skew, clk_core: at most 33.35 ps at every corner, from the tree's rules | 34.7 ps (named move) | 21.8 / 19.4 / 18.9 ps at SS / TT / FF |
+| power on the workload, TT: at most 123 mW at 667 ps | 105.5 mW at 741 ps | 116.7 mW at 667 ps, 107.9 mW at 741 ps (estimates) |
+| SLVT share: at most 35% | 3.2% | 17.2% of 84,865 cells |
+| hold-repair buffers: at most 3,500, at most 500 on scan links | 3,287, 450 | 3,129, 401 on 392 links |
 | spares: every kind per island, 1% to 2%, every flip-flop within 25 um, spare check | 43 islands, 1.27%, 22.3 um | spare check 16 of 16 |
 | outline, pins, pin order: unchanged, `[frozen]` passes | 199.26 x 132.84 um | frozen 4 of 4 against release 1.2's floorplan |
-| function: flag in the RTL | flag by ECO | bench 16 of 16 and gatesim 24 of 24 at each grade, equivalence proved, faults 6 of 6, coverage 99.7/99.3%, mutants 96.7/95% |
-| register-file read and write-back, SS and FF, 667 ps | +164.0 / +65.7, +92.4 / +59.7 ps at 741 ps | read +134.2 / +43.0 ps, write-back +43.5 / +59.4 ps |
-| sign-off: PASS for both on one layout, clean checkout, release bars | PASS (v04) | PASS for both without the release bars (s12); the release run has not been made |
+| function: flag in the RTL | flag by ECO | bench 16 of 16 and gatesim 24 of 24 at each grade, equivalence proved, faults 8 of 8, coverage 99.7/99.3%, mutants 96.7/95% |
+| register-file read and write-back, SS and FF, 667 ps | +164.0 / +65.7, +92.4 / +59.7 ps at 741 ps | read +93.9 / +61.9 ps, write-back +66.1 / +24.8 ps |
+| sign-off: PASS for both on one layout, clean checkout, release bars | PASS (v04) | PASS for both without the release bars (s13); the release run has not been made |
 
 ## Release 1.3
 
@@ -208,7 +230,10 @@ d83faf5; from release 1.4 on it is RTL, with the same bench cases and faults.
 For release 1.4: the flag in the RTL with bench, faults, coverage and mutants
 passing (run f01), both grades' configurations and constraints, the plan's
 section on the grade with its review, the gap record m01, the flow runs
-g01 to g11 and the clean sign-off of both configurations on one layout (s12).
+g01 to g11 and the clean sign-off of both configurations on one layout (s12),
+then the ring and FFT receiver mends with their bench sweeps and faults, the
+late-gate rule of the tree (c01) and the clean sign-off of both
+configurations on the rebuilt layout (s13).
 In
 release 1.2 the spare cells are in the flow and met their targets in runs s08
 and v03: 43 islands with every kind, 1.27% of the
@@ -220,14 +245,18 @@ saturation flag, for release 1.4; the outline (199.26 x 132.84 um) is a goal
 of the limits of both grades.
 
 Open: release 1.4 (the 1.5 GHz grade), whose state is in its table above.
-Hold at FF is +9.3 ps at one endpoint against the +10.0 ps target: the router
-reads the ingest's short gated copies up to 2.4 ps better than sign-off, and
-a margin of 12.5 ps for every endpoint broke the scan-link bound (702 against
-500, run g11), so a rule for such copies is still to be made. The release run
-(`make release` from a clean checkout, run v05) and the release notes' 1.4
-section wait for it. The tree's late-gate and late-leaf moves leave up to
-110 ps of slew at a few clock-gate clock pins at SS, where the registers'
-worst is 46 ps; no limit applies there. Nothing
+The release run (`make release` from a clean checkout) and the release notes'
+1.4 section have not been made. Hold at FF is +10.2 ps, 0.2 ps over the
+target, and the router still reads short gated copies up to about 2.4 ps
+better than sign-off (s12), so the margin is thin. The SRAM clock copies that
+move up the tree reach far on upper nets: 122.5 ps of slew at the input of
+`clk_sram_buffer_7` at SS (registers' worst 43.7 ps; no limit applies there),
+and about 9 ps later on every register's mean. The bench's resets run fails
+early at 4 lanes ("no point with burst 12 in the source and a response on the
+FFT port"), before and after the mends; the layout is built at 10 lanes, and
+the new ring sweeps passed at 4 and 16 lanes when run alone. In run s13 the
+bench's twelve runs took 61 s in sign-off's build against its 40 s guide (a
+note, not a failure), so gatesim and mutants run slower. Nothing
 else is open that release 1.3 or 1.2 must reach; release 1.3's thin
 margins are listed under "Release 1.3" above. For release 1.2's layout, the thinnest margins
 are hold at FF (+10.1 ps, on
@@ -280,8 +309,8 @@ the 1.5 GHz one, the flow at full size at 667 ps through detailed routing
 and the ECO stage, the early sign-off run on the placed design, the equivalence check of the
 routed netlist against the RTL, the layout checks and the floorplan check (spare islands
 included), and
-ends with a line `ci: N passed, M failed`. It takes about 13 to 18 minutes on
-15 cores.
+ends with a line `ci: N passed, M failed`. It took 35 minutes on the CI
+machine for the last landing (17.8 minutes before the flow ran at 667 ps).
 
 The bench alone runs with `tb/run_bench.sh` (its runs must take at most 40 s
 together on a quiet machine; `-t` only reports the time), and the reference
